@@ -21,6 +21,7 @@ bench:
 
 # FLOW
 include flow/lane.mk
+include flow/lane_eco.mk
 include flow/top.mk
 include flow/top_eco.mk
 

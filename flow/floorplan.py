@@ -23,7 +23,10 @@ LEVELS = {
         "design": "sbs_lane",
         "utilization": 0.52,
         "growth": 1.10,             # clock tree and timing repair, over the scan netlist
-        "corridor": 80.0,           # side channels, which carry about 350 nets past a macro pair
+        # Side channels, which carry about 350 nets past a macro pair. At 80 um
+        # the lane came out 2,166 um tall and the die 1.49:1, so the channels
+        # are widened until the die is about 1.6:1.
+        "corridor": 100.0,
         "margin": (4.80, 3.78),     # die edge to core, x and y
         "back_to_back": 7.56,
         "min_band": 60.0,

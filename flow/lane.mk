@@ -1,9 +1,10 @@
 LANE_WORK = $(CURDIR)/build/lane
+LANE_CORES ?= 8
 LANE_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/sbs_lane/base
 LANE_REPORTS = $(LANE_WORK)/reports/ihp-sg13g2/sbs_lane/base
 LANE_FLOORPLAN = $(LANE_WORK)/floorplan
 LANE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
-            WORK_HOME=$(LANE_WORK) FLOW_VARIANT=base NUM_CORES=6
+            WORK_HOME=$(LANE_WORK) FLOW_VARIANT=base NUM_CORES=$(LANE_CORES)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-finish lane-check-floorplan
 

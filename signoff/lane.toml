@@ -1,10 +1,13 @@
 include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
+[vars]
+lane_results = "build/lane/results/ihp-sg13g2/sbs_lane/eco2"
+
 [files]
 synth = "build/lane/results/ihp-sg13g2/sbs_lane/base/1_2_yosys.v"
-odb = "build/lane/results/ihp-sg13g2/sbs_lane/base/6_final.odb"
-gds = "build/lane/results/ihp-sg13g2/sbs_lane/base/6_final.gds"
+odb = "$lane_results/6_final.odb"
+gds = "$lane_results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

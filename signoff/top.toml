@@ -5,6 +5,7 @@ patience = 4
 [vars]
 lane_views = "build/top/lane_views"
 top_results = "build/top_eco/results/ihp-sg13g2/sbs_top/base"
+lane_gds = "build/lane/results/ihp-sg13g2/sbs_lane/eco2/6_final.gds"
 
 [files]
 synth = "build/top/results/ihp-sg13g2/sbs_top/base/1_2_yosys.v"
@@ -17,7 +18,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "sbs_lane"
 lef = "$lane_views/sbs_lane.lef"
-gds = "build/lane/results/ihp-sg13g2/sbs_lane/base/6_final.gds"
+gds = "$lane_gds"
 lib = { slow = "$lane_views/sbs_lane_slow.lib", typical = "$lane_views/sbs_lane_typ.lib", fast = "$lane_views/sbs_lane_fast.lib" }
 
 [[mode]]

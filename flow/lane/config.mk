@@ -66,7 +66,15 @@ export POST_FLOORPLAN_TCL = $(LANE_FLOW)/scan_replace.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
+# The placement stage no longer sees MACRO_PLACE_HALO.
+export LANE_MACRO_HALO = $(MACRO_PLACE_HALO)
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/global_place_post.tcl
+
+# Sign-off's extracted loads ran up to half again over the flow's estimate on
+# long nets, and an SRAM input's slew limit at the typical corner is 80% of
+# its limit at the slow one, which the flow repairs.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 25
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
@@ -74,7 +82,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# Sign-off's extracted setup slack ran up to 0.15 ns under the flow's
+# estimate at global routing on paths that detour around the SRAMs.
+export SETUP_SLACK_MARGIN = 0.15
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -9,3 +9,13 @@ source $::env(LANE_CONSTRAINTS)/lane_common.tcl
 # check stays on the launching edge.
 set_multicycle_path -setup 5 -from [get_ports scan_en]
 set_multicycle_path -hold 4 -from [get_ports scan_en]
+
+# SRAM INPUT HOLD
+# After detailed routing the extracted clock reaches the SRAMs up to 0.2 ns
+# later than the flow's estimate, and their hold times grow with the clock
+# slew. Their inputs are repaired against 0.4 ns of hold uncertainty, so
+# that sign-off's extraction still meets hold at the slow and fast corners.
+foreach sram {u_coef_u u_coef_l u_acc0 u_acc1 u_acc2} {
+  set_clock_uncertainty -hold 0.40 [get_pins $sram/u_macro/A_CLK]
+  set_clock_uncertainty -hold 0.40 [get_pins $sram/u_macro/B_CLK]
+}

@@ -7,6 +7,35 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# REGISTERS ON TRUNK NETS
+# The tree builder hangs a few registers straight on trunk nets, some of
+# which cross the SRAM rows, and their clock slew reached 320 ps at the
+# typical corner. Each such register gets a buffer of its own beside it,
+# as its neighbours have at the leaves.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]] || [string match clknet_leaf_* [$net getName]]} continue
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  foreach iterm $registers {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_16 \
+      -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name trunk_sink_buffer_$count -net_name trunk_sink_clk_$count
+    incr count
+  }
+}
+puts "buffered $count registers on trunk nets"
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

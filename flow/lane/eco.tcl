@@ -1,0 +1,110 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# LIBRARIES AND DATABASE
+# The routed lane is read with its filler, since it is the database that the
+# sign-off parasitics were extracted from, net for net.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS AND CONSTRAINTS
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC)
+set_propagated_clock [all_clocks]
+
+# The flow's extra hold uncertainty on the SRAM clock pins stands in for the
+# gap between its estimate and extraction. With sign-off's parasitics read,
+# the clock's own 50 ps applies again.
+foreach sram {u_coef_u u_coef_l u_acc0 u_acc1 u_acc2} {
+  set_clock_uncertainty -hold 0.05 [get_pins $sram/u_macro/A_CLK]
+  set_clock_uncertainty -hold 0.05 [get_pins $sram/u_macro/B_CLK]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+proc report_lane {} {
+  report_checks -path_delay max -format end -group_path_count 5
+  report_checks -path_delay min -format end -group_path_count 5
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_capacitance -max_slew -max_fanout -violators
+}
+report_lane
+
+# REPAIR
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+set original {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Nets that a round adds have no extracted parasitics, and repair_design
+# judges them by wire load models, so only the first round runs it, on a
+# database that sign-off extracted in full.
+if {$::env(ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+
+# LEGALIZATION
+# Cells that kept their master are locked, so only new and resized cells move.
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $original $name] && [lindex [dict get $original $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $original $name]} {
+    $inst setPlacementStatus [lindex [dict get $original $name] 2]
+  }
+}
+check_placement -verbose
+
+# ROUTING
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $original $name] && [dict get $original $name] eq \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+puts "ECO: [llength [dict keys $touched]] nets to route again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rules again, so diodes go in after
+# detailed routing and their nets are routed once more.
+if {[repair_antennas -iterations 5]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+report_lane
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -4,7 +4,7 @@ export PDK_ROOT ?= /opt/pdk
 
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all ci bench early-lane early-top check-floorplan signoff vectors model-test clean
+.PHONY: all ci bench vectors model-test clean
 
 all: lane-place top-place
 
@@ -24,6 +24,10 @@ include flow/lane.mk
 include flow/lane_eco.mk
 include flow/top.mk
 include flow/top_eco.mk
+include flow/signoff.mk
+include checks/antenna.mk
+include checks/layout.mk
+include checks/sim.mk
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -540,6 +540,8 @@ Each is asserted asynchronously at any time and released through a two-flop sync
 Both may be asserted together.
 In ``test_mode`` the synchronizer outputs follow the raw pins, so scan can control the resets.
 The synchronizers of the clock selection and the reset synchronizers are not scanned.
+Each of the top's ten scan outputs passes an AND gate with ``test_mode``, so it is low outside test mode, as the RTL declares.
+Without the gate a chain's last flop, which has no reset, would leave the port unknown after reset until the flop is first written, and the four-state reset simulation showed exactly that on the first routed top.
 
 .. list-table:: Effect of each reset
    :header-rows: 1
@@ -684,34 +686,35 @@ From south to north:
 
    * - from south
      - contents
-   * - band A, 559 um
+   * - band A, 522 um
      - spectral ports, input and output registers, sideband multipliers, the coefficient clear
    * - coef_u, R0
      - pins face band A
    * - coef_l, MX
      - back to back with coef_u, pins face band B
-   * - band B, 650 um
+   * - band B, 601 um
      - LMS step, coef_l read registers, accumulator logic of acc_0
    * - acc_0, R0
      - pins face band B
    * - acc_1, MX
      - pins face band C
-   * - band C, 170 um
+   * - band C, 163 um
      - accumulator logic of acc_1 and acc_2, the coefficient port
    * - acc_2, R0
      - pins face band C
 
 The bands are sized by the cell area of the modules that each one holds.
 The LMS step sits in band B because it reads the accumulator records and writes coef_l, and in band A it stretched across the coefficient pair and overflowed the corridors.
-Corridors of 80 um beside the macros carry the signals between the bands and are kept free of cells by placement blockages.
+Corridors of 100 um beside the macros carry the signals between the bands and are kept free of cells by placement blockages.
 With 70 um, about 350 nets crossing the coefficient pair overflowed global routing.
+With 80 um the lane routed, but came out 2,166 um tall and made the die 1.49:1, so the corridors were widened to 100 um, which makes the lane shorter and the die about 1.6:1.
 The lane has the spectral slot and the shared controls on its south edge, and ``clk_core``, ``rst_core_n``, the coefficient port, ``ready`` and the scan ports at the middle of its north edge.
 
 Outline
 -------
 
 Utilization is the area of standard cells and macros over the core area, as OpenROAD reports it, and the lane is planned at 52%.
-The lane width is set by the macro (702.83 um) and a corridor on each side, planned at 70 um (about 850 um) and built at 80 um (872.64 um).
+The lane width is set by the macro (702.83 um) and a corridor on each side, planned at 70 um (about 850 um), first built at 80 um (872.64 um) and now at 100 um (912.48 um).
 The height follows from the area::
 
     A_lane = (A_cells + 5 x 96,267 um²) / 0.52
@@ -749,8 +752,14 @@ A lane only 12% larger (1.86 mm²) would no longer fit this die, so the floorpla
      - 0.487 mm² (0.403 at synthesis, scan flops, 1.10 for tree and repair)
      - 0.481 mm²
      - 1.86 mm²
-     - 872.64 x 2,165.94 um
+     - 872.64 x 2,165.94 um (80 um corridors)
      - 3,660.96 x 2,453.22 um (1.49:1)
+   * - measured, corridors of 100 um
+     - 0.487 mm²
+     - 0.481 mm²
+     - 1.86 mm²
+     - 912.48 x 2,071.44 um
+     - see runs/README.rst
 
 Pins
 ----

@@ -105,6 +105,9 @@ foreach inst [$block getInsts] {
     puts $out "flop [$inst getName] $master [net_of $inst SCD] [net_of $inst SCE] [net_of $inst Q]"
   } elseif {[regexp {^sg13g2_buf_} $master]} {
     puts $out "buffer [$inst getName] [net_of $inst A] [net_of $inst X]"
+  } elseif {[regexp {^sg13g2_and2_} $master] && [net_of $inst B] eq [[[$block findBTerm test_mode] getNet] getName]} {
+    # A scan output gate passes A in test mode
+    puts $out "buffer [$inst getName] [net_of $inst A] [net_of $inst X]"
   }
 }
 foreach bterm [$block getBTerms] {

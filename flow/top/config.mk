@@ -59,6 +59,8 @@ export TOP_PIN_ORDER = $(TOP_FLOW)/spectral_pin_order.csv
 export TOP_PIN_LAYER_SOUTH = Metal4
 export TOP_PIN_LAYER_NORTH = Metal4
 export MACRO_PLACE_HALO = 15 15
+# Later stages no longer see MACRO_PLACE_HALO.
+export TOP_MACRO_HALO = $(MACRO_PLACE_HALO)
 export TOP_PORT_BAND = 75
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/strips.tcl

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+lassign $::env(TOP_MACRO_HALO) halo_x halo_y
 set clearance [expr {round(($halo_y + 1.0) * $dbu)}]
 
 proc add_diode {block master net x y} {

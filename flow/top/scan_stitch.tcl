@@ -9,6 +9,10 @@ set domains {
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
+set test_mode [[$block findBTerm test_mode] getNet]
+set gate_master [[ord::get_db] findMaster sg13g2_and2_2]
+lassign $::env(TOP_MACRO_HALO) halo_x halo_y
+set gate_clearance [expr {round(($halo_y + 1.0) * [$block getDbUnitsPerMicron])}]
 set members {8 {} 9 {}}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCE] eq "NULL"} continue
@@ -101,12 +105,43 @@ foreach chain {8 9} {
       error "scan_out\[$chain\] is still driven by [[$iterm getInst] getName]"
     }
   }
-  # The last flop's output already has its own loads, so a buffer carries it
-  # to the port.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect [[$tail findITerm Q] getNet]
-  [$buffer findITerm X] connect $out_net
-  $buffer setLocation {*}[centre $tail]
-  $buffer setPlacementStatus PLACED
+  # The last flop's output already has its own loads, so a gate of its own
+  # carries it to the port, held low outside test mode (see below).
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect [[$tail findITerm Q] getNet]
+  [$gate findITerm B] connect $test_mode
+  [$gate findITerm X] connect $out_net
+  $gate setLocation {*}[centre $tail]
+  $gate setPlacementStatus PLACED
   puts "chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [$tail getName]"
+}
+
+# LANE CHAIN OUTPUTS
+# The RTL drives every scan output low, and a chain's last flop has no reset,
+# so an ungated port would stay unknown after reset until the flop is first
+# written. Each lane's scan output reaches its port through an AND with
+# test_mode, placed at the lane pin, as the top's own chains do above.
+foreach lane [$block getInsts] {
+  if {![[$lane getMaster] isBlock]} continue
+  foreach iterm [$lane getITerms] {
+    if {![string match scan_out* [[$iterm getMTerm] getName]]} continue
+    set out_net [$iterm getNet]
+    set ports [$out_net getBTerms]
+    if {[llength $ports] != 1 || [llength [$out_net getITerms]] != 1} {
+      error "[$lane getName]/[[$iterm getMTerm] getName] does not drive one scan port alone"
+    }
+    set port [[lindex $ports 0] getName]
+    regexp {\[(\d+)\]} $port -> chain
+    set lane_net [odb::dbNet_create $block "lane_scan_out_$chain"]
+    $iterm disconnect
+    $iterm connect $lane_net
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $lane_net
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm X] connect $out_net
+    set box [$iterm getBBox]
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + $gate_clearance}]
+    $gate setPlacementStatus PLACED
+    puts "chain $chain: [$lane getName] through scan_out_gate_$chain"
+  }
 }

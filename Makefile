@@ -28,6 +28,7 @@ include flow/signoff.mk
 include checks/antenna.mk
 include checks/layout.mk
 include checks/sim.mk
+include checks/pulse.mk
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -9,7 +9,7 @@ LANE_FINAL = $(LANE_VARIANT_RESULTS)/eco2
 
 .PHONY: lane-eco1 lane-eco2 lane-eco
 
-# $(1) round, $(2) the variant it starts from, $(3) 1 where repair_design runs
+# $(1) round, $(2) the variant it starts from
 define lane_eco_round
 lane-eco$(1):
 	test -f $(LANE_VARIANT_RESULTS)/$(2)/6_final.odb
@@ -19,14 +19,13 @@ lane-eco$(1):
 	cp $(LANE_VARIANT_RESULTS)/$(2)/6_final.sdc $(LANE_VARIANT_RESULTS)/eco$(1)/6_1_fill.sdc
 	cp $(LANE_VARIANT_RESULTS)/$(2)/6_final.sdc $(LANE_VARIANT_RESULTS)/eco$(1)/6_final.sdc
 	$(LANE_ECO_ORFS) FLOW_VARIANT=eco$(1) run RUN_SCRIPT=$(CURDIR)/flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_ODB=$(LANE_VARIANT_RESULTS)/$(2)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/signoff/lane-route-$(2)/parasitics \
-	    ECO_REPAIR_DESIGN=$(3)
+	    ECO_ODB=$(LANE_VARIANT_RESULTS)/$(2)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/signoff/lane-route-$(2)/parasitics
 	test -f $(LANE_VARIANT_RESULTS)/eco$(1)/6_1_fill.odb
 	$(LANE_ECO_ORFS) FLOW_VARIANT=eco$(1) do-6_report do-gds
 endef
 
-$(eval $(call lane_eco_round,1,base,1))
-$(eval $(call lane_eco_round,2,eco1,0))
+$(eval $(call lane_eco_round,1,base))
+$(eval $(call lane_eco_round,2,eco1))
 
 lane-eco: lane-finish
 	$(MAKE) lane-eco1

@@ -46,6 +46,10 @@ class Level:
                     inversions += is_inverter(cell)
                     bit = self.net.pin_net(name, "A")
                     continue
+                # A scan output gate passes A in test mode
+                if cell.startswith("sg13g2_and2_") and self.net.pin_net(name, "B") == "test_mode":
+                    bit = self.net.pin_net(name, "A")
+                    continue
             return driver, inversions
         return ("loop", bit, None), inversions
 

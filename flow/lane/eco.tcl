@@ -42,13 +42,55 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# Nets that a round adds have no extracted parasitics, and repair_design
-# judges them by wire load models, so only the first round runs it, on a
-# database that sign-off extracted in full.
-if {$::env(ECO_REPAIR_DESIGN)} {
-  repair_design -slew_margin 10 -cap_margin 10
+# Nets that a round adds have no extracted parasitics, and the resizer judges
+# them by wire load models, which here means no wire at all: repair_design put
+# a buf_1 on a 0.44 pF net in one round (2.8 ns of slew). So slew and load are
+# mended by sizing drivers up, which keeps every net and its extraction, and
+# setup repair only sizes and swaps pins. Buffer removal also crashed the
+# resizer on this database. Hold buffers go beside their loads, on short nets.
+proc size_up {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*)_(\d+)$} [$master getName] -> base drive]} { return 0 }
+  set choices {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if {[regexp "^${base}_(\\d+)\$" [$candidate getName] -> size] && $size > $drive &&
+          [lsearch -exact $::env(DONT_USE_CELLS) [$candidate getName]] < 0} {
+        lappend choices [list $size [$candidate getName]]
+      }
+    }
+  }
+  if {![llength $choices]} { return 0 }
+  set choice [lindex [lsort -integer -index 0 $choices] 0 1]
+  replace_cell [get_cells [$inst getName]] $choice
+  return 1
 }
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+proc electrical_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {![[$inst getMaster] isBlock]} { dict set drivers [$inst getName] $inst }
+    }
+  }
+  return [dict values $drivers]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers [electrical_drivers]
+  set sized 0
+  foreach inst $drivers { incr sized [size_up $inst] }
+  puts "electrical round $round: [llength $drivers] drivers, $sized sized up"
+  if {!$sized} break
+}
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap" -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
 # LEGALIZATION

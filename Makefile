@@ -29,6 +29,7 @@ include checks/antenna.mk
 include checks/layout.mk
 include checks/sim.mk
 include checks/pulse.mk
+include checks/flat.mk
 
 # CONTINUOUS INTEGRATION
 ci:

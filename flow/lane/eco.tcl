@@ -37,9 +37,18 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Pin swaps change a cell's connections and nothing else, so the connections
+# are recorded too.
+proc connections {inst} {
+  lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "-" : [$net getName]}
+  }
+}
 set original {}
 foreach inst [[ord::get_db_block] getInsts] {
-  dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] \
+    [connections $inst]]
 }
 
 # Nets that a round adds have no extracted parasitics, and the resizer judges
@@ -111,13 +120,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 check_placement -verbose
 
 # ROUTING
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# Every net on a new, resized, moved or rewired cell loses its wires and is
+# routed again.
 set touched {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[dict exists $original $name] && [dict get $original $name] eq \
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]} {
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] [connections $inst]]} {
     continue
+  }
+  if {[dict exists $original $name]} {
+    # A swap leaves the old wire on the nets that the cell no longer has
+    foreach net_name [lindex [dict get $original $name] 3] {
+      set net [expr {$net_name eq "-" ? "NULL" : [[ord::get_db_block] findNet $net_name]}]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net_name $net }
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -24,12 +24,12 @@ export TOP_SDC = $(TOP_ROOT)/constraints/top_flow.sdc
 export SDC_FILE = $(TOP_SDC)
 
 # LANE VIEWS
-# Abstract of the lane after its clock tree, one Liberty file a corner
+# Abstract of the routed lane of record, one Liberty file a corner
 # (make top-lane-views).
 export LANE_VIEWS ?= $(WORK_HOME)/lane_views
 export LANE_LEF = $(LANE_VIEWS)/sbs_lane.lef
 export ADDITIONAL_LEFS = $(LANE_LEF)
-LANE_GDS ?= $(TOP_ROOT)/build/lane/results/ihp-sg13g2/sbs_lane/base/6_final.gds
+LANE_GDS ?= $(TOP_ROOT)/build/lane/results/ihp-sg13g2/sbs_lane/eco2/6_final.gds
 export ADDITIONAL_GDS = $(LANE_GDS)
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/sbs_lane_typ.lib
 

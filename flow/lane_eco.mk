@@ -1,13 +1,13 @@
 # POST-ROUTE ROUNDS ON THE LANE
 # Each round reads sign-off's extraction of the round before and writes a flow
-# variant of its own (eco1, eco2), whose 6_1_fill.odb the flow's final steps
-# report and stream. The second round's result is the lane of record.
+# variant of its own (eco1 to eco3), whose 6_1_fill.odb the flow's final steps
+# report and stream. The third round's result is the lane of record.
 LANE_VARIANT_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/sbs_lane
 LANE_ECO_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
                 WORK_HOME=$(LANE_WORK) NUM_CORES=$(LANE_CORES)
-LANE_FINAL = $(LANE_VARIANT_RESULTS)/eco2
+LANE_FINAL = $(LANE_VARIANT_RESULTS)/eco3
 
-.PHONY: lane-eco1 lane-eco2 lane-eco
+.PHONY: lane-eco1 lane-eco2 lane-eco3 lane-eco
 
 # $(1) round, $(2) the variant it starts from
 define lane_eco_round
@@ -26,7 +26,9 @@ endef
 
 $(eval $(call lane_eco_round,1,base))
 $(eval $(call lane_eco_round,2,eco1))
+$(eval $(call lane_eco_round,3,eco2))
 
 lane-eco: lane-finish
 	$(MAKE) lane-eco1
 	$(MAKE) lane-eco2
+	$(MAKE) lane-eco3

@@ -54,8 +54,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Nets that a round adds have no extracted parasitics, and the resizer judges
 # them by wire load models, which here means no wire at all: repair_design put
 # a buf_1 on a 0.44 pF net in one round (2.8 ns of slew). So slew and load are
-# mended by sizing drivers up, which keeps every net and its extraction, and
-# setup repair only sizes and swaps pins. Buffer removal also crashed the
+# mended by sizing drivers up, which keeps every net and its extraction, or by
+# a strong buffer where a driver has no larger size, and setup repair only
+# sizes and swaps pins. Buffer removal also crashed the
 # resizer on this database. Hold buffers go beside their loads, on short nets.
 proc size_up {inst} {
   set master [$inst getMaster]
@@ -92,14 +93,41 @@ proc electrical_drivers {} {
   return [dict values $drivers]
 }
 
+# A driver that has no stronger size (sg13g2_xor2_1 drove 0.24 pF at 3.1 ns)
+# gets a buf_8 beside it, which carries the long wire.
+proc buffer_driver {inst} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [$inst getLocation]
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set name eco_driver_buffer_[incr ::eco_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] \
+      -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {[lindex $location 0] / double($micron)}] [expr {[lindex $location 1] / double($micron)}]]
+    incr count
+  }
+  return $count
+}
+
+set ::eco_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
   set drivers [electrical_drivers]
-  set sized 0
-  foreach inst $drivers { incr sized [size_up $inst] }
-  puts "electrical round $round: [llength $drivers] drivers, $sized sized up"
-  if {!$sized} break
+  set mended 0
+  foreach inst $drivers {
+    if {[size_up $inst]} {
+      incr mended
+    } elseif {$round > 1} {
+      incr mended [buffer_driver $inst]
+    }
+  }
+  puts "electrical round $round: [llength $drivers] drivers, $mended mended"
+  if {!$mended} break
 }
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap" -skip_buffer_removal
+
+# Rerouting moved slack by up to 0.15 ns between rounds, so setup is repaired
+# with that margin.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -sequence "sizeup,swap" -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
 # LEGALIZATION

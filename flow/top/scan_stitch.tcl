@@ -125,9 +125,18 @@ foreach lane [$block getInsts] {
   if {![[$lane getMaster] isBlock]} continue
   foreach iterm [$lane getITerms] {
     if {![string match scan_out* [[$iterm getMTerm] getName]]} continue
+    # The lane pin drives its port, or the port's buffer, alone.
     set out_net [$iterm getNet]
     set ports [$out_net getBTerms]
-    if {[llength $ports] != 1 || [llength [$out_net getITerms]] != 1} {
+    set loads [lsearch -all -inline -not -exact [$out_net getITerms] $iterm]
+    if {[llength $ports] == 0 && [llength $loads] == 1} {
+      set buffer [[lindex $loads 0] getInst]
+      if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        set ports [[[$buffer findITerm X] getNet] getBTerms]
+        set loads {}
+      }
+    }
+    if {[llength $ports] != 1 || [llength $loads] != 0} {
       error "[$lane getName]/[[$iterm getMTerm] getName] does not drive one scan port alone"
     }
     set port [[lindex $ports 0] getName]

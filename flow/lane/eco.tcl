@@ -117,7 +117,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach inst $drivers {
     if {[size_up $inst]} {
       incr mended
-    } elseif {$round > 1} {
+    } else {
       incr mended [buffer_driver $inst]
     }
   }

@@ -19,3 +19,9 @@ foreach sram {u_coef_u u_coef_l u_acc0 u_acc1 u_acc2} {
   set_clock_uncertainty -hold 0.40 [get_pins $sram/u_macro/A_CLK]
   set_clock_uncertainty -hold 0.40 [get_pins $sram/u_macro/B_CLK]
 }
+# An uncertainty on a pin replaces the clock's own there, so the setup
+# uncertainty is given again on the same pins.
+foreach sram {u_coef_u u_coef_l u_acc0 u_acc1 u_acc2} {
+  set_clock_uncertainty -setup [expr {0.03 * $lane_period}] [get_pins $sram/u_macro/A_CLK]
+  set_clock_uncertainty -setup [expr {0.03 * $lane_period}] [get_pins $sram/u_macro/B_CLK]
+}

@@ -29,7 +29,7 @@ export SDC_FILE = $(TOP_SDC)
 export LANE_VIEWS ?= $(WORK_HOME)/lane_views
 export LANE_LEF = $(LANE_VIEWS)/sbs_lane.lef
 export ADDITIONAL_LEFS = $(LANE_LEF)
-LANE_GDS ?= $(TOP_ROOT)/build/lane/results/ihp-sg13g2/sbs_lane/eco2/6_final.gds
+LANE_GDS ?= $(TOP_ROOT)/build/lane/results/ihp-sg13g2/sbs_lane/eco3/6_final.gds
 export ADDITIONAL_GDS = $(LANE_GDS)
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/sbs_lane_typ.lib
 

@@ -7,7 +7,8 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/con
            WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(TOP_CORES) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
 # Lane views, from a copy of the routed lane, one corner a session
-LANE_RESULTS ?= $(CURDIR)/build/lane/results/ihp-sg13g2/sbs_lane/eco3
+# The lane of record is the last post-route round's result.
+LANE_RECORD ?= $(CURDIR)/build/lane/results/ihp-sg13g2/sbs_lane/eco3
 LANE_ABSTRACT_SOURCE ?= 6_final
 LANE_ABSTRACT_WORK = $(TOP_WORK)/lane_abstract
 LANE_ABSTRACT_RESULTS = $(LANE_ABSTRACT_WORK)/results/ihp-sg13g2/sbs_lane/base
@@ -24,12 +25,12 @@ LANE_ABSTRACT_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/fl
 # is built by its own targets: while it is rebuilt, the views in hand stay.
 top-lane-views: $(TOP_LANE_VIEWS)/sbs_lane.lef
 
-$(TOP_LANE_VIEWS)/sbs_lane.lef: $(wildcard $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb)
-	@test -f $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb || \
+$(TOP_LANE_VIEWS)/sbs_lane.lef: $(wildcard $(LANE_RECORD)/$(LANE_ABSTRACT_SOURCE).odb)
+	@test -f $(LANE_RECORD)/$(LANE_ABSTRACT_SOURCE).odb || \
 	    { echo "no lane database $(LANE_ABSTRACT_SOURCE).odb: build the lane first"; exit 1; }
 	mkdir -p $(LANE_ABSTRACT_RESULTS) $(TOP_LANE_VIEWS)
-	cp $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(LANE_ABSTRACT_RESULTS)/
-	grep -v '^set_driving_cell' $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc > $(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc
+	cp $(LANE_RECORD)/$(LANE_ABSTRACT_SOURCE).odb $(LANE_ABSTRACT_RESULTS)/
+	grep -v '^set_driving_cell' $(LANE_RECORD)/$(LANE_ABSTRACT_SOURCE).sdc > $(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc
 	for corner in slow fast typ; do \
 	    $(LANE_ABSTRACT_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
 	    sed 's/^library (sbs_lane)/library (sbs_lane_'$$corner')/' $(LANE_ABSTRACT_RESULTS)/sbs_lane_$$corner.lib \

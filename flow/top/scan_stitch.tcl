@@ -125,17 +125,18 @@ foreach lane [$block getInsts] {
   if {![[$lane getMaster] isBlock]} continue
   foreach iterm [$lane getITerms] {
     if {![string match scan_out* [[$iterm getMTerm] getName]]} continue
-    # The lane pin drives its port, or the port's buffer, alone.
+    # The lane pin drives its port alone, directly or through a string of
+    # buffers that placement put in.
     set out_net [$iterm getNet]
-    set ports [$out_net getBTerms]
-    set loads [lsearch -all -inline -not -exact [$out_net getITerms] $iterm]
-    if {[llength $ports] == 0 && [llength $loads] == 1} {
+    set net $out_net
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    while {![llength [$net getBTerms]] && [llength $loads] == 1 &&
+           [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       set buffer [[lindex $loads 0] getInst]
-      if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-        set ports [[[$buffer findITerm X] getNet] getBTerms]
-        set loads {}
-      }
+      set net [[$buffer findITerm X] getNet]
+      set loads [lsearch -all -inline -not -exact [$net getITerms] [$buffer findITerm X]]
     }
+    set ports [$net getBTerms]
     if {[llength $ports] != 1 || [llength $loads] != 0} {
       error "[$lane getName]/[[$iterm getMTerm] getName] does not drive one scan port alone"
     }

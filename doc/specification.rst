@@ -921,6 +921,13 @@ It does not override parameters or reach inside the design, and all its runs tog
    * - ``test=saturation``
      - sat8 at both limits, -128 inputs, accumulator sums at their limit, sat16 in the LMS step with step 0, rounding at half.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4295f68, its last change.
+From there on a change to rtl/ needs a reason from a report, a review finding or a failing test, which its commit message names, and coverage runs in CI at both levels.
+Changes that the layout needs without changing the function, such as the scan stitching and the scan output gates, are made by the flow and are not RTL changes.
+
 Sign-off
 --------
 
@@ -936,32 +943,42 @@ Each fails when it cannot run.
 
 .. list-table:: Project scripts
    :header-rows: 1
-   :widths: 28 52 20
+   :widths: 24 56 20
 
-   * - script
+   * - script (make target)
      - check
      - limit
-   * - flat timing
-     - links each level's final netlist and parasitics into the flat design and times it in every mode at the slow and fast corners
-     - setup and hold met
-   * - insertion delay and skew
-     - clk_core from the clk_wide and clk_narrow ports to every register, lanes included, on the routed flat design, both modes
-     - section Budgets
-   * - utilization and channel width
-     - lane utilization and top channel width on the placed design
-     - section Partitions and floorplan
-   * - clk_core pulse check (netlist clock-switch simulation)
-     - netlist simulation with routed delays at the slow and fast corners, switches both ways under traffic and ``rst_core_n`` at random phases in narrow mode, pulse widths at ``clk_core``, output bit-exact after each switch
-     - section Budgets
-   * - scan shift
-     - shifts a pattern through each of the ten chains on the netlist
-     - every chain
-   * - four-state reset simulation
-     - Icarus from an all-unknown state through both resets
+   * - flat timing (``check-flat-timing``)
+     - links the top's and the lane's final netlists, reads each level's sign-off extraction (the lanes by ``-path``) and times the flat design with the sign-off constraints in wide, narrow and shift at the slow and fast corners, one session a mode and corner
+     - setup at slow, hold at slow and fast, no unannotated net
+   * - insertion delay and skew (``check-clock-skew``)
+     - from those sessions, the late arrival of clk_core at every register and SRAM clock pin of the four lanes and at the spectral port registers, from clk_wide in wide mode and clk_narrow in narrow mode
+     - 5.1 ns insertion, 0.6 ns skew
+   * - utilization and channels (``check-outline``)
+     - lane utilization on the final lane, channel widths between the lanes and to the core edge on the final top
+     - 52% (within 3 points), 40 um
+   * - clk_core pulse check (``check-pulse``)
+     - Icarus simulation of the routed top netlist with SDF from the routed database and its sign-off extraction, at the slow and fast corners, the lanes as their RTL behind the delays of their timing view: 32 core resets in narrow mode and 32 idle switches at 16 phases, then the switch vectors under traffic, pulse widths at the clock selection's output
+     - 3.6 ns high and low, output bit-exact after each switch
+   * - scan shift (``check-scan-flush``)
+     - shifts a marker, walking bits and a pseudo-random sequence through all ten chains of the routed netlists at once, chain lengths traced from the netlist
+     - every bit out, no unknown
+   * - four-state reset simulation (``check-reset-x``)
+     - Icarus from an all-unknown state through both resets at their minimum lengths, then each reset alone, on the RTL and on the routed netlists, in wide and narrow mode
      - no control output unknown after reset
-   * - TopMetal2 spacing
-     - TopMetal2 lines, straps and rings on the final layout
-     - section Power
-   * - floorplan and scan targets
+   * - TopMetal2 spacing (``check-tm2-spacing``)
+     - TopMetal2 lines, straps and rings on the final GDS
+     - 5 um where one line is wider than 5 um and they run side by side for over 50 um
+   * - strict antenna deck (``check-antenna-strict``)
+     - the kit's antenna deck on the top's GDS, with a diode counted only where it is joined at the layer being counted
+     - no marker
+   * - duty distortion (``top-check-duty``)
+     - rise and fall delay from each clock port to the clock selection's output at slow and fast
+     - 30 ps
+   * - floorplan and scan targets (``lane-check-floorplan``, ``top-check-floorplan``)
      - placed design against utilization, keep-outs, pin sides, macro orientation, chains, routing layers and port register distance
      - this document
+
+The constraints set no slew limit on clock paths, so no clock-path slew script is needed.
+The sign-off command's clocks check judges the slew at every clock pin.
+``make signoff`` rebuilds both levels and runs the sign-off command and every script above, and fails unless each level gives SIGNOFF PASS and every script passes.

@@ -106,13 +106,20 @@ foreach chain {8 9} {
     }
   }
   # The last flop's output already has its own loads, so a gate of its own
-  # carries it to the port, held low outside test mode (see below).
+  # takes it, held low outside test mode (see below), and a buffer drives the
+  # port, as on every other output.
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect [[$tail findITerm Q] getNet]
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm X] connect $out_net
+  [$gate findITerm X] connect $gated_net
   $gate setLocation {*}[centre $tail]
   $gate setPlacementStatus PLACED
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm X] connect $out_net
+  $buffer setLocation {*}[centre $tail]
+  $buffer setPlacementStatus PLACED
   puts "chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [$tail getName]"
 }
 

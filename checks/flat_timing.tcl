@@ -67,7 +67,29 @@ foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $::env(FLAT_CORNER)
   set ::$name $value
   set ::env($name) $value
 }
+# The top's sign-off takes each port budget from the mean arrival at the top's
+# own registers, since the lanes are blocks there. Here the lanes are netlists,
+# so after each sourcing of the sign-off command's SDC procedures their
+# register list is narrowed to the top's registers again. Without this the
+# reference moved into a lane, and port hold missed by up to 0.27 ns in flat
+# timing where the top's sign-off met it.
+proc top_registers_only {command code result operation} {
+  if {[lindex $command 0] ne "source" || [file tail [lindex $command end]] ne "sdc.tcl"} return
+  if {[info commands ::clock_arrival::all_latencies] ne ""} { rename ::clock_arrival::all_latencies "" }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {![string match u_lane* [sta::get_full_name $pin]]} { dict set found $clock $pin $corners }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave top_registers_only
 source $::env(FLAT_SDC)
+trace remove execution source leave top_registers_only
 foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1

@@ -53,6 +53,10 @@ if {[llength $probe] != 1 || [llength $reference] != 1} {
 }
 puts "PULSE_STA reference [get_full_name $reference]"
 
+# test_mode is held low here, as in the simulation: its own path to the test
+# mux's select (1.03 ns on one routed top) would otherwise count as an arrival
+# at the probe.
+set_case_analysis 0 [get_ports test_mode]
 foreach port {clk_wide clk_narrow} idle {narrow wide} {
   set half [expr {[get_property [get_clocks $port] period] / 2.0}]
   set_case_analysis 0 [get_pins u_clock_select/u_${idle}_gate/u_cell/GCLK]

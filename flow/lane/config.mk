@@ -5,6 +5,7 @@ export PLATFORM = ihp-sg13g2
 LANE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
 LANE_FLOW := $(LANE_ROOT)/flow/lane
 COMMON_FLOW := $(LANE_ROOT)/flow/common
+export COMMON_FLOW_DIR = $(COMMON_FLOW)
 
 # SOURCES
 LANE_RTL_DIR ?= $(LANE_ROOT)/rtl

@@ -5,6 +5,7 @@ export PLATFORM = ihp-sg13g2
 TOP_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
 export TOP_FLOW := $(TOP_ROOT)/flow/top
 COMMON_FLOW := $(TOP_ROOT)/flow/common
+export COMMON_FLOW_DIR = $(COMMON_FLOW)
 
 # SOURCES
 # The lane is a hard macro here. Its Liberty view stands for sbs_lane, so its

@@ -15,8 +15,8 @@ read_spef -name fast_rc -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 # The flow's SDC, which times both functional clocks, takes the default scenes
 # slow and fast, and the shift mode gets a scene at each corner, so that one
 # repair sees both. Only the shift mode times the reset pins, against clk_scan.
-# A third mode is left out: the sign-off SDC helper then meets another mode's
-# clocks in the arrivals and stops.
+# A third mode is left out: the sign-off command's SDC procedures then meet
+# another mode's clocks in the arrivals and stop.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_CONSTRAINTS)/top_flow.sdc
 set_propagated_clock [all_clocks]
@@ -24,9 +24,9 @@ set_propagated_clock [all_clocks]
 set_mode shift
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES) -spef slow_rc
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES) -spef fast_rc
-# The helper refuses a second input delay with a reference pin on a port,
-# which OpenSTA can't replace. Its record doesn't know modes, and each mode
-# keeps its own constraints, so it is cleared first.
+# Those procedures refuse a second input delay with a reference pin on a
+# port, which OpenSTA can't replace. Their record doesn't know modes, and each
+# mode keeps its own constraints, so it is cleared first.
 set ::clock_arrival::referenced {}
 read_sdc -mode shift $::env(TOP_CONSTRAINTS)/top_shift.sdc
 set_propagated_clock [all_clocks]
@@ -72,6 +72,11 @@ foreach inst [get_cells {u_walsh_sequencer/ctl_step[*]*}] {
     -buffer_name ctl_step_buffer_$bit -net_name ctl_step_buffered_$bit \
     -location [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]]
 }
+
+# Other drivers over their slew or load limit on sign-off's extraction (a
+# lane distribution flop at 306.7 fF against 300 in one run) are sized up.
+source $::env(COMMON_FLOW_DIR)/eco_electrical.tcl
+mend_electrical
 
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 

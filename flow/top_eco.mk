@@ -14,15 +14,18 @@ top-route-parasitics:
 	signoff run signoff/top.toml -D top_results=$(TOP_ECO_SOURCE) --only parasitics \
 	    --out build/signoff/top-route
 
-# Hold and capacitance ECO on the routed top, timed on the sign-off parasitics
+# Clock balance, hold, slew and load ECO on the routed top, timed on the sign-off parasitics
 # of that database in every mode. The result is a variant of its own whose
 # 6_1_fill.odb the flow's final steps report and stream.
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/clock_rebalance_plan.tcl RUN_LOG_NAME_STEM=6_0_clock_balance \
+	    ECO_ODB=$(TOP_ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_SPEF) \
+	    TOP_CONSTRAINTS=$(CURDIR)/constraints REBALANCE_LIST=$(TOP_ECO_RESULTS)/clock_balance.txt
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_ODB=$(TOP_ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_SPEF) \
-	    TOP_CONSTRAINTS=$(CURDIR)/constraints
+	    TOP_CONSTRAINTS=$(CURDIR)/constraints REBALANCE_LIST=$(TOP_ECO_RESULTS)/clock_balance.txt
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_report do-gds

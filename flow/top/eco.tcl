@@ -21,6 +21,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_CONSTRAINTS)/top_flow.sdc
 set_propagated_clock [all_clocks]
 
+# CLOCK BALANCE
+# The delay buffers to take out come from a session of their own
+# (clock_rebalance_plan.tcl), since the modes below share one set of clocks.
+set list [open $::env(REBALANCE_LIST)]
+set ::rebalance_buffers [string trim [read $list]]
+close $list
+
 set_mode shift
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES) -spef slow_rc
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES) -spef fast_rc
@@ -51,12 +58,50 @@ report_scenes $scenes
 # REPAIR
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
+# A removed buffer joins two nets, so each cell's connections are recorded too.
+proc connections {inst} {
+  lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "-" : [$net getName]}
+  }
+}
 set original {}
 foreach inst [[ord::get_db_block] getInsts] {
-  dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] \
+    [connections $inst]]
 }
+
+# Each delay buffer is taken out by hand ahead of incremental routing, which
+# stopped on the joined net's old route (GRT-0703) when remove_buffers ran
+# inside it. The joined net loses its wires and is marked for routing below.
+set joined {}
+foreach name $::rebalance_buffers {
+  set buffer [[ord::get_db_block] findInst $name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  if {[llength [$output getBTerms]]} {
+    error "clock balance: $name drives a port"
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+  lappend joined $input
+}
+puts "clock balance: [llength $::rebalance_buffers] delay buffers taken out"
+
+global_route -start_incremental
+foreach net $joined {
+  set iterm [lindex [$net getITerms] end]
+  $iterm disconnect
+  $iterm connect $net
+}
+
 
 # The step register's outputs run to every lane and load its double-drive
 # flops beyond their limit, so each gets a strong buffer beside it. repair_design
@@ -98,17 +143,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 check_placement -verbose
 
 # ROUTING
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# Every net on a new, resized, moved, rewired or removed cell loses its wires
+# and is routed again.
 set touched {}
-foreach inst [[ord::get_db_block] getInsts] {
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $original $name] && [dict get $original $name] eq \
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]} {
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] [connections $inst]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name facts} $original {
+  if {[$block findInst $name] ne "NULL" && [lindex $facts 3] eq [connections [$block findInst $name]]} continue
+  foreach net_name [lindex $facts 3] {
+    set net [expr {$net_name eq "-" ? "NULL" : [$block findNet $net_name]}]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net_name $net }
   }
 }
 puts "ECO: [llength [dict keys $touched]] nets to route again"

@@ -33,15 +33,15 @@ Each row gives the failing case, its severity, the fix now in the specification 
    * - Forcing the wide enable on at a core reset while a narrow pulse is high (0 to 5 ns) lets a clk_wide pulse start at 5.1 ns, so clk_core has a low phase of 0.1 ns.
      - serious
      - The core reset clears both enables, each gate finishes its pulse and clk_core stops. After the release the selected source is enabled through its own synchronizer.
-     - the netlist clock-switch simulation, with ``rst_core_n`` at random phases in narrow mode
+     - the clk_core pulse check (``make check-pulse``), with ``rst_core_n`` at 16 phases of clk_narrow in narrow mode
    * - A clk_wide pulse is 3.636 ns. The slow-corner rise and fall delays of lgcp_1 and or2_2 (0.113/0.090 and 0.102/0.183 ns) shorten the low phase to 3.579 ns, under the 3.6 ns limit, in every cycle.
      - serious
      - The probe point is the clock selection's output ``clk_core``, and the cells up to it are chosen for matched rise and fall, with at most 30 ps of duty distortion at the slow and fast corners.
-     - the netlist clock-switch simulation with routed delays at the slow and fast corners
+     - the clk_core pulse check (``make check-pulse``), with delays from the routed database at the slow and fast corners
    * - With the lane clock pin on the south edge, clk_core ran from the north strip down the die to the pin and back up to band C, about 5.5 mm, which gives 4.3 to 5.5 ns with derates against the 5.1 ns insertion limit.
      - serious
      - The lane clock pin sits at the middle of the lane's north edge, and the port registers' branch runs down the middle channel.
-     - the project's insertion-delay and skew script, both modes
+     - the insertion delay and skew check on flat timing (``make check-clock-skew``), both modes
    * - A coefficient write that has been accepted and waits out an update is dropped when the core is reset, and BVALID never comes.
      - serious
      - An open access ends with SLVERR when the core's ready falls or its reset is seen.

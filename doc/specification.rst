@@ -776,6 +776,8 @@ The clock selection sits at the middle of the north strip.
 clk_core runs along the north strip to the four lane clock pins on their north edges, and down the middle channel to the south strip.
 A lane's tree reaches band A after about 2 mm, about the same route as the port registers' branch, so the two arrive close together.
 A lane clock pin on the south edge would send the clock down the die and back up, about 5.5 mm, and break the insertion limit.
+After the tree, delay buffers in front of the north tap and the channel driver bring the top's registers into the window in which the lane's registers see the clock, as the lane's timing views give it.
+The routed south branch came out slower than that estimate, so the ECO on the routed top reads sign-off's extraction and takes delay buffers out again where that widens the margin to the window (one of eight in the south branch of the current layout).
 
 
 Power

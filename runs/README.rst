@@ -58,6 +58,36 @@ Figures at placement use ideal clocks.
      - 0 router markers; DRC not run
      - 53.2% utilization
      - lane-closure-1.rst
+   * - committed closure flow, 100 um channels
+     - lane
+     - 6_final (base)
+     - -0.04 (flow), -0.62 (sign-off extraction)
+     - -0.06 (flow)
+     - -0.00
+     - 0
+     - 0 router markers
+     - 1,890,148 die, 912.48 x 2,071.44 um
+     - lane-closure-2.rst
+   * - post-route round 2
+     - lane
+     - 6_final (eco2)
+     - -0.134 (sign-off)
+     -
+     - +0.052 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 53.4% utilization
+     - lane-closure-2.rst
+   * - post-route round 3, lane of record
+     - lane
+     - 6_final (eco3)
+     - +0.193 (sign-off)
+     - 0
+     - +0.052 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 53.4% utilization
+     - lane-closure-2.rst
    * - stock clock tree
      - top
      - 4_cts
@@ -98,6 +128,36 @@ Figures at placement use ideal clocks.
      - not run; router clean
      - 8,981,170 die
      - top-eco-1.rst
+   * - top on the lane of record, diodes and scan output gates
+     - top
+     - 6_final
+     - +0.79 (flow)
+     - 0
+     - 0 violations (flow)
+     - 0
+     - 0 router markers
+     - 9.01 mm2 die, 3,820.32 x 2,358.72 um
+     - signoff-2.rst
+   * - ECO with sizing (first)
+     - top
+     - 6_final of the ECO variant
+     - +0.775 (sign-off)
+     - 0
+     - +0.044 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - flat skew 0.666 ns, flat hold -0.003 ns
+     - signoff-2.rst
+   * - ECO with sizing and clock balance, top of record
+     - top
+     - 6_final of the ECO variant
+     - +0.771 (sign-off)
+     - 0
+     - +0.044 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - flat skew 0.567 ns, SIGNOFF PASS
+     - signoff-2.rst
    * - clock-selection chain
      - top
      - STA on the synthesized chain
@@ -116,3 +176,10 @@ The own checks were each seen to fail once on a bad input:
 - ``flow/top/check_duty.tcl``: the former OR-based chain (+66.7 ps) and a missing database.
 - ``flow/top/check_clock.tcl``: the stock clock tree (skew 1.13 ns).
 - ``flow/top/check_clock_chain.tcl``: the flow without the chain protection (18 findings: buffers removed, tree buffers inserted).
+- ``checks/flat_timing.py`` (flat timing, insertion and skew): a lane netlist with one clock buffer deleted (48 unparsed lines, 20 SRAM clock pins lost from the tree), a missing fast-corner SPEF, a lane SPEF with 195 nets cut (780 loaded nets without parasitics, clock input annotated on 0 of 4 lanes, skew 0.649 ns), and results made from other inputs (refused). On the first final top it failed for real: skew 0.666 ns and one boundary hold path at -0.003 ns, which the clock ECO then fixed.
+- ``checks/pulse/run_pulse.py``: an SDF with the test mux's fall delay stretched by 100 ps (low phase 3.534 ns, 12,374 phases under the limit), a clock selection whose wide side enables without waiting for the narrow gate (12 phases down to 0.191 ns), cells written without typical delays (caught by the STA comparison), the top's extraction from before its ECO (349 loaded nets without parasitics) and a missing SPEF.
+- ``checks/scan/scan_flush.py``: a lane netlist with one flop's scan input tied low (chains 0, 2, 4 and 6 broken after 601 flops), a top netlist with a scan input swapped between chains 8 and 9 (mixed clocks, 256 mismatches on each), and the kit's zero-delay models (chain 8 one bit short).
+- ``checks/reset/reset_x.py``: an RTL copy and a netlist copy without the reset of axi_bvalid (unknown in 8 of 622 samples). On the first routed top it failed for real, with scan_out[8:0] unknown after reset, which led to the scan output gates.
+- ``checks/tm2_spacing.py``: a copy of the top's GDS with a 10 x 100 um TopMetal2 rectangle 3 um from a strap (one violation; a 40 um control run not counted), the lane's GDS given as the top (no TopMetal2) and a missing file.
+- ``checks/outline.py``: a top with lane 3 moved 19.76 um east (a 50 um channel), a lane with a sixth SRAM placed (57.8% utilization), the lane database given as the top (no lane instance) and a missing database.
+- ``checks/antenna_markers.py`` with the strict deck: the routed top before the lane pin diodes, 340 markers (84 places counted once for each of Metal4 to TopMetal2, and 4 on Metal3), at gates behind the lanes' north inputs.

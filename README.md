@@ -7,55 +7,58 @@ Four identical hardened lanes (`sbs_lane`, five two-port SRAMs each) sit in a ro
 
 ![routed top, with the four lanes over their port slots](runs/top_routed.png)
 
-The design is **not signed off**.
-Both levels are routed to GDS at full size and have had sign-off runs (the top's without DRC).
-The open items stand in `signoff/pending` and in the table below.
+The sign-off command gives SIGNOFF PASS on the lane and on the top, and every project check passes but one: the strict antenna deck finds four gates in lane 0 that the kit's own deck passes (runs/signoff-2.rst).
+The design is therefore **not signed off** yet, and that miss stands in `signoff/pending`.
 
 ## Targets and measured results
 
+Figures come from the runs at commit b8a134c (runs/signoff-2.rst, runs/lane-closure-2.rst).
+
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 256 clk_core cycles per spectrum | 256 | bench run `test=workload`, `FIGURE spectrum_cycles`, commit of this README |
+| throughput | 256 clk_core cycles per spectrum | 256 | bench run `test=workload`, `FIGURE spectrum_cycles` |
 | spectral latency | 9 cycles, fixed | 9 in every run | every bench run compares spec_out 9 cycles after spec_in |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass; top 98.3% lines, 98.0% branches, 28/30 and 17/20; lane 100%, 27/30 and 18/20 | `signoff run --only lock,design,bench,coverage,mutants`, both levels |
-| lane cells (locked 36,000, at most 1.5 times) | 18,000 planned | 31,720 at synthesis (30,144 without buffers), UPDATE_MULTIPLIERS = 2 | flow synthesis, runs/lane-trial.rst |
-| lane utilization | 52% | 50.6% placed, 52.6% routed | runs/lane-trial.rst |
-| lane placed setup, wide, slow | no worse than -0.36 ns | -0.10 ns | lane flow `3_place`, runs/lane-trial.rst |
-| top placed setup, wide, slow | no worse than -0.36 ns | +0.33 ns (ideal clocks) | top flow `3_place`, runs/top-trial.rst |
-| top routed setup and hold, all modes | 0 or better | met after the ECO: setup +0.242 ns, hold +0.049 ns (fast), removal +0.148 ns | top sign-off run on the ECO database, runs/top-eco-1.rst |
-| top LVS, routing, antenna, IR drop | clean, 1% | clean, 0.11% (DRC not run at the top) | top sign-off run, runs/signoff-top-1.rst |
-| lane routed setup and hold, all modes | 0 or better | setup -0.28 ns (wide), hold -0.34 ns (slow), -0.14 ns (fast) | lane sign-off run, runs/signoff-lane-1.rst |
-| lane DRC, LVS, routing, antenna | clean | clean | lane sign-off run, runs/signoff-lane-1.rst |
-| static IR drop | 2% in a lane, 1% in the top | lane 0.18% (sign-off); top 0.40% (flow's own analysis, estimate) | runs/signoff-lane-1.rst, top flow finish |
-| top channels | at most 40 um | 30.24 um | top floorplan, runs/top-trial.rst |
-| die aspect | about 1.6:1 | 3,660.96 x 2,453.22 um, 1.49:1 | runs/top-trial.rst |
-| clock-selection duty distortion | at most 30 ps | 2.2 ps slow, 2.3 ps fast (routed top) | `make top-check-duty`, runs/signoff-top-1.rst |
-| clk_core insertion delay | at most 5.1 ns | 3.77 ns slow | `make top-check-clock` on the routed top, runs/signoff-top-1.rst |
-| clk_core skew across lanes | at most 0.6 ns | **0.672 ns** slow, 0.631 ns fast (missed; the lane's own window is 0.622 ns) | `make top-check-clock`, runs/signoff-top-1.rst |
-| clk_core pulse width in a netlist switch | at least 3.6 ns high and low | not run yet | needs the routed top |
+| bench, coverage, mutants | all runs pass, 90% of lines and branches, mutants 85% and 70% | pass; top 98.3% lines, 98.0% branches, 28/30 and 17/20; lane 100%, 100%, 27/30 and 18/20 | sign-off runs of both levels |
+| lane cells (locked 36,000) | 18,000 planned | 31,720 at synthesis, 38,444 placed | lane sign-off |
+| lane utilization | 52% | 53.4% routed | `make check-outline`, lane sign-off |
+| lane outline | from the first synthesis | 912.48 x 2,071.44 um | runs/lane-closure-2.rst |
+| die | about 1.6:1 | 3,820.32 x 2,358.72 um, 1.62:1 | `make check-outline` |
+| top channels | at most 40 um | 30.24 um | `make check-outline` |
+| lane setup and hold, all modes, slow and fast | 0 or better | setup +0.193 ns (wide, slow), hold +0.052 ns (fast) | lane sign-off |
+| top setup and hold, all modes, slow and fast | 0 or better | setup +0.771 ns (wide, slow), hold +0.044 ns (fast) | top sign-off |
+| flat setup and hold across the hierarchy | 0 or better | setup +0.193 ns, hold +0.040 ns (fast), every mode | `make check-flat-timing` |
+| clk_core insertion delay | at most 5.1 ns | 3.90 ns (wide), 3.92 ns (narrow), slow | `make check-clock-skew` |
+| clk_core skew across lanes and port registers | at most 0.6 ns | 0.567 ns slow, 0.283 ns fast, both modes | `make check-clock-skew` |
+| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | 3.631 ns low, 3.641 ns high (slow); output bit-exact after each switch | `make check-pulse` |
+| clock-selection duty distortion | at most 30 ps | 1.6 to 2.6 ps | `make top-check-duty` |
+| static IR drop | 2% in a lane, 1% in the top | lane 0.42%, top 0.08% | sign-off of each level |
+| DRC, LVS, antenna, routing | clean | clean at both levels | sign-off of each level |
+| antenna, strict deck | no marker | **18 markers at four gates in lane 0** (340 before the lane pin diodes) | `make check-antenna-strict` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, run over 50 um | no violation | `make check-tm2-spacing` |
+| scan | ten chains, flushed | all ten flush (1,298 flops in each lane chain, 772 and 126 in the top's) | `make check-scan-flush` |
+| four-state reset | no control output unknown after reset | pass on RTL and on the routed netlists, wide and narrow | `make check-reset-x` |
 
 The SRAM timing comes from the kit's Liberty at each corner; no figure rests on an abstract SRAM model.
+The pulse check simulates the top as its routed netlist and the lanes as their RTL behind the delays of their timing view.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface and design review (doc/), reference model and vectors (model/, tests/cases/), testbench (tb/) with eleven runs passing on the RTL at both levels.
-- Full RTL of both levels, UPDATE_MULTIPLIERS = 2.
-- Constraints per mode at both levels, passing `signoff run --early`.
-- Lane and top flows from synthesis to GDS, the top with a built clock trunk and a scripted hold ECO (`make top-route-parasitics top-eco`); at the top, setup, hold and electrical checks pass in every mode and corner.
+- Specification, interface and design review (doc/), reference model and vectors (model/, tests/cases/), testbench (tb/) with eleven runs.
+- RTL of both levels, frozen at commit 4295f68 (specification, section RTL freeze). Coverage and mutants run in CI at both levels.
+- Constraints per mode at both levels; lane and top flows from synthesis to GDS with scan, clock trunk and balance, three post-route rounds on the lane (`make lane-eco`) and the ECO on the top (`make top-eco`), each on sign-off's own extraction.
+- Sign-off of the lane and of the top, SIGNOFF PASS at both, and every project check but the strict antenna deck passing (runs/signoff-2.rst).
 
-Open (each with its figure in `signoff/pending` where the sign-off command reports it):
+Open:
 
-- Lane routed timing: hold at the SRAM inputs, setup on the coefficient request input, slew and capacitance on a few nets.
-- clk_core skew is 0.672 ns against 0.6 ns, because the routed lane's own clock window is 0.622 ns wide.
-- DRC at the top, flat timing across the hierarchy, the netlist clock-switch pulse check, the scan shift simulation, the four-state reset simulation and the TopMetal2 spacing check on the GDS have not been run.
-- The die is 1.49:1, not about 1.6:1, because the lane came out taller than planned (runs/top-trial.rst).
-- RTL freeze is not declared.
+- The strict antenna deck on the top's GDS: 18 markers at four gates in two places of lane 0, which the kit's own deck passes and which the same places in lanes 1 to 3 do not show. The cause is not found yet.
+- `make signoff` has not yet been run from a clean checkout in one go. The databases of record were built by its own targets in order (`lane-eco`, `top-lane-views`, `top-finish`, `top-route-parasitics`, `top-eco`), and the sign-off runs and checks were then run one by one. The lane's base variant was routed before the flow's constraints got back the setup uncertainty on the SRAM clock pins (commit 78aafd0), so a clean rebuild starts the lane from a slightly stricter flow than the lane of record.
+- Surviving mutants, which no port-level test has reached yet: in the top, a port B read enable during writes, one synchronizer stage's reset, `take` in the bridge's core half, and coef_req in lanes 1 and 2; in the lane, input_valid, the coef_rdata and spec_out_frame resets, and the collision delay, which the kit's ideal SRAM model hides.
 
 ## Use
 
-Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ihp-sg13g2 platform, Yosys with read_slang, Verilator, OpenROAD, KLayout and Python 3.
+Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ihp-sg13g2 platform, Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD and OpenSTA, KLayout with its Python module, and Python 3.
 
 | command | what it does |
 |---|---|
@@ -64,9 +67,15 @@ Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD
 | `make vectors` | regenerates tests/cases/ from the model |
 | `make model-test` | the model's own tests |
 | `make lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-finish` | the lane flow, each stage saved under build/lane |
-| `make top-lane-views`, `top-place`, `top-finish` | the lane's timing views and the top flow |
-| `make top-route-parasitics`, `top-eco` | sign-off's extraction of the routed top, then the hold and capacitance ECO on it |
-| `make top-check-clock`, `top-check-duty` | clk_core insertion delay and skew, and the clock-selection duty distortion, on the routed top |
+| `make lane-eco` | the lane flow and its three post-route rounds, each on sign-off's extraction of the round before; the third round's result is the lane of record |
+| `make top-lane-views`, `top-place`, `top-finish` | the lane's timing views, one corner a session, and the top flow |
+| `make top-route-parasitics`, `top-eco` | sign-off's extraction of the routed top, then the hold, slew and load ECO on it |
+| `make signoff` | rebuilds both levels to GDS with their rounds and ECO, runs the sign-off command at each level and every check below, and fails unless all pass (hours; outside CI) |
+| `make check-flat-timing`, `check-clock-skew` | flat timing of the routed top and lanes in every mode and corner, and clk_core insertion delay and skew |
+| `make check-pulse` | the clk_core pulse check, a netlist switch simulation with routed delays at slow and fast |
+| `make check-scan-flush`, `check-reset-x` | the scan flush through all ten chains and the four-state reset simulation |
+| `make check-tm2-spacing`, `check-outline`, `check-antenna-strict` | TopMetal2 spacing, lane utilization and top channels, and the strict antenna deck on the top's GDS |
+| `make top-check-clock`, `top-check-duty` | clk_core insertion and skew on the top with lane views, and the clock-selection duty distortion |
 | `make lane-check-floorplan`, `top-check-floorplan` | the floorplan and scan target checks |
 
 build/ is a plain folder in a fresh checkout; every result is rebuilt from committed files.

@@ -18,7 +18,7 @@ Figures come from the runs at commit b8a134c (runs/signoff-2.rst, runs/lane-clos
 |---|---|---|---|
 | throughput | 256 clk_core cycles per spectrum | 256 | bench run `test=workload`, `FIGURE spectrum_cycles` |
 | spectral latency | 9 cycles, fixed | 9 in every run | every bench run compares spec_out 9 cycles after spec_in |
-| bench, coverage, mutants | all runs pass, 90% of lines and branches, mutants 85% and 70% | pass; top 98.3% lines, 98.0% branches, 28/30 and 17/20; lane 100%, 100%, 27/30 and 18/20 | sign-off runs of both levels |
+| bench, coverage, mutants | all runs pass, 90% of lines and branches, mutants 85% and 70% | pass: top 98.3% of lines, 98.0% of branches, mutants 28/30 and 17/20, lane 100%, 100%, 27/30 and 18/20 | sign-off runs of both levels |
 | lane cells (locked 36,000) | 18,000 planned | 31,720 at synthesis, 38,444 placed | lane sign-off |
 | lane utilization | 52% | 53.4% routed | `make check-outline`, lane sign-off |
 | lane outline | from the first synthesis | 912.48 x 2,071.44 um | runs/lane-closure-2.rst |
@@ -29,7 +29,7 @@ Figures come from the runs at commit b8a134c (runs/signoff-2.rst, runs/lane-clos
 | flat setup and hold across the hierarchy | 0 or better | setup +0.193 ns, hold +0.040 ns (fast), every mode | `make check-flat-timing` |
 | clk_core insertion delay | at most 5.1 ns | 3.90 ns (wide), 3.92 ns (narrow), slow | `make check-clock-skew` |
 | clk_core skew across lanes and port registers | at most 0.6 ns | 0.567 ns slow, 0.283 ns fast, both modes | `make check-clock-skew` |
-| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | 3.631 ns low, 3.641 ns high (slow); output bit-exact after each switch | `make check-pulse` |
+| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | 3.631 ns low, 3.641 ns high (slow), output bit-exact after each switch | `make check-pulse` |
 | clock-selection duty distortion | at most 30 ps | 1.6 to 2.6 ps | `make top-check-duty` |
 | static IR drop | 2% in a lane, 1% in the top | lane 0.42%, top 0.08% | sign-off of each level |
 | DRC, LVS, antenna, routing | clean | clean at both levels | sign-off of each level |
@@ -38,7 +38,7 @@ Figures come from the runs at commit b8a134c (runs/signoff-2.rst, runs/lane-clos
 | scan | ten chains, flushed | all ten flush (1,298 flops in each lane chain, 772 and 126 in the top's) | `make check-scan-flush` |
 | four-state reset | no control output unknown after reset | pass on RTL and on the routed netlists, wide and narrow | `make check-reset-x` |
 
-The SRAM timing comes from the kit's Liberty at each corner; no figure rests on an abstract SRAM model.
+The SRAM timing comes from the kit's Liberty at each corner, and no figure rests on an abstract SRAM model.
 The pulse check simulates the top as its routed netlist and the lanes as their RTL behind the delays of their timing view.
 
 ## What is closed and what is open
@@ -47,14 +47,14 @@ Closed:
 
 - Specification, interface and design review (doc/), reference model and vectors (model/, tests/cases/), testbench (tb/) with eleven runs.
 - RTL of both levels, frozen at commit 4295f68 (specification, section RTL freeze). Coverage and mutants run in CI at both levels.
-- Constraints per mode at both levels; lane and top flows from synthesis to GDS with scan, clock trunk and balance, three post-route rounds on the lane (`make lane-eco`) and the ECO on the top (`make top-eco`), each on sign-off's own extraction.
+- Constraints per mode at both levels, and lane and top flows from synthesis to GDS with scan, clock trunk and balance, three post-route rounds on the lane (`make lane-eco`) and the ECO on the top (`make top-eco`), each on sign-off's own extraction.
 - Sign-off of the lane and of the top, SIGNOFF PASS at both, and every project check but the strict antenna deck passing (runs/signoff-2.rst).
 
 Open:
 
-- The strict antenna deck: 18 markers at four gates in two places of the lane cell, on the lane's GDS alone and in every lane of the top. The kit's own deck passes them. It counts a net as protected wherever a diode is on it, so these nets most likely carry a diode that only a higher metal joins; the nets themselves were not traced. The fix is a diode joined at Metal1 beside each of the four gates, in a lane round.
+- The strict antenna deck: 18 markers at four gates in two places of the lane cell, on the lane's GDS alone and in every lane of the top. The kit's own deck passes them. It counts a net as protected wherever a diode is on it, so these nets most likely carry a diode that only a higher metal joins. The nets themselves were not traced. The fix is a diode joined at Metal1 beside each of the four gates, in a lane round.
 - `make signoff` has not yet been run from a clean checkout in one go. The databases of record were built by its own targets in order (`lane-eco`, `top-lane-views`, `top-finish`, `top-route-parasitics`, `top-eco`), and the sign-off runs and checks were then run one by one. The lane's base variant was routed before the flow's constraints got back the setup uncertainty on the SRAM clock pins (commit 78aafd0), so a clean rebuild starts the lane from a slightly stricter flow than the lane of record.
-- Surviving mutants, which no port-level test has reached yet: in the top, a port B read enable during writes, one synchronizer stage's reset, `take` in the bridge's core half, and coef_req in lanes 1 and 2; in the lane, input_valid, the coef_rdata and spec_out_frame resets, and the collision delay, which the kit's ideal SRAM model hides.
+- Surviving mutants, which no port-level test has reached yet. In the top: port B's write enable in the SRAM wrapper's read path of lane 3, one stage of the AXI-ready synchronizer without reset, `take` in the bridge's core half, and coef_req of lanes 1 and 2. In the lane: input_valid, the write guard of the read sample, the coef_rdata and spec_out_frame resets, and the collision compare, which the kit's ideal SRAM model hides.
 
 ## Use
 
@@ -67,10 +67,10 @@ Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD
 | `make vectors` | regenerates tests/cases/ from the model |
 | `make model-test` | the model's own tests |
 | `make lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-finish` | the lane flow, each stage saved under build/lane |
-| `make lane-eco` | the lane flow and its three post-route rounds, each on sign-off's extraction of the round before; the third round's result is the lane of record |
+| `make lane-eco` | the lane flow and its three post-route rounds, each on sign-off's extraction of the round before, the third round's result being the lane of record |
 | `make top-lane-views`, `top-place`, `top-finish` | the lane's timing views, one corner a session, and the top flow |
 | `make top-route-parasitics`, `top-eco` | sign-off's extraction of the routed top, then the hold, slew and load ECO on it |
-| `make signoff` | rebuilds both levels to GDS with their rounds and ECO, runs the sign-off command at each level and every check below, and fails unless all pass (hours; outside CI) |
+| `make signoff` | rebuilds both levels to GDS with their rounds and ECO, runs the sign-off command at each level and every check below, and fails unless all pass (hours, so outside CI) |
 | `make check-flat-timing`, `check-clock-skew` | flat timing of the routed top and lanes in every mode and corner, and clk_core insertion delay and skew |
 | `make check-pulse` | the clk_core pulse check, a netlist switch simulation with routed delays at slow and fast |
 | `make check-scan-flush`, `check-reset-x` | the scan flush through all ten chains and the four-state reset simulation |
@@ -78,7 +78,7 @@ Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD
 | `make top-check-clock`, `top-check-duty` | clk_core insertion and skew on the top with lane views, and the clock-selection duty distortion |
 | `make lane-check-floorplan`, `top-check-floorplan` | the floorplan and scan target checks |
 
-build/ is a plain folder in a fresh checkout; every result is rebuilt from committed files.
+build/ is a plain folder in a fresh checkout, and every result is rebuilt from committed files.
 
 ## Documents
 

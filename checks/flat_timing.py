@@ -17,7 +17,7 @@ CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
 CLOCKED_MODES = ("wide", "narrow")
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SRAM_CORNER = {"slow_1p08V_125C": "slow_1p08V_125C", "fast_1p32V_m40C": "fast_1p32V_m55C"}
-SDC_HELPER = Path("/opt/signoff/sdc.tcl")
+SIGNOFF_SDC = Path("/opt/signoff/sdc.tcl")
 DIODE_CELL = re.compile(r"antenna", re.IGNORECASE)
 LISTED = 5
 
@@ -161,7 +161,7 @@ def parse_session(text, mode):
 def input_stamp(arguments, mode, corner):
     files = [arguments.top_netlist, arguments.lane_netlist, arguments.top_spef_dir / f"{corner}.spef",
              arguments.lane_spef_dir / f"{corner}.spef", arguments.constraints / f"top_{mode}.sdc",
-             arguments.constraints / "top_common.tcl", SDC_HELPER, HERE / "flat_timing.tcl", *libraries(corner)]
+             arguments.constraints / "top_common.tcl", SIGNOFF_SDC, HERE / "flat_timing.tcl", *libraries(corner)]
     stamp = {}
     for path in files:
         status = path.stat() if path.is_file() else None

@@ -3,7 +3,7 @@ Sign-off of both levels, second pass
 
 This record covers the top built on the lane of runs/lane-closure-2.rst, its ECO, the sign-off runs of both levels and the project's own checks.
 The top's ECO is that of commit b8a134c, and its flow up to routing that of commit 23cd519.
-The lane's base variant was placed and routed before commit 78aafd0, which gave the flow's constraints the setup uncertainty on the SRAM clock pins again, and its three post-route rounds ran with that commit's scripts.
+The lane's base variant was placed and routed with the flow of commit 269ef76, before commit 78aafd0, which gave the flow's constraints the setup uncertainty on the SRAM clock pins again, and its three post-route rounds ran with that commit's scripts.
 A rebuild from a clean checkout therefore starts the lane from a slightly stricter flow than the lane of record.
 
 Top flow

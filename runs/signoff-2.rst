@@ -122,7 +122,7 @@ All ran on the databases of record (``make`` targets of each, default inputs), a
    * - duty distortion (``top-check-duty``)
      - pass; 1.6 to 2.6 ps at the probe for clk_wide and clk_narrow
    * - strict antenna deck (``check-antenna-strict``)
-     - **fail**; 18 markers (Ant.b from Metal3 up to TopMetal2) at four gates in two places of the lane cell, (454.5, 577 to 579) and (430.5, 1915 to 1917) um in lane coordinates, against 340 markers before the lane pin diodes. The deck reports them once in the lane cell's own coordinates, and a run on the lane's GDS alone gives the same 18. The kit's own deck and sign-off's antenna check pass these nets. The kit's deck counts a net as protected wherever a diode is on it, so they most likely carry a diode that only a higher metal joins. The nets themselves were not traced. The deck prints no ratio, so it is not known whether they stay within the 220 that may stand against the limit of 200. The fix, a diode joined at Metal1 beside each of the four gates in a lane round, was not made in this pass.
+     - **fail**; 18 markers (Ant.b from Metal3 up to TopMetal2) at four gates, against 340 markers before the lane pin diodes. The deck reports them once in the lane cell's own coordinates, and a run on the lane's GDS alone gives the same 18. The gates lie inside the kit's SRAM macros, two in u_coef_u at (454.5, 577 to 579) um and two in u_acc2 at (430.5, 1915 to 1917) um, behind input pins that the lane drives with no diode of its own on the net. The kit's own deck and sign-off's antenna check pass these nets, and the deck prints no ratio, so it is not known whether they stay within the 220 that may stand against the limit of 200. The fix, a diode joined at Metal1 beside each of those SRAM input pins in a lane round, was not made in this pass.
 
 Not run or not judged
 ---------------------

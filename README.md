@@ -7,7 +7,7 @@ Four identical hardened lanes (`sbs_lane`, five two-port SRAMs each) sit in a ro
 
 ![routed top, with the four lanes over their port slots](runs/top_routed.png)
 
-The sign-off command gives SIGNOFF PASS on the lane and on the top, and every project check passes but one: the strict antenna deck finds four gates in the lane cell that the kit's own deck passes (runs/signoff-2.rst).
+The sign-off command gives SIGNOFF PASS on the lane and on the top, and every project check passes but one: the strict antenna deck finds four gates inside the lane's SRAM macros that the kit's own deck passes (runs/signoff-2.rst).
 The design is therefore **not signed off** yet, and that miss stands in `signoff/pending`.
 
 ## Targets and measured results
@@ -33,7 +33,7 @@ Figures come from the runs at commit b8a134c (runs/signoff-2.rst, runs/lane-clos
 | clock-selection duty distortion | at most 30 ps | 1.6 to 2.6 ps | `make top-check-duty` |
 | static IR drop | 2% in a lane, 1% in the top | lane 0.42%, top 0.08% | sign-off of each level |
 | DRC, LVS, antenna, routing | clean | clean at both levels | sign-off of each level |
-| antenna, strict deck | no marker | **18 markers at four gates of the lane cell** (340 before the lane pin diodes) | `make check-antenna-strict` |
+| antenna, strict deck | no marker | **18 markers at four gates inside the lane's SRAMs** (340 before the lane pin diodes) | `make check-antenna-strict` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, run over 50 um | no violation | `make check-tm2-spacing` |
 | scan | ten chains, flushed | all ten flush (1,298 flops in each lane chain, 772 and 126 in the top's) | `make check-scan-flush` |
 | four-state reset | no control output unknown after reset | pass on RTL and on the routed netlists, wide and narrow | `make check-reset-x` |
@@ -52,7 +52,7 @@ Closed:
 
 Open:
 
-- The strict antenna deck: 18 markers at four gates in two places of the lane cell, on the lane's GDS alone and in every lane of the top. The kit's own deck passes them. It counts a net as protected wherever a diode is on it, so these nets most likely carry a diode that only a higher metal joins. The nets themselves were not traced. The fix is a diode joined at Metal1 beside each of the four gates, in a lane round.
+- The strict antenna deck: 18 markers at four gates inside the kit's SRAM macros of the lane (two in u_coef_u, two in u_acc2), behind input pins that the lane drives with no diode on the net, in every lane. The kit's own deck passes them. The fix is a diode joined at Metal1 beside each of those SRAM input pins, in a lane round.
 - `make signoff` has not yet been run from a clean checkout in one go. The databases of record were built by its own targets in order (`lane-eco`, `top-lane-views`, `top-finish`, `top-route-parasitics`, `top-eco`), and the sign-off runs and checks were then run one by one. The lane's base variant was routed before the flow's constraints got back the setup uncertainty on the SRAM clock pins (commit 78aafd0), so a clean rebuild starts the lane from a slightly stricter flow than the lane of record.
 - Surviving mutants, which no port-level test has reached yet. In the top: port B's write enable in the SRAM wrapper's read path of lane 3, one stage of the AXI-ready synchronizer without reset, `take` in the bridge's core half, and coef_req of lanes 1 and 2. In the lane: input_valid, the write guard of the read sample, the coef_rdata and spec_out_frame resets, and the collision compare, which the kit's ideal SRAM model hides.
 

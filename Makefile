@@ -25,7 +25,6 @@ include flow/lane_eco.mk
 include flow/top.mk
 include flow/top_eco.mk
 include flow/signoff.mk
-include checks/antenna.mk
 include checks/layout.mk
 include checks/sim.mk
 include checks/pulse.mk

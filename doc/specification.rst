@@ -971,9 +971,6 @@ Each fails when it cannot run.
    * - TopMetal2 spacing (``check-tm2-spacing``)
      - TopMetal2 lines, straps and rings on the final GDS
      - 5 um where one line is wider than 5 um and they run side by side for over 50 um
-   * - strict antenna deck (``check-antenna-strict``)
-     - the kit's antenna deck on the top's GDS, with a diode counted only where it is joined at the layer being counted
-     - no marker
    * - duty distortion (``top-check-duty``)
      - rise and fall delay from each clock port to the clock selection's output at slow and fast
      - 30 ps

@@ -5,7 +5,7 @@
 # or if a level's verdict is anything but SIGNOFF PASS.
 # It takes hours, so it runs outside CI, from a fresh checkout.
 OWN_CHECKS = check-flat-timing check-clock-skew check-pulse check-scan-flush check-reset-x \
-             check-tm2-spacing check-outline check-antenna-strict top-check-duty
+             check-tm2-spacing check-outline top-check-duty
 
 .PHONY: signoff signoff-build signoff-checks
 

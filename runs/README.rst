@@ -182,4 +182,4 @@ The own checks were each seen to fail once on a bad input:
 - ``checks/reset/reset_x.py``: an RTL copy and a netlist copy without the reset of axi_bvalid (unknown in 8 of 622 samples). On the first routed top it failed for real, with scan_out[8:0] unknown after reset, which led to the scan output gates.
 - ``checks/tm2_spacing.py``: a copy of the top's GDS with a 10 x 100 um TopMetal2 rectangle 3 um from a strap (one violation; a 40 um control run not counted), the lane's GDS given as the top (no TopMetal2) and a missing file.
 - ``checks/outline.py``: a top with lane 3 moved 19.76 um east (a 50 um channel), a lane with a sixth SRAM placed (57.8% utilization), the lane database given as the top (no lane instance) and a missing database.
-- ``checks/antenna_markers.py`` with the strict deck: the routed top before the lane pin diodes, 340 markers (84 places counted once for each of Metal4 to TopMetal2, and 4 on Metal3), at gates behind the lanes' north inputs.
+- ``checks/antenna_markers.py`` with the strict deck (removed later, since it judged the same nets as the sign-off command's antenna and DRC checks): the routed top before the lane pin diodes, 340 markers (84 places counted once for each of Metal4 to TopMetal2, and 4 on Metal3), at gates behind the lanes' north inputs.

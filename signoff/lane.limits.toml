@@ -44,3 +44,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at 52% utilization: (standard cells 0.514 mm2 + five SRAMs 0.481 mm2) / 0.52
+# over the core, at the stack's height of 2,071 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1945000

@@ -95,3 +95,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_spectrum_cycles"
 max = 256
+
+# Outline of four lanes at 52% utilization, 30 um channels and the port strips.
+[[goal]]
+figure = "die_area_um2"
+max = 9250000

@@ -25,6 +25,8 @@ include flow/lane_eco.mk
 include flow/top.mk
 include flow/top_eco.mk
 include flow/signoff.mk
+-include flow/handoff.mk
+-include flow/picture.mk
 include checks/layout.mk
 include checks/sim.mk
 include checks/pulse.mk

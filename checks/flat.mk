@@ -4,7 +4,7 @@
 # Both checks judge the same sessions, which run again when an input changes.
 FLAT_TOP_NETLIST ?= $(CURDIR)/build/top_eco/results/ihp-sg13g2/sbs_top/base/6_final.v
 FLAT_TOP_SPEF_DIR ?= $(CURDIR)/build/signoff/top/parasitics
-FLAT_LANE_NETLIST ?= $(CURDIR)/build/lane/results/ihp-sg13g2/sbs_lane/eco3/6_final.v
+FLAT_LANE_NETLIST ?= $(CURDIR)/build/lane/results/ihp-sg13g2/sbs_lane/record/6_final.v
 FLAT_LANE_SPEF_DIR ?= $(CURDIR)/build/signoff/lane/parasitics
 FLAT_WORK ?= $(CURDIR)/build/checks_flat
 FLAT_JOBS ?= 2

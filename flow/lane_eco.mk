@@ -1,34 +1,45 @@
 # POST-ROUTE ROUNDS ON THE LANE
-# Each round reads sign-off's extraction of the round before and writes a flow
-# variant of its own (eco1 to eco3), whose 6_1_fill.odb the flow's final steps
-# report and stream. The third round's result is the lane of record.
+# Each round extracts the routed lane as sign-off does, ends if it already
+# meets the margins, and otherwise repairs it into a flow variant of its own
+# (eco1, eco2 and so on), whose 6_1_fill.odb the flow's final steps report
+# and stream. The rounds stop at the first result that meets the margins, or
+# fail after LANE_ECO_ROUNDS. record links to the lane of record.
 LANE_VARIANT_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/sbs_lane
 LANE_ECO_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
                 WORK_HOME=$(LANE_WORK) NUM_CORES=$(LANE_CORES)
-LANE_FINAL = $(LANE_VARIANT_RESULTS)/eco3
+LANE_ECO_ROUNDS ?= 4
+LANE_ECO_SETUP_MARGIN ?= 0.05
+LANE_ECO_HOLD_MARGIN ?= 0.05
+LANE_RECORD_LINK = $(LANE_VARIANT_RESULTS)/record
 
-.PHONY: lane-eco1 lane-eco2 lane-eco3 lane-eco
+.PHONY: lane-eco lane-eco-round
 
-# $(1) round, $(2) the variant it starts from
-define lane_eco_round
-lane-eco$(1):
-	test -f $(LANE_VARIANT_RESULTS)/$(2)/6_final.odb
-	signoff run signoff/lane.toml -D lane_results=$(LANE_VARIANT_RESULTS)/$(2) --only parasitics \
-	    --out build/signoff/lane-route-$(2)
-	mkdir -p $(LANE_VARIANT_RESULTS)/eco$(1)
-	cp $(LANE_VARIANT_RESULTS)/$(2)/6_final.sdc $(LANE_VARIANT_RESULTS)/eco$(1)/6_1_fill.sdc
-	cp $(LANE_VARIANT_RESULTS)/$(2)/6_final.sdc $(LANE_VARIANT_RESULTS)/eco$(1)/6_final.sdc
-	$(LANE_ECO_ORFS) FLOW_VARIANT=eco$(1) run RUN_SCRIPT=$(CURDIR)/flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_ODB=$(LANE_VARIANT_RESULTS)/$(2)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/signoff/lane-route-$(2)/parasitics
-	test -f $(LANE_VARIANT_RESULTS)/eco$(1)/6_1_fill.odb
-	$(LANE_ECO_ORFS) FLOW_VARIANT=eco$(1) do-6_report do-gds
-endef
-
-$(eval $(call lane_eco_round,1,base))
-$(eval $(call lane_eco_round,2,eco1))
-$(eval $(call lane_eco_round,3,eco2))
+# One round: ROUND=N FROM=VARIANT
+lane-eco-round:
+	test -f $(LANE_VARIANT_RESULTS)/$(FROM)/6_final.odb
+	rm -rf $(LANE_VARIANT_RESULTS)/eco$(ROUND)
+	mkdir -p $(LANE_VARIANT_RESULTS)/eco$(ROUND)
+	cp $(LANE_VARIANT_RESULTS)/$(FROM)/6_final.sdc $(LANE_VARIANT_RESULTS)/eco$(ROUND)/6_1_fill.sdc
+	cp $(LANE_VARIANT_RESULTS)/$(FROM)/6_final.sdc $(LANE_VARIANT_RESULTS)/eco$(ROUND)/6_final.sdc
+	$(LANE_ECO_ORFS) FLOW_VARIANT=eco$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_ODB=$(LANE_VARIANT_RESULTS)/$(FROM)/6_final.odb \
+	    ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN)
+	test -f $(LANE_VARIANT_RESULTS)/eco$(ROUND)/eco_status.txt
+	if ! grep -q '^input' $(LANE_VARIANT_RESULTS)/eco$(ROUND)/eco_status.txt; then \
+	    test -f $(LANE_VARIANT_RESULTS)/eco$(ROUND)/6_1_fill.odb && \
+	    $(LANE_ECO_ORFS) FLOW_VARIANT=eco$(ROUND) do-6_report do-gds; fi
 
 lane-eco: lane-finish
-	$(MAKE) lane-eco1
-	$(MAKE) lane-eco2
-	$(MAKE) lane-eco3
+	rm -f $(LANE_RECORD_LINK)
+	source=base; record=; \
+	for round in $$(seq 1 $(LANE_ECO_ROUNDS)); do \
+	    $(MAKE) lane-eco-round ROUND=$$round FROM=$$source || exit 1; \
+	    status=$(LANE_VARIANT_RESULTS)/eco$$round/eco_status.txt; \
+	    cat $$status; \
+	    if grep -q '^input' $$status; then record=$$source; break; fi; \
+	    source=eco$$round; \
+	    if grep -q '^met' $$status; then record=$$source; break; fi; \
+	done; \
+	test -n "$$record" || { echo "lane rounds: margins not met after $(LANE_ECO_ROUNDS) rounds"; exit 1; }; \
+	ln -sfn $$record $(LANE_RECORD_LINK); \
+	echo "lane of record: $$record"

@@ -7,8 +7,8 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/con
            WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(TOP_CORES) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
 # Lane views, from a copy of the routed lane, one corner a session
-# The lane of record is the last post-route round's result.
-LANE_RECORD ?= $(CURDIR)/build/lane/results/ihp-sg13g2/sbs_lane/eco3
+# The lane of record is the post-route round that met the margins (record).
+LANE_RECORD ?= $(CURDIR)/build/lane/results/ihp-sg13g2/sbs_lane/record
 LANE_ABSTRACT_SOURCE ?= 6_final
 LANE_ABSTRACT_WORK = $(TOP_WORK)/lane_abstract
 LANE_ABSTRACT_RESULTS = $(LANE_ABSTRACT_WORK)/results/ihp-sg13g2/sbs_lane/base

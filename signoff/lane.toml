@@ -2,7 +2,7 @@ include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
 [vars]
-lane_results = "build/lane/results/ihp-sg13g2/sbs_lane/eco3"
+lane_results = "build/lane/results/ihp-sg13g2/sbs_lane/record"
 
 [files]
 synth = "build/lane/results/ihp-sg13g2/sbs_lane/base/1_2_yosys.v"

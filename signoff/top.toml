@@ -5,7 +5,7 @@ patience = 4
 [vars]
 lane_views = "build/top/lane_views"
 top_results = "build/top_eco/results/ihp-sg13g2/sbs_top/base"
-lane_gds = "build/lane/results/ihp-sg13g2/sbs_lane/eco3/6_final.gds"
+lane_gds = "build/lane/results/ihp-sg13g2/sbs_lane/record/6_final.gds"
 
 [files]
 synth = "build/top/results/ihp-sg13g2/sbs_top/base/1_2_yosys.v"

@@ -62,6 +62,8 @@ export TAPCELL_TCL = $(LANE_FLOW)/tapcell.tcl
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 export MAKE_TRACKS = $(COMMON_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
+# Estimates at each corner with the capacitance factor of sign-off's extraction
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/scan_replace.tcl
 

@@ -1,27 +1,30 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # LIBRARIES AND DATABASE
-# The routed lane is read with its filler, since it is the database that the
-# sign-off parasitics were extracted from, net for net.
+# The routed lane is read with its filler, as sign-off reads it.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# PARASITICS AND CONSTRAINTS
-read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+# PARASITICS
+# The routed lane is extracted here as sign-off extracts it, so the round
+# judges and repairs on the same figures that sign-off will read.
+source $::env(COMMON_FLOW_DIR)/layer_rc.tcl
+source $::env(COMMON_FLOW_DIR)/extract.tcl
+extract_corners $::env(RESULTS_DIR)/6_0_eco_input
+
+# CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
 
 # The flow's extra hold uncertainty on the SRAM clock pins stands in for the
-# gap between its estimate and extraction. With sign-off's parasitics read,
-# the clock's own 50 ps applies again.
+# gap between its estimate and extraction. With the database extracted, the
+# clock's own 50 ps applies again.
 foreach sram {u_coef_u u_coef_l u_acc0 u_acc1 u_acc2} {
   set_clock_uncertainty -hold 0.05 [get_pins $sram/u_macro/A_CLK]
   set_clock_uncertainty -hold 0.05 [get_pins $sram/u_macro/B_CLK]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 proc report_lane {} {
   report_checks -path_delay max -format end -group_path_count 5
@@ -31,6 +34,28 @@ proc report_lane {} {
   report_check_types -max_capacitance -max_slew -max_fanout -violators
 }
 report_lane
+
+# The round ends where the lane already meets the margins. Hold is held 50 ps
+# clear, since flat timing across the top reads a few ps worse inside a lane.
+proc lane_figures {} {
+  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+}
+proc lane_meets {figures} {
+  lassign $figures setup hold electrical
+  expr {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $electrical == 0}
+}
+proc write_status {verdict figures} {
+  set status [open $::env(RESULTS_DIR)/eco_status.txt w]
+  puts $status "$verdict setup [lindex $figures 0] hold [lindex $figures 1] electrical [lindex $figures 2]"
+  close $status
+  puts "ECO status: $verdict $figures"
+}
+set input_figures [lane_figures]
+if {[lane_meets $input_figures]} {
+  write_status input $input_figures
+  exit
+}
 
 # REPAIR
 remove_fillers
@@ -60,7 +85,7 @@ mend_electrical
 # Rerouting moved slack by up to 0.15 ns between rounds, so setup is repaired
 # with that margin.
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -sequence "sizeup,swap" -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) + 0.03}] -setup_margin 0.0
 
 # LEGALIZATION
 # Cells that kept their master are locked, so only new and resized cells move.
@@ -125,5 +150,12 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-report_lane
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# RESULT
+# The repaired lane is extracted again, so the status is the one that
+# sign-off will find.
+extract_corners $::env(RESULTS_DIR)/6_0_eco_output
+report_lane
+set output_figures [lane_figures]
+write_status [expr {[lane_meets $output_figures] ? "met" : "short"}] $output_figures

@@ -30,7 +30,7 @@ export SDC_FILE = $(TOP_SDC)
 export LANE_VIEWS ?= $(WORK_HOME)/lane_views
 export LANE_LEF = $(LANE_VIEWS)/sbs_lane.lef
 export ADDITIONAL_LEFS = $(LANE_LEF)
-LANE_GDS ?= $(TOP_ROOT)/build/lane/results/ihp-sg13g2/sbs_lane/eco3/6_final.gds
+LANE_GDS ?= $(TOP_ROOT)/build/lane/results/ihp-sg13g2/sbs_lane/record/6_final.gds
 export ADDITIONAL_GDS = $(LANE_GDS)
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/sbs_lane_typ.lib
 
@@ -69,6 +69,8 @@ export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export MAKE_TRACKS = $(COMMON_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
+# Estimates at each corner with the capacitance factor of sign-off's extraction
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_start.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_replace.tcl

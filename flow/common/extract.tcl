@@ -22,3 +22,14 @@ proc extract_corners {base} {
     read_spef -corner $corner ${base}_$corner.spef
   }
 }
+
+# Reads what extract_corners wrote. A session that routes reads its input
+# this way, from an extraction in a session of its own: after
+# extract_parasitics, detailed routing stopped at wires that the extraction
+# had left (DRT-1010).
+proc read_corners {base} {
+  foreach corner [sta::scenes] {
+    if {![file readable ${base}_$corner.spef]} { error "read_corners: no ${base}_$corner.spef" }
+    read_spef -corner $corner ${base}_$corner.spef
+  }
+}

@@ -7,11 +7,11 @@ read_db $::env(ECO_ODB)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
-# The routed lane is extracted here as sign-off extracts it, so the round
-# judges and repairs on the same figures that sign-off will read.
+# The routed lane was extracted as sign-off extracts it (extract_db.tcl), so
+# the round judges and repairs on the figures that sign-off will read.
 source $::env(COMMON_FLOW_DIR)/layer_rc.tcl
 source $::env(COMMON_FLOW_DIR)/extract.tcl
-extract_corners $::env(RESULTS_DIR)/6_0_eco_input
+read_corners $::env(RESULTS_DIR)/6_0_eco_input
 
 # CONSTRAINTS
 set ::clock_tree_built 1

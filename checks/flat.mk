@@ -2,7 +2,7 @@
 # One OpenSTA session for each mode and corner reads the top's and the lane's
 # final netlists with their SPEFs, so the four lanes are timed as netlists.
 # Both checks judge the same sessions, which run again when an input changes.
-FLAT_TOP_NETLIST ?= $(CURDIR)/build/top_eco/results/ihp-sg13g2/sbs_top/base/6_final.v
+FLAT_TOP_NETLIST ?= $(CURDIR)/build/top_eco/results/ihp-sg13g2/sbs_top/record/6_final.v
 FLAT_TOP_SPEF_DIR ?= $(CURDIR)/build/signoff/top/parasitics
 FLAT_LANE_NETLIST ?= $(CURDIR)/build/lane/results/ihp-sg13g2/sbs_lane/record/6_final.v
 FLAT_LANE_SPEF_DIR ?= $(CURDIR)/build/signoff/lane/parasitics

@@ -355,7 +355,10 @@ def command_timing(arguments):
         elif unconstrained[0]:
             names = " ".join(record[0] for record in records_of(result, "unconstrained_endpoint")[:5])
             failures.append(f"{mode} {corner}: {unconstrained[0]} unconstrained endpoints ({names})")
-        references = ", ".join(pin for clock, pin in records_of(result, "reference"))
+        references = ", ".join(f"{pin} ({count} registers, mean {mean} ns)"
+                               for clock, pin, count, mean in records_of(result, "reference"))
+        if not records_of(result, "reference"):
+            failures.append(f"{mode} {corner}: no port budget reference recorded")
         print(f"{mode:<7}{corner:<17}{len(annotated):>16}{bare:>24}"
               f"{unconstrained[0] if unconstrained else '?':>14}{bounded:>13}  {references}")
 

@@ -67,34 +67,52 @@ foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $::env(FLAT_CORNER)
   set ::$name $value
   set ::env($name) $value
 }
-# The top's sign-off takes each port budget from the mean arrival at the top's
-# own registers, since the lanes are blocks there. Here the lanes are netlists,
-# so after each sourcing of the sign-off command's SDC procedures their
-# register list is narrowed to the top's registers again. Without this the
-# reference moved into a lane, and port hold missed by up to 0.27 ns in flat
-# timing where the top's sign-off met it.
-proc top_registers_only {command code result operation} {
-  if {[lindex $command 0] ne "source" || [file tail [lindex $command end]] ne "sdc.tcl"} return
-  if {[info commands ::clock_arrival::all_latencies] ne ""} { rename ::clock_arrival::all_latencies "" }
-  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
-  proc ::clock_arrival::latencies {{skip {}}} {
-    set found {}
-    dict for {clock pins} [all_latencies $skip] {
-      dict for {pin corners} $pins {
-        if {![string match u_lane* [sta::get_full_name $pin]]} { dict set found $clock $pin $corners }
-      }
+# PORT BUDGET REFERENCE
+# The top's sign-off times the lanes as blocks, so the mean clock arrival that
+# sets every port budget is the mean over the top's own registers (the port
+# registers, the distribution, the sequencer, the AXI registers and the
+# bridge). Here the lanes are netlists, and a mean over every register moved
+# the reference into a lane, where port hold missed by up to 0.27 ns that the
+# top's sign-off met. So the constraints take the reference from this proc
+# where it exists: the top register whose rising clock arrival, midway between
+# early and late at this session's corner, lies nearest that mean.
+proc clock_latency {pin clock_name} {
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne $clock_name} continue
+      lappend times [$path arrival]
     }
-    return $found
+    $paths finish
   }
+  if {![llength $times]} { return "" }
+  expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
 }
-trace add execution source leave top_registers_only
+
+proc port_reference {clock_name} {
+  foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+  sta::worst_slack_cmd max
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    if {[lane_of [get_full_name $pin]] ne ""} continue
+    set latency [clock_latency $pin $clock_name]
+    if {$latency ne ""} { lappend latencies [list $latency [get_full_name $pin]] }
+  }
+  if {![llength $latencies]} { error "port_reference: $clock_name reaches no register of the top" }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $latencies { lindex $entry 0 }]] / [llength $latencies]}]
+  set nearest [lindex [lsort -real -index 0 [lmap entry $latencies {
+    list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]
+  }]] 0 1]
+  record reference $clock_name $nearest [llength $latencies] [ns $mean]
+  return [list -clock $clock_name -reference_pin [get_pins $nearest]]
+}
 source $::env(FLAT_SDC)
-trace remove execution source leave top_registers_only
 foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-foreach key [array names ::clock_arrival::chosen] { record reference {*}[split $key ,] }
 
 # Reading the SPEFs again drops the reduced nets that the arrival queries in
 # the constraints left behind, so port loads set afterwards count. The top's

@@ -1,7 +1,7 @@
 # CHECKS ON THE FINAL LAYOUT
 # Both read the lane of record and the top of record. Either fails when an
 # input is missing, a tool stops, or the run outlasts the time-out.
-CHECK_TOP_RESULTS ?= $(CURDIR)/build/top_eco/results/ihp-sg13g2/sbs_top/base
+CHECK_TOP_RESULTS ?= $(CURDIR)/build/top_eco/results/ihp-sg13g2/sbs_top/record
 CHECK_LANE_RESULTS ?= $(CURDIR)/build/lane/results/ihp-sg13g2/sbs_lane/record
 CHECK_TOP_GDS ?= $(CHECK_TOP_RESULTS)/6_final.gds
 CHECK_LANE_GDS ?= $(CHECK_LANE_RESULTS)/6_final.gds

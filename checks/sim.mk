@@ -1,4 +1,4 @@
-CHECKS_TOP_NETLIST ?= $(CURDIR)/build/top_eco/results/ihp-sg13g2/sbs_top/base/6_final.v
+CHECKS_TOP_NETLIST ?= $(CURDIR)/build/top_eco/results/ihp-sg13g2/sbs_top/record/6_final.v
 CHECKS_LANE_NETLIST ?= $(CURDIR)/build/lane/results/ihp-sg13g2/sbs_lane/record/6_final.v
 CHECKS_RTL ?= $(CURDIR)/rtl
 CHECKS_CELL_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v

@@ -48,7 +48,14 @@ set_false_path -hold -from [get_ports clk_sel]
 
 # SPECTRAL PORT
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival $core_clock]
+# Flat timing of the whole block, where the lanes are netlists, gives its own
+# reference over the top's registers (port_reference in its script), as the
+# top's sign-off takes it with the lanes as blocks.
+proc port_budget_reference {clock} {
+  if {[info commands ::port_reference] ne ""} { return [::port_reference $clock] }
+  return [at_mean_arrival $clock]
+}
+set core_outside [port_budget_reference $core_clock]
 set spectral_budget [expr {$spectral_share * $core_period}]
 set_input_delay {*}$core_outside -max $spectral_budget $spectral_inputs
 set_input_delay {*}$core_outside -min 0.0 $spectral_inputs
@@ -56,7 +63,7 @@ set_output_delay {*}$core_outside -max $spectral_budget $spectral_outputs
 set_output_delay {*}$core_outside -min 0.0 $spectral_outputs
 
 # AXI PORT
-set axi_outside [at_mean_arrival $axi_clock]
+set axi_outside [port_budget_reference $axi_clock]
 set axi_budget [expr {$axi_share * $axi_period}]
 set_input_delay {*}$axi_outside -max $axi_budget $axi_inputs
 set_input_delay {*}$axi_outside -min 0.0 $axi_inputs

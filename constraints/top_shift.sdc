@@ -23,8 +23,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_scan clk_wide clk_narrow}]
 # Test mode selects clk_scan for clk_core and for the AXI domain, and bypasses
 # the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Shift: every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is left free, as in the lane, so shift, capture and the
+# enable's own paths are all timed at the scan clock. In capture the bridge's
+# two halves run on clk_scan, so their crossings are timed as synchronous
+# paths here.
 
 source [file join [file dirname [info script]] top_common.tcl]
 

@@ -171,6 +171,7 @@ Update multipliers and parity
 -----------------------------
 
 With ``UPDATE_MULTIPLIERS`` = 2 each lane has two complex multipliers for the step, and both coefficients of a bin are updated in every enabled update.
+The lane is built with 2, and section Size gives the reasons.
 
 With ``UPDATE_MULTIPLIERS`` = 1 a lane has one complex multiplier, shared through a multiplexer.
 A parity bit then chooses cu (parity 0) or cl (parity 1), and the other pair of sums is not used.
@@ -483,7 +484,7 @@ The modes are set at the pins:
 
 - wide: ``clk_sel`` = 0, ``test_mode`` = 0
 - narrow: ``clk_sel`` = 1, ``test_mode`` = 0
-- shift: ``test_mode`` = 1, ``scan_en`` = 1
+- shift: ``test_mode`` = 1, with ``scan_en`` free, so that both shift and capture are timed at clk_scan
 
 All three modes are timed on one layout.
 The testbench uses the same periods (clk_wide 7.2727 ns, clk_narrow 10 ns, clk_axi 14.5454 ns, clk_scan 40 ns).
@@ -540,6 +541,10 @@ Each is asserted asynchronously at any time and released through a two-flop sync
 Both may be asserted together.
 In ``test_mode`` the synchronizer outputs follow the raw pins, so scan can control the resets.
 The synchronizers of the clock selection and the reset synchronizers are not scanned.
+
+Both levels time the shift mode with ``scan_en`` free, so a capture cycle at clk_scan is timed as well as the shift.
+At the top this includes the bridge's crossings, since in test mode both halves of the bridge run on clk_scan.
+Their hold is checked there as on any synchronous path, with the clk_axi and clk_core trees each behind its test multiplexer.
 Each of the top's ten scan outputs passes an AND gate with ``test_mode``, so it is low outside test mode, as the RTL declares.
 Without the gate a chain's last flop, which has no reset, would leave the port unknown after reset until the flop is first written, and the four-state reset simulation showed exactly that on the first routed top.
 
@@ -667,12 +672,12 @@ Partitions and floorplan
 ========================
 
 The design has two levels.
-The lane (``sbs_lane``) is hardened once and placed four times (``u_lane0`` to ``u_lane3``) in a row along the spectral edge, with channels of 30 um (at most 40 um).
+The lane (``sbs_lane``) is hardened once and placed four times (``u_lane0`` to ``u_lane3``) in a row along the spectral edge, with channels of 30 um (at most 40 um, 30.24 um as built).
 Each lane sits right above its own port slot, so no spectral data crosses the die.
 The top (``sbs_top``) holds two strips:
 
-- the south strip, about 160 um, with the port registers, the distribution and the sequencer
-- the north strip, about 100 um, with the clock selection, the AXI port and the bridge
+- the south strip, about 160 um (162.54 um as built), with the port registers, the distribution and the sequencer
+- the north strip, about 100 um (102.06 um as built), with the clock selection, the AXI port and the bridge
 
 Lane
 ----
@@ -686,29 +691,154 @@ From south to north:
 
    * - from south
      - contents
-   * - band A, 522 um
+   * - band A, 521.64 um
      - spectral ports, input and output registers, sideband multipliers, the coefficient clear
    * - coef_u, R0
      - pins face band A
    * - coef_l, MX
      - back to back with coef_u, pins face band B
-   * - band B, 601 um
+   * - band B, 601.02 um
      - LMS step, coef_l read registers, accumulator logic of acc_0
    * - acc_0, R0
      - pins face band B
    * - acc_1, MX
      - pins face band C
-   * - band C, 163 um
+   * - band C, 162.54 um
      - accumulator logic of acc_1 and acc_2, the coefficient port
    * - acc_2, R0
      - pins face band C
+   * - north band, 67.15 um
+     - the remaining height, with the coefficient port's access registers under the north pins
 
-The bands are sized by the cell area of the modules that each one holds.
+The bands are sized by the cell area of the modules that each one holds, and the heights above are those that the floorplan script derived from the synthesis of the lane of record.
 The LMS step sits in band B because it reads the accumulator records and writes coef_l, and in band A it stretched across the coefficient pair and overflowed the corridors.
 Corridors of 100 um beside the macros carry the signals between the bands and are kept free of cells by placement blockages.
 With 70 um, about 350 nets crossing the coefficient pair overflowed global routing.
 With 80 um the lane routed, but came out 2,166 um tall and made the die 1.49:1, so the corridors were widened to 100 um, which makes the lane shorter and the die about 1.6:1.
 The lane has the spectral slot and the shared controls on its south edge, and ``clk_core``, ``rst_core_n``, the coefficient port, ``ready`` and the scan ports at the middle of its north edge.
+
+Size
+----
+
+The requirements estimate the lane at 18,000 cells and the top at 10,000, and accept one or two update multipliers per lane with two planned.
+The limits lock twice each estimate (36,000 and 20,000), because synthesis settings alone move the count by half.
+As built, the lane has 31,720 cells at synthesis and 38,444 after placement, tree and repair, and the top has 2,718 at synthesis and 5,227 placed.
+Sign-off's size check counts the cells without buffers and ties, 30,124 in the lane and 2,509 in the top, and passes both against its bars of 54,000 and 30,000 for the locked 36,000 and 20,000 (run record Sign-off of both levels, second pass).
+The lane's count stands far above the estimate because the flow's area script maps for delay.
+In the first trial a stand-alone Yosys mapping without the flow's area script counted 18,744 cells with two multipliers and 14,116 with one (run record Lane: first synthesis to first GDS), and the estimate compares with those.
+
+The tables give each unit at synthesis, from Yosys ``stat`` on the synthesized netlists of the lane and the top of record, with areas from the kit's typical Liberty.
+
+.. list-table:: Lane units at synthesis
+   :header-rows: 1
+   :widths: 46 14 18 22
+
+   * - unit
+     - cells
+     - area (um²)
+     - share of cell area
+   * - sideband former, two complex multipliers (``u_former.u_upper_product``, ``u_lower_product``)
+     - 12,768
+     - 134,159
+     - 33.3%
+   * - sideband former without its multipliers (``u_former``)
+     - 646
+     - 7,043
+     - 1.7%
+   * - LMS step, two complex multipliers (``u_update.g_path[0:1].u_product``)
+     - 11,410
+     - 123,798
+     - 30.7%
+   * - LMS step without its multipliers (``u_update``: old coefficient delay line, shift, subtract)
+     - 3,286
+     - 56,706
+     - 14.1%
+   * - accumulator update (``u_accumulate``)
+     - 1,944
+     - 32,465
+     - 8.1%
+   * - lane level (input register, bin counter, delay lines, write forwarding)
+     - 573
+     - 22,744
+     - 5.6%
+   * - SRAM wrappers, five (read data registers and ties)
+     - 335
+     - 15,785
+     - 3.9%
+   * - coefficient port (``u_coefficient_port``)
+     - 712
+     - 9,419
+     - 2.3%
+   * - coefficient clear (``u_clear``)
+     - 46
+     - 757
+     - 0.2%
+   * - standard cells
+     - 31,720
+     - 402,875
+     - 100%
+   * - SRAM macros
+     - 5
+     - 481,333
+     -
+
+The four complex multipliers take 24,178 cells (76%) and 257,956 um² (64%) of the lane's standard cells.
+
+.. list-table:: Top units at synthesis, lanes not counted
+   :header-rows: 1
+   :widths: 46 14 18 22
+
+   * - unit
+     - cells
+     - area (um²)
+     - share of cell area
+   * - lane distribution, four (``u_lane_distribution0`` to ``3``)
+     - 316
+     - 14,980
+     - 24.2%
+   * - spectral port registers (``u_spectral_port``)
+     - 262
+     - 12,793
+     - 20.7%
+   * - bridge, core half (``u_bridge_core``)
+     - 755
+     - 11,587
+     - 18.8%
+   * - Walsh and update sequencer (``u_walsh_sequencer``)
+     - 654
+     - 9,760
+     - 15.8%
+   * - AXI register port (``u_axi_regs``)
+     - 508
+     - 6,675
+     - 10.8%
+   * - bridge, AXI half (``u_bridge_axi``)
+     - 185
+     - 5,080
+     - 8.2%
+   * - clock selection (``u_clock_select``)
+     - 21
+     - 588
+     - 1.0%
+   * - reset synchronizers, two
+     - 14
+     - 290
+     - 0.5%
+   * - top level ties and buffers
+     - 3
+     - 22
+     - 0.0%
+   * - standard cells
+     - 2,718
+     - 61,775
+     - 100%
+
+We keep ``UPDATE_MULTIPLIERS`` = 2, as planned:
+
+- With one multiplier each coefficient steps only in every other Walsh cycle (cu with parity 0, cl with parity 1) and half of the accumulated sums go unused, so a coefficient needs twice as many spectra to converge at the same step.
+- One multiplier would save one of the LMS step's two, about 5,700 cells and 62,000 um² (15% of the lane's cell area), less the multiplexer that shares the other.
+  That would not bring the lane near the 18,000 of the estimate.
+- With two, the lane passes sign-off's size check, its outline gives the die 1.62:1 and it meets timing at sign-off (setup +0.193 ns, hold +0.052 ns, run record Sign-off of both levels, second pass).
 
 Outline
 -------
@@ -721,15 +851,20 @@ The height follows from the area::
     H_lane = A_lane / W_lane
 
 With the estimate of 0.38 mm² of standard cells (scan, clock tree and repair included) and 0.481 mm² of SRAM, A_lane is 1.66 mm² and H_lane is about 1,950 um.
-The three bands and five macros take 1,735 um of that height, and the rest goes to the macro halos.
+In the estimate the three bands and five macros took 1,735 um of that height, and the rest went to the macro halos.
+
+As built, the floorplan script takes the 402,875 um² of standard cells at synthesis, adds 39,888 um² for the larger scan twins of 2,748 flops and multiplies by 1.10 for the tree and repair.
+That gives 0.487 mm² of standard cells and a core of 1,862,255 um² at 52%.
+With the core 902.88 um wide, it is 2,063.88 um tall, and the lane is 912.48 x 2,071.44 um.
+Of the core height the three bands take 1,285.20 um, the five macros 684.85 um and the north band 67.15 um, and the remaining 26.68 um go to the gaps between macros placed back to back and to the row grid.
 
 The die follows from the lanes and the strips::
 
-    W_die = 4 x W_lane + 3 x 30 um + 110 um
-    H_die = H_lane + 160 um + 100 um + 40 um
+    W_die = 4 x W_lane + 3 x W_channel + 2 x W_end + 2 x 9.60 um
+    H_die = H_lane + H_south + H_north + 2 x 11.34 um
 
-The 110 um across and the 40 um up and down are the die's edge margins.
-With the estimate this gives 3,600 x 2,250 um, about 1.6:1.
+The plan took 30 um channels and 110 um across and 40 um up and down for the end gaps and the edge margins, which gives 3,600 x 2,250 um (about 1.6:1) with the estimate.
+As built, the channels and end gaps are 30.24 um, the strips 162.54 um and 102.06 um, and the core sits 9.60 um inside the die edge across and 11.34 um up and down, so the die is 3,820.32 x 2,358.72 um (1.62:1).
 A lane only 12% larger (1.86 mm²) would no longer fit this die, so the floorplan script derives both outlines from the measured area, and the locked cell setting stays at twice the estimate.
 
 .. list-table:: Lane and die outline
@@ -759,7 +894,13 @@ A lane only 12% larger (1.86 mm²) would no longer fit this die, so the floorpla
      - 0.481 mm²
      - 1.86 mm²
      - 912.48 x 2,071.44 um
-     - see runs/README.rst
+     - 3,820.32 x 2,358.72 um (1.62:1)
+   * - routed lane of record (lane sign-off in the run record Sign-off of both levels, second pass)
+     - 0.514 mm² (38,444 cells placed)
+     - 0.481 mm²
+     - 1.86 mm² core, 53.4% used
+     - 912.48 x 2,071.44 um
+     - 3,820.32 x 2,358.72 um (1.62:1)
 
 Pins
 ----
@@ -777,7 +918,7 @@ clk_core runs along the north strip to the four lane clock pins on their north e
 A lane's tree reaches band A after about 2 mm, about the same route as the port registers' branch, so the two arrive close together.
 A lane clock pin on the south edge would send the clock down the die and back up, about 5.5 mm, and break the insertion limit.
 After the tree, delay buffers in front of the north tap and the channel driver bring the top's registers into the window in which the lane's registers see the clock, as the lane's timing views give it.
-The routed south branch came out slower than that estimate, so the ECO on the routed top reads sign-off's extraction and takes delay buffers out again where that widens the margin to the window (one of eight in the south branch of the current layout).
+The routed south branch came out slower than that estimate, so the ECO on the routed top extracts it as sign-off does and takes delay buffers out again where that widens the margin to the window (one of eight in the south branch of the layout of commit b8a134c).
 
 
 Power
@@ -827,6 +968,10 @@ Chains never mix clock domains, and in shift mode both domains run on clk_scan.
 
 The synchronizers of the clock selection and the reset synchronizers are not scanned.
 
+Both levels time the shift mode with ``scan_en`` free, so a capture cycle at clk_scan is timed as well as the shift.
+At the top this includes the bridge's crossings, since in test mode both halves of the bridge run on clk_scan.
+Their hold is checked there as on any synchronous path, with the clk_axi and clk_core trees each behind its test multiplexer.
+
 
 Budgets
 =======
@@ -858,7 +1003,7 @@ Budgets
    * - static IR drop
      - 2% in a lane plus 1% in the top
    * - cells
-     - lane 18,000 and top 10,000 estimated, locked at twice each (36,000 and 20,000) because synthesis settings alone move the count by half
+     - lane 18,000 and top 10,000 estimated, locked at twice each (36,000 and 20,000) because synthesis settings alone move the count by half, built at 31,720 and 2,718 at synthesis (section Size)
 
 The signoff corners are slow (1.08 V, 125 C) for setup and hold, and fast for hold.
 
@@ -951,7 +1096,7 @@ Each fails when it cannot run.
      - check
      - limit
    * - flat timing (``check-flat-timing``)
-     - links the top's and the lane's final netlists, reads each level's sign-off extraction (the lanes by ``-path``) and times the flat design with the sign-off constraints in wide, narrow and shift at the slow and fast corners, one session a mode and corner
+     - links the top's and the lane's final netlists, reads each level's sign-off extraction (the lanes by ``-path``) and times the flat design with the sign-off constraints in wide, narrow and shift at the slow and fast corners, one session a mode and corner. The port budgets count from the top register nearest the mean clock arrival over the top's own registers, as in the top's sign-off, where the lanes are blocks
      - setup at slow, hold at slow and fast, no unannotated net
    * - insertion delay and skew (``check-clock-skew``)
      - from those sessions, the late arrival of clk_core at every register and SRAM clock pin of the four lanes and at the spectral port registers, from clk_wide in wide mode and clk_narrow in narrow mode

@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 lane_views = "build/top/lane_views"
-top_results = "build/top_eco/results/ihp-sg13g2/sbs_top/base"
+top_results = "build/top_eco/results/ihp-sg13g2/sbs_top/record"
 lane_gds = "build/lane/results/ihp-sg13g2/sbs_lane/record/6_final.gds"
 
 [files]

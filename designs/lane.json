@@ -60,7 +60,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=latency"
     ],
     "instance": "dut.u_lane0"
   },

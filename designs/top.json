@@ -82,7 +82,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=latency"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1067,6 +1067,8 @@ It does not override parameters or reach inside the design, and all its runs tog
      - Both resets at their minimum lengths, together and overlapping, from a random start state.
    * - ``test=saturation``
      - sat8 at both limits, -128 inputs, accumulator sums at their limit, sat16 in the LMS step with step 0, rounding at half.
+   * - ``test=latency``
+     - In test mode, where clk_axi is clk_core, coefficient writes of zero swept over the distances around the bin that port A reads, in every lane and sideband: exactly one write of each sweep, the one that meets port A, answers one cycle late. Every AXI response pin during ``rst_axi_n`` and ``spec_out`` during ``rst_core_n`` are checked to be 0.
 
 RTL freeze
 ----------

@@ -29,7 +29,7 @@ AXI_READY_TICKS = 64              # AXI reset assertion to the resent bundle, wi
 
 OP_WRITE, OP_READ, OP_WRITE_READ, OP_RESET_CORE, OP_RESET_AXI, OP_CLK_SEL, OP_CUT_CHECK, \
     OP_SWEEP_CORE, OP_SWEEP_AXI, OP_RANDOM_RESET, OP_POLL_READY, OP_END, OP_ACCESS_RESET_AXI, \
-    OP_TEST_MODE = range(1, 15)
+    OP_TEST_MODE, OP_WRITE_SWEEP = range(1, 16)
 
 F_ALT_RESP = 1 << 2
 F_ALT_DATA = 1 << 3
@@ -1352,6 +1352,31 @@ def reset_both(um):
     return run
 
 
+def latency(um):
+    run = Run("latency", seed=1212, update_multipliers=um)
+    source = Source(run.rng, sigma=10.0, tone=30.0)
+    begin(run, control_word(0, 3))
+    run.spectra(source, 2)
+    run.idle(24)
+    entry = run.now
+    ready = run.test_mode_at(entry)
+    run.idle_until(ready + READY_SPREAD[1] + 8)
+    scan = run.spectra(source, 10)
+    run.idle(24)
+
+    # Writes of zero around the bin that port A reads, one sweep per lane and sideband. The sweeps run in test
+    # mode, where clk_axi is clk_core, so the one-cycle wait of the write that meets port A shows at the AXI
+    # port. Calibration is off and the clear left every coefficient at zero, so the stream stays as modelled.
+    tick = scan[0] + 20
+    sweeps = [(0, "u", 0, 15), (0, "l", 0, 15)] + [(lane, side, 2, 10) for lane in (1, 2, 3) for side in "ul"]
+    for lane, side, lo, hi in sweeps:
+        length = 24 * (hi - lo + 1)
+        run.ops.append(Op(OP_WRITE_SWEEP, tick, addr=coef_address(side, lane), param=lo, param2=hi, kind="none",
+                          deadline=tick + length))
+        tick += length + 10
+    return run
+
+
 SATURATED = (0x7FFF7FFF, 0x80008000, 0x7FFF8000, 0x80007FFF, 0x00007FFF, 0x80000000, 0x40000000, 0xC000C000)
 
 
@@ -1390,7 +1415,7 @@ def saturation(um):
 # MAIN
 
 RUNS = ("workload", "narrow", "switch", "switch_update", "resync", "axi", "collide", "reset_core", "reset_axi",
-        "reset_both", "saturation")
+        "reset_both", "saturation", "latency")
 
 
 def generate(name, um):

@@ -3,10 +3,8 @@
 module tb_top;
 
   // LIMITS
-  localparam int MAX_TICKS = 65536;
-  localparam int MAX_OPS = 512;
-  localparam int MAX_ALTERNATES = 4096;
   localparam int MAX_CUT_READS = 512;
+  localparam int MAX_SWEEP = 64;
   localparam int MAX_ERRORS = 8;
 
   // OPERATION CODES
@@ -24,6 +22,7 @@ module tb_top;
   localparam int OP_END = 12;
   localparam int OP_ACCESS_RESET_AXI = 13;
   localparam int OP_TEST_MODE = 14;
+  localparam int OP_WRITE_SWEEP = 15;
 
   // BENCH CLOCK OF THE STREAM
   localparam int SOURCE_WIDE = 0;
@@ -35,121 +34,30 @@ module tb_top;
   localparam logic [13:0] ADDR_CONTROL = 14'h2000;
   localparam logic [13:0] ADDR_BRIDGE_STATUS = 14'h2010;
 
-  // PINS
-  logic         clk_wide = 1'b0;
-  logic         clk_narrow = 1'b0;
-  logic         clk_axi = 1'b0;
-  logic         clk_scan = 1'b0;
-  logic         clk_sel = 1'b0;
-  logic         rst_core_n = 1'b0;
-  logic         rst_axi_n = 1'b0;
-  logic         test_mode = 1'b0;
-  logic         scan_en = 1'b0;
-  logic [9:0]   scan_in = '0;
-  logic [9:0]   scan_out;
-  logic [127:0] spec_in_data = '0;
-  logic         spec_in_frame = 1'b0;
-  logic [1:0]   spec_in_walsh = '0;
-  logic [127:0] spec_out_data;
-  logic         spec_out_frame;
-  logic [13:0]  axi_awaddr = '0;
-  logic         axi_awvalid = 1'b0;
-  logic         axi_awready;
-  logic [31:0]  axi_wdata = '0;
-  logic [3:0]   axi_wstrb = '0;
-  logic         axi_wvalid = 1'b0;
-  logic         axi_wready;
-  logic [1:0]   axi_bresp;
-  logic         axi_bvalid;
-  logic         axi_bready = 1'b0;
-  logic [13:0]  axi_araddr = '0;
-  logic         axi_arvalid = 1'b0;
-  logic         axi_arready;
-  logic [31:0]  axi_rdata;
-  logic [1:0]   axi_rresp;
-  logic         axi_rvalid;
-  logic         axi_rready = 1'b0;
+  `include "tb/sbs_bench.svh"
 
-  sbs_top dut (
-    .clk_wide       (clk_wide),
-    .clk_narrow     (clk_narrow),
-    .clk_axi        (clk_axi),
-    .clk_scan       (clk_scan),
-    .clk_sel        (clk_sel),
-    .rst_core_n     (rst_core_n),
-    .rst_axi_n      (rst_axi_n),
-    .test_mode      (test_mode),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out),
-    .spec_in_data   (spec_in_data),
-    .spec_in_frame  (spec_in_frame),
-    .spec_in_walsh  (spec_in_walsh),
-    .spec_out_data  (spec_out_data),
-    .spec_out_frame (spec_out_frame),
-    .axi_awaddr     (axi_awaddr),
-    .axi_awvalid    (axi_awvalid),
-    .axi_awready    (axi_awready),
-    .axi_wdata      (axi_wdata),
-    .axi_wstrb      (axi_wstrb),
-    .axi_wvalid     (axi_wvalid),
-    .axi_wready     (axi_wready),
-    .axi_bresp      (axi_bresp),
-    .axi_bvalid     (axi_bvalid),
-    .axi_bready     (axi_bready),
-    .axi_araddr     (axi_araddr),
-    .axi_arvalid    (axi_arvalid),
-    .axi_arready    (axi_arready),
-    .axi_rdata      (axi_rdata),
-    .axi_rresp      (axi_rresp),
-    .axi_rvalid     (axi_rvalid),
-    .axi_rready     (axi_rready)
-  );
-
-  // VECTORS
-  logic [135:0] stream_mem [MAX_TICKS];
-  logic [135:0] expect_mem [MAX_TICKS];
-  logic [71:0]  alternate_mem [MAX_ALTERNATES];
-  logic [383:0] op_mem [MAX_OPS];
-  logic [31:0]  config_mem [16];
-  logic [31:0]  alternate_value [longint];
-
+  // RUN SETTINGS
+  logic [31:0] alternate_value [longint];
   string  test_name;
-  real    wide_period = 7.2727;
-  real    axi_quarter;
-  int     total_ticks;
-  int     op_count;
-  int     alternate_count;
-  bit     axi_free;
   bit     print_figure;
-  int     release_tick;
   int     seed;
   int     scan_ticks;
-  bit     loaded = 1'b0;
-  bit     trace = 1'b0;
 
   // BENCH STATE
-  int     tick = -1;
   int     next_tick = -1;
   int     bench_sel = SOURCE_WIDE;
   bit     switch_pending = 1'b0;
   int     switch_at;
   bit     switch_value;
-  event   tick_event;
   int     errors = 0;
   int     checked_words = 0;
   int     last_out_frame = -1;
+  int     last_in_frame = 0;
   int     frame_interval_max = 0;
   int     frame_interval_last = 0;
-  bit     write_open = 1'b0;
-  bit     read_open = 1'b0;
-  bit     axi_abort = 1'b0;
-  bit     access_seen_response = 1'b0;
-  bit     access_handshake = 1'b0;
   bit     access_done = 1'b0;
   int     first_accept_cycles = 0;
   bit     bench_ended = 1'b0;
-  bit     deadline_hit = 1'b0;
   logic [1:0]  access_resp;
   logic [31:0] access_rdata;
   int     cut_reads = 0;
@@ -167,62 +75,34 @@ module tb_top;
     end
   endtask
 
-  // CLOCKS
-  initial begin
-    if (!$value$plusargs("period_ns=%f", wide_period)) wide_period = 7.2727;
-    axi_quarter = wide_period / 2.0;
-    wait (loaded);
-    forever begin
-      #(wide_period / 2.0);
-      clk_wide = ~clk_wide;
-      if (!axi_free && clk_wide) clk_axi = ~clk_axi;
-    end
-  end
+  // RESET VALUES
+  // The response outputs and spec_out are judged once a reset has been low for a nanosecond, so that
+  // a reset driven in the same time step as a sample never races with it.
+  real core_reset_fall = 0.0;
+  real axi_reset_fall = 0.0;
 
-  initial begin
-    wait (loaded);
-    if (axi_free) begin
-      #2.9;
-      forever #(wide_period) clk_axi = ~clk_axi;
-    end
-  end
+  always @(negedge rst_core_n) core_reset_fall = $realtime;
+  always @(negedge rst_axi_n) axi_reset_fall = $realtime;
 
-  initial begin
-    #1.3;
-    forever #5.0 clk_narrow = ~clk_narrow;
-  end
-
-  initial forever #20.0 clk_scan = ~clk_scan;
+  function automatic bit held_in_reset(input logic level, input real fall);
+    return level === 1'b0 && $realtime - fall > 1.0;
+  endfunction
 
   // LOADING
   initial begin
+    string problem;
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL no +test=NAME");
       $finish;
     end
-    $readmemh({"tests/cases/", test_name, "/config.hex"}, config_mem);
-    total_ticks = config_mem[0];
-    op_count = config_mem[1];
-    alternate_count = config_mem[2];
-    axi_free = config_mem[4][0];
+    load_vectors({"tests/cases/", test_name}, problem);
+    if (problem != "") begin
+      $display("BENCH FAIL %s", problem);
+      $finish;
+    end
     print_figure = config_mem[6][0];
-    release_tick = config_mem[7];
     seed = config_mem[8];
     scan_ticks = config_mem[9];
-    if (total_ticks == 0 || total_ticks > MAX_TICKS || op_count > MAX_OPS || alternate_count > MAX_ALTERNATES) begin
-      $display("BENCH FAIL vectors of %s missing or too large", test_name);
-      $finish;
-    end
-    if (config_mem[5] != sbs_pkg::UPDATE_MULTIPLIERS) begin
-      $display("BENCH FAIL vectors made for UPDATE_MULTIPLIERS = %0d, package has %0d",
-               config_mem[5], sbs_pkg::UPDATE_MULTIPLIERS);
-      $finish;
-    end
-    $readmemh({"tests/cases/", test_name, "/stream.hex"}, stream_mem, 0, total_ticks - 1);
-    $readmemh({"tests/cases/", test_name, "/expect.hex"}, expect_mem, 0, total_ticks - 1);
-    $readmemh({"tests/cases/", test_name, "/ops.hex"}, op_mem, 0, op_count - 1);
-    if (alternate_count > 0)
-      $readmemh({"tests/cases/", test_name, "/alternate.hex"}, alternate_mem, 0, alternate_count - 1);
     for (int i = 0; i < alternate_count; i++)
       alternate_value[{alternate_mem[i][71:40], alternate_mem[i][39:32]}] = alternate_mem[i][31:0];
     void'($value$plusargs("seed=%d", seed));
@@ -292,8 +172,12 @@ module tb_top;
         spec_in_data = stream_mem[tick][127:0];
         spec_in_frame = stream_mem[tick][128];
         spec_in_walsh = stream_mem[tick][130:129];
+        if (stream_mem[tick][128]) last_in_frame = tick;
         check_outputs(tick);
       end
+      if (held_in_reset(rst_core_n, core_reset_fall) && (spec_out_data !== '0 || spec_out_frame !== 1'b0))
+        fail($sformatf("spec_out_frame %b and spec_out_data %032h during the core reset", spec_out_frame,
+                       spec_out_data));
       if (tick == 2) rst_axi_n = 1'b1;
       if (tick == release_tick) rst_core_n = 1'b1;
       if (switch_pending && tick >= switch_at) begin
@@ -303,24 +187,6 @@ module tb_top;
       -> tick_event;
     end
   end
-
-  task automatic wait_tick(input int t);
-    while (tick < t) @(tick_event);
-  endtask
-
-  // AXI TIMING
-  // Inputs change on the falling edge of clk_axi, and outputs are sampled a quarter period later,
-  // still before the rising edge that takes the handshake.
-  // In test mode the AXI side runs on clk_scan.
-  wire axi_bench_clock = test_mode ? clk_scan : clk_axi;
-
-  task automatic axi_edge();
-    @(negedge axi_bench_clock);
-  endtask
-
-  task automatic axi_sample();
-    #(axi_quarter);
-  endtask
 
   task automatic check_deadline(input int deadline, input string what);
     if (deadline > 0 && tick > deadline) begin
@@ -341,6 +207,10 @@ module tb_top;
           fail($sformatf("AXI outputs during reset: awready %b wready %b arready %b bvalid %b rvalid %b",
                          axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
       end
+      if (held_in_reset(rst_axi_n, axi_reset_fall) &&
+          (axi_bresp !== OKAY || axi_rresp !== OKAY || axi_rdata !== 32'h0))
+        fail($sformatf("AXI responses during reset: bresp %0d rresp %0d rdata %08h", axi_bresp, axi_rresp,
+                       axi_rdata));
       if (axi_awready !== axi_wready)
         fail("AWREADY and WREADY differ");
       if (axi_awready && !(axi_awvalid && axi_wvalid))
@@ -351,154 +221,6 @@ module tb_top;
         fail("RVALID with no read open");
     end
   end
-
-  // AXI WRITE
-  task automatic axi_write(input logic [13:0] addr, input logic [31:0] data, input logic [3:0] strb,
-                           input int aw_lead, input int w_lead, input int ready_delay, input bit quick,
-                           input int deadline, output logic [1:0] resp, output bit aborted);
-    int cycle;
-    int since;
-    bit seen;
-    aborted = 1'b0;
-    resp = 2'bxx;
-    axi_awaddr = addr;
-    axi_wdata = data;
-    axi_wstrb = strb;
-    axi_awvalid = (w_lead == 0);
-    axi_wvalid = (aw_lead == 0);
-    cycle = 0;
-    forever begin
-      axi_sample();
-      if (axi_abort) begin
-        axi_awvalid = 1'b0;
-        axi_wvalid = 1'b0;
-        aborted = 1'b1;
-        return;
-      end
-      if (axi_awvalid && axi_wvalid && axi_awready && axi_wready) break;
-      check_deadline(deadline, "write handshake");
-      if (deadline_hit) return;
-      axi_edge();
-      cycle++;
-      if (cycle >= aw_lead) axi_wvalid = 1'b1;
-      if (cycle >= w_lead) axi_awvalid = 1'b1;
-    end
-    write_open = 1'b1;
-    access_handshake = 1'b1;
-    if (trace) $display("trace %.3f tick %0d: write %04h accepted", $realtime, tick, addr);
-    axi_edge();
-    axi_awvalid = 1'b0;
-    axi_wvalid = 1'b0;
-    axi_bready = (ready_delay == 0);
-    seen = 1'b0;
-    since = 0;
-    cycle = 0;
-    forever begin
-      axi_sample();
-      if (axi_abort) begin
-        axi_bready = 1'b0;
-        write_open = 1'b0;
-        aborted = 1'b1;
-        return;
-      end
-      if (axi_bvalid) begin
-        if (!seen) begin
-          seen = 1'b1;
-          resp = axi_bresp;
-          access_seen_response = 1'b1;
-          if (quick && cycle > 3) fail($sformatf("CONTROL write answered after %0d cycles", cycle));
-        end else if (axi_bresp !== resp) begin
-          fail("BRESP changed while BVALID was high");
-        end
-        if (axi_bready) begin
-          if (trace) $display("trace %.3f tick %0d: write %04h answered %0d", $realtime, tick, addr, resp);
-          break;
-        end
-      end else if (seen) begin
-        fail("BVALID fell before BREADY");
-      end
-      check_deadline(deadline, "write response");
-      if (deadline_hit) return;
-      axi_edge();
-      cycle++;
-      if (seen) begin
-        since++;
-        if (since >= ready_delay) axi_bready = 1'b1;
-      end
-    end
-    axi_edge();
-    axi_bready = 1'b0;
-    write_open = 1'b0;
-  endtask
-
-  // AXI READ
-  task automatic axi_read(input logic [13:0] addr, input int ready_delay, input int deadline,
-                          input bit present_now, output logic [1:0] resp, output logic [31:0] rdata,
-                          output bit aborted);
-    int since;
-    bit seen;
-    aborted = 1'b0;
-    resp = 2'bxx;
-    rdata = 'x;
-    if (!present_now) axi_edge();
-    axi_araddr = addr;
-    axi_arvalid = 1'b1;
-    forever begin
-      axi_sample();
-      if (axi_abort) begin
-        axi_arvalid = 1'b0;
-        aborted = 1'b1;
-        return;
-      end
-      if (axi_arready) break;
-      check_deadline(deadline, "read handshake");
-      if (deadline_hit) return;
-      axi_edge();
-    end
-    read_open = 1'b1;
-    access_handshake = 1'b1;
-    if (trace) $display("trace %.3f tick %0d: read %04h accepted", $realtime, tick, addr);
-    axi_edge();
-    axi_arvalid = 1'b0;
-    axi_rready = (ready_delay == 0);
-    seen = 1'b0;
-    since = 0;
-    forever begin
-      axi_sample();
-      if (axi_abort) begin
-        axi_rready = 1'b0;
-        read_open = 1'b0;
-        aborted = 1'b1;
-        return;
-      end
-      if (axi_rvalid) begin
-        if (!seen) begin
-          seen = 1'b1;
-          resp = axi_rresp;
-          rdata = axi_rdata;
-          access_seen_response = 1'b1;
-        end else if (axi_rresp !== resp || axi_rdata !== rdata) begin
-          fail("RDATA or RRESP changed while RVALID was high");
-        end
-        if (axi_rready) begin
-          if (trace) $display("trace %.3f tick %0d: read %04h answered %0d %08h", $realtime, tick, addr, resp, rdata);
-          break;
-        end
-      end else if (seen) begin
-        fail("RVALID fell before RREADY");
-      end
-      check_deadline(deadline, "read response");
-      if (deadline_hit) return;
-      axi_edge();
-      if (seen) begin
-        since++;
-        if (since >= ready_delay) axi_rready = 1'b1;
-      end
-    end
-    axi_edge();
-    axi_rready = 1'b0;
-    read_open = 1'b0;
-  endtask
 
   // WRITE AND READ PRESENTED TOGETHER
   task automatic axi_write_read(input logic [13:0] addr, input logic [31:0] data, input logic [3:0] strb,
@@ -632,9 +354,10 @@ module tb_top;
     fork
       begin
         bit aborted;
+        int cycles;
         if (is_write) begin
           axi_edge();
-          axi_write(addr, data, 4'hF, 0, 0, 0, 1'b0, deadline, access_resp, aborted);
+          axi_write(addr, data, 4'hF, 0, 0, 0, 1'b0, deadline, access_resp, aborted, cycles);
         end else begin
           axi_read(addr, 0, deadline, 1'b0, access_resp, access_rdata, aborted);
         end
@@ -659,6 +382,7 @@ module tb_top;
     bit aborted;
     bit okay_seen;
     bit finished;
+    int cycles;
     int k;
     okay_seen = 1'b0;
     finished = 1'b0;
@@ -667,7 +391,7 @@ module tb_top;
       if (deadline_hit) return;
       if (!is_write) begin
         axi_edge();
-        axi_write(addr, data, 4'hF, 0, 0, 0, 1'b0, deadline, resp, aborted);
+        axi_write(addr, data, 4'hF, 0, 0, 0, 1'b0, deadline, resp, aborted, cycles);
         if (resp !== OKAY) fail("sweep preload write failed");
       end
       start_access(is_write, addr, data, deadline);
@@ -875,99 +599,131 @@ module tb_top;
     cut_reads = 0;
   endtask
 
+  // WRITE LATENCY AGAINST PORT A
+  // A coefficient write waits one clk_core cycle when port A samples its bin in the cycle of the write.
+  // Zero goes to the bin lo to hi cycles ahead of the one now driven, so exactly one write of the sweep
+  // meets port A, and it must answer exactly one AXI cycle after all the others. The wait shows at the
+  // AXI port only while clk_axi is clk_core, so the vectors run the sweeps in test mode. In wide mode
+  // every write answers after the same number of clk_axi cycles.
+  task automatic write_sweep(input logic [13:0] base, input int lo, input int hi, input int deadline);
+    int answer [MAX_SWEEP];
+    int shortest;
+    int met;
+    int late;
+    int met_at;
+    int lane_bin;
+    logic [13:0] addr;
+    logic [1:0] resp;
+    bit aborted;
+    if (hi - lo + 1 > MAX_SWEEP || hi < lo) begin
+      fail($sformatf("write sweep %0d to %0d out of range", lo, hi));
+      return;
+    end
+    for (int distance = lo; distance <= hi; distance++) begin
+      axi_edge();
+      lane_bin = (tick - last_in_frame + distance) % 256;
+      addr = base + 14'(16 * lane_bin);
+      axi_write(addr, 32'h0, 4'hF, 0, 0, 0, 1'b0, deadline, resp, aborted, answer[distance - lo]);
+      if (deadline_hit) return;
+      if (resp !== OKAY) fail($sformatf("sweep write %04h answered %0d", addr, resp));
+    end
+    shortest = answer[0];
+    for (int i = 1; i <= hi - lo; i++)
+      if (answer[i] < shortest) shortest = answer[i];
+    met = 0;
+    late = 0;
+    met_at = -1;
+    for (int i = 0; i <= hi - lo; i++) begin
+      if (answer[i] == shortest + 1) begin
+        met++;
+        met_at = lo + i;
+      end else if (answer[i] != shortest) begin
+        late++;
+      end
+    end
+    if (met != 1 || late != 0) begin
+      fail($sformatf("write sweep from %04h: %0d writes one cycle late and %0d later, expected exactly one late",
+                     base, met, late));
+      for (int i = 0; i <= hi - lo; i++)
+        $display("  distance %0d answered after %0d cycles", lo + i, answer[i]);
+    end else begin
+      $display("write sweep from %04h: distance %0d met port A, %0d cycles against %0d", base, met_at, shortest + 1,
+               shortest);
+    end
+  endtask
+
   // OPERATIONS
   initial begin : operations
-    logic [383:0] record;
-    int code;
-    int flags;
-    int op_tick;
-    int deadline;
-    logic [13:0] addr;
-    logic [13:0] addr2;
-    logic [31:0] wdata;
-    logic [3:0]  strb;
-    logic [31:0] expected;
-    logic [31:0] alternate;
-    int param;
-    int param2;
+    operation_t  op;
     logic [1:0]  resp;
     logic [1:0]  rresp;
     logic [31:0] rdata;
     logic [1:0]  want_resp;
     bit aborted;
+    int cycles;
 
     wait (loaded);
     for (int i = 0; i < op_count; i++) begin
-      record = op_mem[i];
-      code = record[383:352];
-      flags = record[351:320];
-      op_tick = record[319:288];
-      deadline = record[287:256];
-      addr = record[237:224];
-      addr2 = record[205:192];
-      wdata = record[191:160];
-      strb = record[131:128];
-      expected = record[127:96];
-      alternate = record[95:64];
-      param = record[63:32];
-      param2 = record[31:0];
-      want_resp = flags[1:0];
-      wait_tick(op_tick);
+      op = op_mem[i];
+      want_resp = op.flags[1:0];
+      wait_tick(op.tick);
       deadline_hit = 1'b0;
-      case (code)
+      case (op.code)
         OP_WRITE: begin
-          if (flags[21]) @(posedge rst_core_n);
+          if (op.flags[21]) @(posedge rst_core_n);
           else axi_edge();
-          axi_write(addr, wdata, strb, flags[15:12], flags[19:16], flags[11:8], flags[20], deadline, resp, aborted);
-          if (!deadline_hit && resp !== want_resp && !(flags[2] && (resp === OKAY || resp === SLVERR)))
-            fail($sformatf("write %04h answered %0d, expected %0d", addr, resp, want_resp));
+          axi_write(op.addr, op.wdata, op.strb, op.flags[15:12], op.flags[19:16], op.flags[11:8], op.flags[20],
+                    op.deadline, resp, aborted, cycles);
+          if (!deadline_hit && resp !== want_resp && !(op.flags[2] && (resp === OKAY || resp === SLVERR)))
+            fail($sformatf("write %04h answered %0d, expected %0d", op.addr, resp, want_resp));
         end
         OP_READ: begin
-          if (flags[21]) @(posedge rst_core_n);
-          if (flags[26]) fork check_accept_after_axi_reset(); join_none
-          axi_read(addr, flags[11:8], deadline, flags[21], resp, rdata, aborted);
-          if (flags[22]) expected[1] = clk_sel;
+          if (op.flags[21]) @(posedge rst_core_n);
+          if (op.flags[26]) fork check_accept_after_axi_reset(); join_none
+          axi_read(op.addr, op.flags[11:8], op.deadline, op.flags[21], resp, rdata, aborted);
+          if (op.flags[22]) op.expected[1] = clk_sel;
           if (!deadline_hit) begin
-            if (flags[2] && resp === SLVERR) begin
-              if (rdata !== 32'h0) fail($sformatf("read %04h SLVERR with data %08h", addr, rdata));
+            if (op.flags[2] && resp === SLVERR) begin
+              if (rdata !== 32'h0) fail($sformatf("read %04h SLVERR with data %08h", op.addr, rdata));
             end else if (resp !== want_resp) begin
-              fail($sformatf("read %04h answered %0d, expected %0d", addr, resp, want_resp));
-            end else if (flags[4]) begin
-              cut_tag[cut_reads] = param;
-              cut_new[cut_reads] = (rdata === expected);
-              cut_old[cut_reads] = (rdata === alternate);
-              if (rdata !== expected && rdata !== alternate)
-                fail($sformatf("read %04h is %08h, neither updated %08h nor old %08h", addr, rdata, expected,
-                               alternate));
+              fail($sformatf("read %04h answered %0d, expected %0d", op.addr, resp, want_resp));
+            end else if (op.flags[4]) begin
+              cut_tag[cut_reads] = op.param;
+              cut_new[cut_reads] = (rdata === op.expected);
+              cut_old[cut_reads] = (rdata === op.alternate);
+              if (rdata !== op.expected && rdata !== op.alternate)
+                fail($sformatf("read %04h is %08h, neither updated %08h nor old %08h", op.addr, rdata, op.expected,
+                               op.alternate));
               cut_reads++;
-            end else if (rdata !== expected && !(flags[3] && rdata === alternate)) begin
-              fail($sformatf("read %04h is %08h, expected %08h", addr, rdata, expected));
+            end else if (rdata !== op.expected && !(op.flags[3] && rdata === op.alternate)) begin
+              fail($sformatf("read %04h is %08h, expected %08h", op.addr, rdata, op.expected));
             end
           end
         end
         OP_WRITE_READ: begin
-          axi_write_read(addr, wdata, strb, addr2, deadline, resp, rresp, rdata);
+          axi_write_read(op.addr, op.wdata, op.strb, op.addr2, op.deadline, resp, rresp, rdata);
           if (!deadline_hit) begin
             if (resp !== OKAY || rresp !== OKAY) fail($sformatf("write and read answered %0d and %0d", resp, rresp));
-            if (rdata !== expected)
-              fail($sformatf("read with a write in the same cycle is %08h, expected %08h", rdata, expected));
+            if (rdata !== op.expected)
+              fail($sformatf("read with a write in the same cycle is %08h, expected %08h", rdata, op.expected));
           end
         end
-        OP_RESET_CORE: pulse_core_reset(real'(param) / 1000.0);
-        OP_RESET_AXI: pulse_axi_reset(real'(param) / 1000.0);
+        OP_RESET_CORE: pulse_core_reset(real'(op.param) / 1000.0);
+        OP_RESET_AXI: pulse_axi_reset(real'(op.param) / 1000.0);
         OP_CLK_SEL: begin
-          clk_sel = param[0];
-          switch_at = tick + param2;
-          switch_value = param[0];
+          clk_sel = op.param[0];
+          switch_at = tick + op.param2;
+          switch_value = op.param[0];
           switch_pending = 1'b1;
         end
-        OP_CUT_CHECK: cut_check(param, param2);
-        OP_SWEEP_CORE: sweep_core(addr, wdata, param[0], param2, deadline);
-        OP_SWEEP_AXI: sweep_axi(addr, wdata, param, param2, deadline);
-        OP_RANDOM_RESET: random_reset(op_tick, param, param2);
-        OP_POLL_READY: poll_ready(deadline);
-        OP_ACCESS_RESET_AXI: access_reset_axi(flags[27], addr, wdata, param2, real'(param) / 1000.0);
-        OP_TEST_MODE: enter_test_mode(param, param2);
+        OP_CUT_CHECK: cut_check(op.param, op.param2);
+        OP_SWEEP_CORE: sweep_core(op.addr, op.wdata, op.param[0], op.param2, op.deadline);
+        OP_SWEEP_AXI: sweep_axi(op.addr, op.wdata, op.param, op.param2, op.deadline);
+        OP_RANDOM_RESET: random_reset(op.tick, op.param, op.param2);
+        OP_POLL_READY: poll_ready(op.deadline);
+        OP_ACCESS_RESET_AXI: access_reset_axi(op.flags[27], op.addr, op.wdata, op.param2, real'(op.param) / 1000.0);
+        OP_TEST_MODE: enter_test_mode(op.param, op.param2);
+        OP_WRITE_SWEEP: write_sweep(op.addr, op.param, op.param2, op.deadline);
         OP_END: begin
           wait_tick(total_ticks - 1);
           if (print_figure) $display("FIGURE spectrum_cycles %0d", frame_interval_max);
@@ -977,7 +733,7 @@ module tb_top;
           bench_ended = 1'b1;
           $finish;
         end
-        default: fail($sformatf("unknown operation %0d", code));
+        default: fail($sformatf("unknown operation %0d", op.code));
       endcase
       if (bench_ended) break;
     end

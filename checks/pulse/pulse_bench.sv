@@ -4,9 +4,6 @@
 module pulse_bench;
 
   // LIMITS
-  localparam int MAX_TICKS = 65536;
-  localparam int MAX_OPS = 512;
-  localparam int MAX_ALTERNATES = 4096;
   localparam int MAX_ERRORS = 8;
   localparam int SEGMENTS = 8;
 
@@ -26,82 +23,12 @@ module pulse_bench;
 
   // SWEEPS
   localparam int SWEEP_PHASES = 16;
-  localparam real NARROW_PERIOD = 10.0;
   localparam real RESET_NS = 50.0;
   localparam real RESET_STEP_NS = 0.37;
   localparam real SETTLE_NS = 400.0;
   localparam int RESUME_EDGES = 20;
 
-  // PINS
-  logic         clk_wide = 1'b0;
-  logic         clk_narrow = 1'b0;
-  logic         clk_axi = 1'b0;
-  logic         clk_scan = 1'b0;
-  logic         clk_sel = 1'b1;
-  logic         rst_core_n = 1'b0;
-  logic         rst_axi_n = 1'b0;
-  logic         test_mode = 1'b0;
-  logic         scan_en = 1'b0;
-  logic [9:0]   scan_in = '0;
-  logic [9:0]   scan_out;
-  logic [127:0] spec_in_data = '0;
-  logic         spec_in_frame = 1'b0;
-  logic [1:0]   spec_in_walsh = '0;
-  logic [127:0] spec_out_data;
-  logic         spec_out_frame;
-  logic [13:0]  axi_awaddr = '0;
-  logic         axi_awvalid = 1'b0;
-  logic         axi_awready;
-  logic [31:0]  axi_wdata = '0;
-  logic [3:0]   axi_wstrb = '0;
-  logic         axi_wvalid = 1'b0;
-  logic         axi_wready;
-  logic [1:0]   axi_bresp;
-  logic         axi_bvalid;
-  logic         axi_bready = 1'b0;
-  logic [13:0]  axi_araddr = '0;
-  logic         axi_arvalid = 1'b0;
-  logic         axi_arready;
-  logic [31:0]  axi_rdata;
-  logic [1:0]   axi_rresp;
-  logic         axi_rvalid;
-  logic         axi_rready = 1'b0;
-
-  sbs_top dut (
-    .clk_wide       (clk_wide),
-    .clk_narrow     (clk_narrow),
-    .clk_axi        (clk_axi),
-    .clk_scan       (clk_scan),
-    .clk_sel        (clk_sel),
-    .rst_core_n     (rst_core_n),
-    .rst_axi_n      (rst_axi_n),
-    .test_mode      (test_mode),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out),
-    .spec_in_data   (spec_in_data),
-    .spec_in_frame  (spec_in_frame),
-    .spec_in_walsh  (spec_in_walsh),
-    .spec_out_data  (spec_out_data),
-    .spec_out_frame (spec_out_frame),
-    .axi_awaddr     (axi_awaddr),
-    .axi_awvalid    (axi_awvalid),
-    .axi_awready    (axi_awready),
-    .axi_wdata      (axi_wdata),
-    .axi_wstrb      (axi_wstrb),
-    .axi_wvalid     (axi_wvalid),
-    .axi_wready     (axi_wready),
-    .axi_bresp      (axi_bresp),
-    .axi_bvalid     (axi_bvalid),
-    .axi_bready     (axi_bready),
-    .axi_araddr     (axi_araddr),
-    .axi_arvalid    (axi_arvalid),
-    .axi_arready    (axi_arready),
-    .axi_rdata      (axi_rdata),
-    .axi_rresp      (axi_rresp),
-    .axi_rvalid     (axi_rvalid),
-    .axi_rready     (axi_rready)
-  );
+  `include "tb/sbs_bench.svh"
 
   // PROBE POINTS
   wire probe = dut.\u_clock_select/u_core_test_mux/u_cell .X;
@@ -113,34 +40,18 @@ module pulse_bench;
     .clock (probe)
   );
 
-  // SETTINGS AND VECTORS
+  // SETTINGS
   string  sdf_file;
   string  case_dir;
-  real    wide_period = 7.2727;
   real    wide_latency = -1.0;
   real    narrow_latency = -1.0;
-  real    axi_quarter;
-
-  logic [135:0] stream_mem [MAX_TICKS];
-  logic [135:0] expect_mem [MAX_TICKS];
-  logic [71:0]  alternate_mem [MAX_ALTERNATES];
-  logic [383:0] op_mem [MAX_OPS];
-  logic [31:0]  config_mem [10];
-  int     total_ticks;
-  int     op_count;
-  int     alternate_count;
-  bit     axi_free;
-  int     release_tick;
 
   // BENCH STATE
-  bit     loaded = 1'b0;
   bit     started = 1'b0;
-  int     tick = -1;
   int     bench_sel = SOURCE_WIDE;
   bit     switch_pending = 1'b0;
   int     switch_at;
   bit     switch_value;
-  event   tick_event;
   int     errors = 0;
   int     segment = 0;
   int     segment_words [SEGMENTS];
@@ -148,7 +59,6 @@ module pulse_bench;
   int     segment_select [SEGMENTS];
   int     segment_tick [SEGMENTS];
   int     axi_ops = 0;
-  bit     deadline_hit = 1'b0;
   bit     bench_ended = 1'b0;
   int     resets = 0;
   int     resumed = 0;
@@ -165,6 +75,7 @@ module pulse_bench;
 
   // LOADING
   initial begin
+    string problem;
     for (int i = 0; i < SEGMENTS; i++) begin
       segment_words[i] = 0;
       segment_errors[i] = 0;
@@ -175,53 +86,13 @@ module pulse_bench;
       $finish;
     end
     $sdf_annotate(sdf_file, dut);
-    $readmemh({case_dir, "/config.hex"}, config_mem, 0, 9);
-    total_ticks = config_mem[0];
-    op_count = config_mem[1];
-    alternate_count = config_mem[2];
-    axi_free = config_mem[4][0];
-    release_tick = config_mem[7];
-    if (total_ticks == 0 || total_ticks > MAX_TICKS || op_count > MAX_OPS || alternate_count > MAX_ALTERNATES) begin
-      $display("PULSE FAIL vectors in %s missing or too large", case_dir);
+    load_vectors(case_dir, problem);
+    if (problem != "") begin
+      $display("PULSE FAIL %s", problem);
       $finish;
     end
-    if (config_mem[5] != sbs_pkg::UPDATE_MULTIPLIERS) begin
-      $display("PULSE FAIL vectors made for UPDATE_MULTIPLIERS = %0d, package has %0d", config_mem[5],
-               sbs_pkg::UPDATE_MULTIPLIERS);
-      $finish;
-    end
-    $readmemh({case_dir, "/stream.hex"}, stream_mem, 0, total_ticks - 1);
-    $readmemh({case_dir, "/expect.hex"}, expect_mem, 0, total_ticks - 1);
-    $readmemh({case_dir, "/ops.hex"}, op_mem, 0, op_count - 1);
-    if (alternate_count > 0) $readmemh({case_dir, "/alternate.hex"}, alternate_mem, 0, alternate_count - 1);
-    axi_quarter = wide_period / 2.0;
     loaded = 1'b1;
   end
-
-  // CLOCKS
-  initial begin
-    wait (loaded);
-    forever begin
-      #(wide_period / 2.0);
-      clk_wide = ~clk_wide;
-      if (!axi_free && clk_wide) clk_axi = ~clk_axi;
-    end
-  end
-
-  initial begin
-    wait (loaded);
-    if (axi_free) begin
-      #2.9;
-      forever #(wide_period) clk_axi = ~clk_axi;
-    end
-  end
-
-  initial begin
-    #1.3;
-    forever #(NARROW_PERIOD / 2.0) clk_narrow = ~clk_narrow;
-  end
-
-  initial forever #20.0 clk_scan = ~clk_scan;
 
   // SPECTROMETER CLOCKS
   // The spectral budgets refer to neighbor flops clocked at this layout's mean
@@ -437,21 +308,7 @@ module pulse_bench;
     end
   end
 
-  task automatic wait_tick(input int t);
-    while (tick < t) @(tick_event);
-  endtask
-
-  // AXI
-  // Inputs change on the falling edge of clk_axi and outputs are sampled a
-  // quarter period later, before the rising edge that takes the handshake.
-  task automatic axi_edge();
-    @(negedge clk_axi);
-  endtask
-
-  task automatic axi_sample();
-    #(axi_quarter);
-  endtask
-
+  // AXI DEADLINES
   task automatic check_deadline(input int deadline, input string what);
     if (deadline > 0 && tick > deadline) begin
       deadline_hit = 1'b1;
@@ -459,165 +316,44 @@ module pulse_bench;
     end
   endtask
 
-  task automatic axi_write(input logic [13:0] addr, input logic [31:0] data, input logic [3:0] strb,
-                           input int aw_lead, input int w_lead, input int ready_delay, input bit quick,
-                           input int deadline, output logic [1:0] resp);
-    int cycle;
-    int since;
-    bit seen;
-    resp = 2'bxx;
-    axi_awaddr = addr;
-    axi_wdata = data;
-    axi_wstrb = strb;
-    axi_awvalid = (w_lead == 0);
-    axi_wvalid = (aw_lead == 0);
-    cycle = 0;
-    forever begin
-      axi_sample();
-      if (axi_awvalid && axi_wvalid && axi_awready && axi_wready) break;
-      check_deadline(deadline, "write handshake");
-      if (deadline_hit) return;
-      axi_edge();
-      cycle++;
-      if (cycle >= aw_lead) axi_wvalid = 1'b1;
-      if (cycle >= w_lead) axi_awvalid = 1'b1;
-    end
-    axi_edge();
-    axi_awvalid = 1'b0;
-    axi_wvalid = 1'b0;
-    axi_bready = (ready_delay == 0);
-    seen = 1'b0;
-    since = 0;
-    cycle = 0;
-    forever begin
-      axi_sample();
-      if (axi_bvalid === 1'b1) begin
-        if (!seen) begin
-          seen = 1'b1;
-          resp = axi_bresp;
-          if (quick && cycle > 3) fail($sformatf("CONTROL write answered after %0d cycles", cycle));
-        end else if (axi_bresp !== resp) begin
-          fail("BRESP changed while BVALID was high");
-        end
-        if (axi_bready) break;
-      end else if (seen) begin
-        fail("BVALID fell before BREADY");
-      end
-      check_deadline(deadline, "write response");
-      if (deadline_hit) return;
-      axi_edge();
-      cycle++;
-      if (seen) begin
-        since++;
-        if (since >= ready_delay) axi_bready = 1'b1;
-      end
-    end
-    axi_edge();
-    axi_bready = 1'b0;
-  endtask
-
-  task automatic axi_read(input logic [13:0] addr, input int ready_delay, input int deadline,
-                          output logic [1:0] resp, output logic [31:0] rdata);
-    int since;
-    bit seen;
-    resp = 2'bxx;
-    rdata = 'x;
-    axi_edge();
-    axi_araddr = addr;
-    axi_arvalid = 1'b1;
-    forever begin
-      axi_sample();
-      if (axi_arready === 1'b1) break;
-      check_deadline(deadline, "read handshake");
-      if (deadline_hit) return;
-      axi_edge();
-    end
-    axi_edge();
-    axi_arvalid = 1'b0;
-    axi_rready = (ready_delay == 0);
-    seen = 1'b0;
-    since = 0;
-    forever begin
-      axi_sample();
-      if (axi_rvalid === 1'b1) begin
-        if (!seen) begin
-          seen = 1'b1;
-          resp = axi_rresp;
-          rdata = axi_rdata;
-        end else if (axi_rresp !== resp || axi_rdata !== rdata) begin
-          fail("RDATA or RRESP changed while RVALID was high");
-        end
-        if (axi_rready) break;
-      end else if (seen) begin
-        fail("RVALID fell before RREADY");
-      end
-      check_deadline(deadline, "read response");
-      if (deadline_hit) return;
-      axi_edge();
-      if (seen) begin
-        since++;
-        if (since >= ready_delay) axi_rready = 1'b1;
-      end
-    end
-    axi_edge();
-    axi_rready = 1'b0;
-  endtask
-
   // OPERATIONS
   initial begin : operations
-    logic [383:0] record;
-    int code;
-    int flags;
-    int op_tick;
-    int deadline;
-    logic [13:0] addr;
-    logic [31:0] wdata;
-    logic [3:0]  strb;
-    logic [31:0] expected;
-    int param;
-    int param2;
+    operation_t  op;
     logic [1:0]  resp;
     logic [31:0] rdata;
+    bit aborted;
+    int cycles;
 
     wait (started);
     for (int i = 0; i < op_count; i++) begin
-      record = op_mem[i];
-      code = record[383:352];
-      flags = record[351:320];
-      op_tick = record[319:288];
-      deadline = record[287:256];
-      addr = record[237:224];
-      wdata = record[191:160];
-      strb = record[131:128];
-      expected = record[127:96];
-      param = record[63:32];
-      param2 = record[31:0];
-      if ((flags & ~KNOWN_FLAGS) != 0) fail($sformatf("operation %0d has flags %08h this bench does not handle", i, flags));
-      wait_tick(op_tick);
+      op = op_mem[i];
+      if ((op.flags & ~KNOWN_FLAGS) != 0) fail($sformatf("operation %0d has flags %08h this bench does not handle", i, op.flags));
+      wait_tick(op.tick);
       deadline_hit = 1'b0;
-      case (code)
+      case (op.code)
         OP_WRITE: begin
           axi_edge();
-          axi_write(addr, wdata, strb, flags[15:12], flags[19:16], flags[11:8], (flags & FLAG_QUICK) != 0, deadline, resp);
-          if (!deadline_hit && resp !== flags[1:0]) fail($sformatf("write %04h answered %0d, expected %0d", addr, resp, flags[1:0]));
+          axi_write(op.addr, op.wdata, op.strb, op.flags[15:12], op.flags[19:16], op.flags[11:8],
+                    (op.flags & FLAG_QUICK) != 0, op.deadline, resp, aborted, cycles);
+          if (!deadline_hit && resp !== op.flags[1:0]) fail($sformatf("write %04h answered %0d, expected %0d", op.addr, resp, op.flags[1:0]));
           axi_ops++;
         end
         OP_READ: begin
-          axi_read(addr, flags[11:8], deadline, resp, rdata);
+          axi_read(op.addr, op.flags[11:8], op.deadline, 1'b0, resp, rdata, aborted);
           if (!deadline_hit) begin
-            if (resp !== flags[1:0]) fail($sformatf("read %04h answered %0d, expected %0d", addr, resp, flags[1:0]));
-            else if (rdata !== expected) fail($sformatf("read %04h is %08h, expected %08h", addr, rdata, expected));
+            if (resp !== op.flags[1:0]) fail($sformatf("read %04h answered %0d, expected %0d", op.addr, resp, op.flags[1:0]));
+            else if (rdata !== op.expected) fail($sformatf("read %04h is %08h, expected %08h", op.addr, rdata, op.expected));
           end
           axi_ops++;
         end
         OP_CLK_SEL: begin
-          clk_sel = param[0];
-          switch_at = tick + param2;
-          switch_value = param[0];
+          clk_sel = op.param[0];
+          switch_at = tick + op.param2;
+          switch_value = op.param[0];
           switch_pending = 1'b1;
           if (segment + 1 < SEGMENTS) begin
             segment++;
-            segment_select[segment] = param[0];
+            segment_select[segment] = op.param[0];
             segment_tick[segment] = tick;
           end
         end
@@ -626,7 +362,7 @@ module pulse_bench;
           bench_ended = 1'b1;
           finish_bench();
         end
-        default: fail($sformatf("operation %0d has code %0d, which this bench does not handle", i, code));
+        default: fail($sformatf("operation %0d has code %0d, which this bench does not handle", i, op.code));
       endcase
     end
     if (!bench_ended) begin

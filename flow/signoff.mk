@@ -1,32 +1,49 @@
 # FULL SIGN-OFF
 # Both levels are rebuilt to GDS with their post-route rounds, then the
 # sign-off command runs at each level and the project's own checks follow.
-# Every step runs even after a failure, and the target fails if any did,
-# or if a level's verdict is anything but SIGNOFF PASS.
+# The lane's sign-off runs beside the top's build. Every step runs even after
+# a failure, and the target fails if any did, or if a level's verdict is
+# anything but SIGNOFF PASS.
 # It takes hours, so it runs outside CI, from a fresh checkout.
+# SIGNOFF_ARGS passes more options to the sign-off command (--record).
+SIGNOFF_ARGS ?=
 OWN_CHECKS = check-flat-timing check-clock-skew check-pulse check-scan-flush check-reset-x \
              check-tm2-spacing check-outline top-check-duty
 
-.PHONY: signoff signoff-build signoff-checks
+.PHONY: signoff signoff-build signoff-top-build signoff-lane signoff-top signoff-checks
+
+signoff-top-build:
+	$(MAKE) top-lane-views
+	$(MAKE) top-finish
+	$(MAKE) top-eco
+
+# $(1) level
+define signoff_level
+signoff-$(1):
+	signoff run signoff/$(1).toml --out build/signoff/$(1) -j $$(SIGNOFF_JOBS) $$(SIGNOFF_ARGS) | tee build/signoff-$(1).log
+	tail -1 build/signoff-$(1).log | grep -q '^SIGNOFF PASS' || { echo "NOT SIGNED OFF $(1)"; exit 1; }
+endef
+$(eval $(call signoff_level,lane))
+$(eval $(call signoff_level,top))
 
 signoff-build:
 	$(MAKE) lane-eco
-	$(MAKE) top-lane-views
-	$(MAKE) top-finish
-	$(MAKE) top-route-parasitics
-	$(MAKE) top-eco
+	$(MAKE) signoff-top-build
 
 signoff-checks:
 	status=0; \
-	for level in lane top; do \
-	    signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_JOBS) | tee build/signoff-$$level.log; \
-	    tail -1 build/signoff-$$level.log | grep -q '^SIGNOFF PASS' || { echo "NOT SIGNED OFF $$level"; status=1; }; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check || { echo "FAILED $$check"; status=1; }; \
+	for target in signoff-lane signoff-top $(OWN_CHECKS); do \
+	    $(MAKE) $$target || { echo "FAILED $$target"; status=1; }; \
 	done; \
 	exit $$status
 
 signoff:
-	$(MAKE) signoff-build
-	$(MAKE) signoff-checks
+	$(MAKE) lane-eco
+	status=0; \
+	$(MAKE) signoff-lane > build/signoff-lane.make.log 2>&1 & lane=$$!; \
+	$(MAKE) signoff-top-build || status=1; \
+	wait $$lane || { echo "FAILED signoff-lane"; status=1; }; \
+	for target in signoff-top $(OWN_CHECKS); do \
+	    $(MAKE) $$target || { echo "FAILED $$target"; status=1; }; \
+	done; \
+	exit $$status

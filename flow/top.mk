@@ -10,6 +10,8 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/con
 # The lane of record is the post-route round that met the margins (record).
 LANE_RECORD ?= $(CURDIR)/build/lane/results/ihp-sg13g2/sbs_lane/record
 LANE_ABSTRACT_SOURCE ?= 6_final
+# Views of a placed lane (CI's early checks) use the placement estimate.
+LANE_ROUTED = $(filter 6_final,$(LANE_ABSTRACT_SOURCE))
 LANE_ABSTRACT_WORK = $(TOP_WORK)/lane_abstract
 LANE_ABSTRACT_RESULTS = $(LANE_ABSTRACT_WORK)/results/ihp-sg13g2/sbs_lane/base
 LANE_ABSTRACT_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
@@ -20,9 +22,13 @@ LANE_ABSTRACT_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/fl
         top-check-duty top-check-clock
 
 # The views are written from an SDC without driving cells, since the timing
-# model would count the clock port's driver into every arc. Each Liberty file
-# gets a library name of its own, so that the corners don't collide. The lane
-# is built by its own targets: while it is rebuilt, the views in hand stay.
+# model would count the clock port's driver into every arc. They read the
+# lane's extraction with each corner's capacitance factor, which the abstract
+# step takes as 6_final.spef. Without it the step estimated from placement
+# and put coef_rdata's clock to output at 3.25 ns where extraction gives 2.37.
+# Each Liberty file gets a library name of its own, so that the corners don't
+# collide. The lane is built by its own targets: while it is rebuilt, the
+# views in hand stay.
 top-lane-views: $(TOP_LANE_VIEWS)/sbs_lane.lef
 
 $(TOP_LANE_VIEWS)/sbs_lane.lef: $(wildcard $(LANE_RECORD)/$(LANE_ABSTRACT_SOURCE).odb)
@@ -31,7 +37,11 @@ $(TOP_LANE_VIEWS)/sbs_lane.lef: $(wildcard $(LANE_RECORD)/$(LANE_ABSTRACT_SOURCE
 	mkdir -p $(LANE_ABSTRACT_RESULTS) $(TOP_LANE_VIEWS)
 	cp $(LANE_RECORD)/$(LANE_ABSTRACT_SOURCE).odb $(LANE_ABSTRACT_RESULTS)/
 	grep -v '^set_driving_cell' $(LANE_RECORD)/$(LANE_ABSTRACT_SOURCE).sdc > $(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc
+	$(if $(LANE_ROUTED),$(LANE_ABSTRACT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_db.tcl RUN_LOG_NAME_STEM=6_0_extract \
+	    ECO_ODB=$(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb EXTRACT_BASE=$(LANE_ABSTRACT_RESULTS)/extraction)
 	for corner in slow fast typ; do \
+	    if [ $$corner = typ ]; then spef=extraction.spef; else spef=extraction_$$corner.spef; fi; \
+	    $(if $(LANE_ROUTED),cp $(LANE_ABSTRACT_RESULTS)/$$spef $(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).spef;) \
 	    $(LANE_ABSTRACT_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
 	    sed 's/^library (sbs_lane)/library (sbs_lane_'$$corner')/' $(LANE_ABSTRACT_RESULTS)/sbs_lane_$$corner.lib \
 	        > $(TOP_LANE_VIEWS)/sbs_lane_$$corner.lib; \

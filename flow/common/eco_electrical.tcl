@@ -73,3 +73,25 @@ proc mend_electrical {} {
   }
 }
 
+
+# Slew, load and fanout violations as sign-off counts them: an antenna diode
+# on a net is no load for fanout, so a driver is over its fanout limit only
+# by the gates that it drives.
+proc electrical_violations {} {
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+(\d+)\s+\d+\s+.*\(VIOLATED\)} $line -> name limit]} continue
+    # A port's net carries the port's name.
+    set net [expr {[get_pins -quiet $name] ne "" ? [get_nets -of_objects [get_pins $name]] : [get_nets -quiet $name]}]
+    if {$net eq ""} { error "electrical_violations: no net on $name" }
+    set loads 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} { incr loads }
+    }
+    if {$loads > $limit} { incr count }
+  }
+  return $count
+}

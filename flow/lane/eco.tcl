@@ -26,6 +26,8 @@ foreach sram {u_coef_u u_coef_l u_acc0 u_acc1 u_acc2} {
   set_clock_uncertainty -hold 0.05 [get_pins $sram/u_macro/B_CLK]
 }
 
+source $::env(COMMON_FLOW_DIR)/eco_electrical.tcl
+
 proc report_lane {} {
   report_checks -path_delay max -format end -group_path_count 5
   report_checks -path_delay min -format end -group_path_count 5
@@ -38,8 +40,7 @@ report_lane
 # The round ends where the lane already meets the margins. Hold is held 50 ps
 # clear, since flat timing across the top reads a few ps worse inside a lane.
 proc lane_figures {} {
-  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [electrical_violations]
 }
 proc lane_meets {figures} {
   lassign $figures setup hold electrical
@@ -79,7 +80,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Setup repair only sizes and swaps pins, since new nets would be judged
 # without wire, and buffer removal crashed the resizer on this database. Hold
 # buffers go beside their loads, on short nets.
-source $::env(COMMON_FLOW_DIR)/eco_electrical.tcl
 mend_electrical
 
 # Rerouting moved slack by up to 0.15 ns between rounds, so setup is repaired

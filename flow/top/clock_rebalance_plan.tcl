@@ -1,12 +1,14 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # CLOCK BALANCE ON THE ROUTED TOP
-# A session of its own, in wide mode at the slow and fast corners with
-# sign-off's extraction, chooses the delay buffers that the ECO takes out.
+# A session of its own, in wide mode at the slow and fast corners with the
+# database extracted as sign-off extracts it, chooses the delay buffers that
+# the ECO takes out.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
-read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+source $::env(COMMON_FLOW_DIR)/layer_rc.tcl
+source $::env(COMMON_FLOW_DIR)/extract.tcl
+extract_corners $::env(RESULTS_DIR)/6_0_clock_balance
 set ::clock_tree_built 1
 read_sdc $::env(TOP_CONSTRAINTS)/top_wide.sdc
 set_propagated_clock [all_clocks]

@@ -1,59 +1,50 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # LIBRARIES AND DATABASE
-# The routed top is read with its filler, since it is the database that the
-# sign-off parasitics were extracted from, net for net.
+# The routed top is read with its filler, as sign-off reads it.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
-read_spef -name slow_rc -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
-read_spef -name fast_rc -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+# Extracted as sign-off extracts it, in a session of its own
+# (extract_db.tcl), and read at each corner with sign-off's capacitance factor.
+source $::env(COMMON_FLOW_DIR)/layer_rc.tcl
+source $::env(COMMON_FLOW_DIR)/extract.tcl
+read_corners $::env(RESULTS_DIR)/6_0_eco_input
 
-# MODES
-# The flow's SDC, which times both functional clocks, takes the default scenes
-# slow and fast, and the shift mode gets a scene at each corner, so that one
-# repair sees both. Only the shift mode times the reset pins, against clk_scan.
-# A third mode is left out: the sign-off command's SDC procedures then meet
-# another mode's clocks in the arrivals and stop.
+# MODE
+# One mode a round, the one that binds (ECO_MODE). The other modes are
+# checked on the result, each in a session of its own, before the round's
+# database is taken. The flow's own constraints, which time both functional
+# clocks with scan enable free, serve the first round.
 set ::clock_tree_built 1
-read_sdc $::env(TOP_CONSTRAINTS)/top_flow.sdc
+if {$::env(ECO_MODE) eq "flow"} {
+  read_sdc $::env(TOP_CONSTRAINTS)/top_flow.sdc
+} else {
+  read_sdc $::env(TOP_CONSTRAINTS)/top_$::env(ECO_MODE).sdc
+}
 set_propagated_clock [all_clocks]
 
 # CLOCK BALANCE
 # The delay buffers to take out come from a session of their own
-# (clock_rebalance_plan.tcl), since the modes below share one set of clocks.
-set list [open $::env(REBALANCE_LIST)]
-set ::rebalance_buffers [string trim [read $list]]
-close $list
+# (clock_rebalance_plan.tcl), in the first round only.
+set ::rebalance_buffers {}
+if {[info exists ::env(REBALANCE_LIST)] && $::env(REBALANCE_LIST) ne ""} {
+  set list [open $::env(REBALANCE_LIST)]
+  set ::rebalance_buffers [string trim [read $list]]
+  close $list
+}
 
-set_mode shift
-define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES) -spef slow_rc
-define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES) -spef fast_rc
-# Those procedures refuse a second input delay with a reference pin on a
-# port, which OpenSTA can't replace. Their record doesn't know modes, and each
-# mode keeps its own constraints, so it is cleared first.
-set ::clock_arrival::referenced {}
-read_sdc -mode shift $::env(TOP_CONSTRAINTS)/top_shift.sdc
-set_propagated_clock [all_clocks]
-set scenes {slow fast shift_slow shift_fast}
-
-# Wire resistance is set for each scene, so after the last one is defined.
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-proc report_scenes {scenes} {
-  foreach scene $scenes {
-    puts "scene $scene"
-    report_checks -path_delay min -scenes $scene -format end -group_path_count 3 -slack_max 0.05
-    report_checks -path_delay max -scenes $scene -format end -group_path_count 1
-  }
+proc report_mode {} {
+  report_checks -path_delay min -format end -group_path_count 5
+  report_checks -path_delay max -format end -group_path_count 3
   report_worst_slack -min
   report_worst_slack -max
   report_check_types -max_capacitance -max_slew -max_fanout -violators
 }
 
-report_scenes $scenes
+report_mode
 
 # REPAIR
 remove_fillers
@@ -108,7 +99,10 @@ foreach net $joined {
 # is not used: new nets have no parasitics here, and on wire-load estimates it
 # put single-drive buffers on these long wires, far over their own limit.
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
-foreach inst [get_cells {u_walsh_sequencer/ctl_step[*]*}] {
+# Later rounds find the buffers in place.
+set step_registers [get_cells {u_walsh_sequencer/ctl_step[*]*}]
+if {[get_cells -quiet ctl_step_buffer_*] ne ""} { set step_registers {} }
+foreach inst $step_registers {
   set location [[sta::sta_to_db_inst $inst] getLocation]
   set net [get_nets -of_objects [get_pins [get_full_name $inst]/Q]]
   regexp {ctl_step\[([0-9]+)\]} [get_full_name $inst] -> bit
@@ -123,7 +117,7 @@ foreach inst [get_cells {u_walsh_sequencer/ctl_step[*]*}] {
 source $::env(COMMON_FLOW_DIR)/eco_electrical.tcl
 mend_electrical
 
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) + 0.02}] -setup_margin 0.0
 
 # LEGALIZATION
 # Cells that kept their master are locked, so only new and resized cells move.
@@ -189,5 +183,5 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-report_scenes $scenes
+report_mode
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

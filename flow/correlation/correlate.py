@@ -1,11 +1,3 @@
-"""Flow and sign-off slack at the ten worst endpoints of one level.
-
-Reads the sign-off run's own slack list (timing/MODE/CORNER/sta.tsv), times the
-same database in OpenROAD with the extraction read at capacitance 1.0, as the
-flow's final report read it, and with sign-off's corner factor, as the flow
-now reads it, and prints an RST table of the three at the slow corner (setup)
-and at the fast corner (hold).
-"""
 import argparse
 import pathlib
 import subprocess

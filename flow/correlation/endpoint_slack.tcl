@@ -1,12 +1,11 @@
-# Slack at the listed endpoints of one mode at one corner, on the database
-# extracted with the kit's rules. CORRELATION_SCALE 1 reads the extraction as
-# the flow's final report did (capacitance at 1.0); sign-off reads it with the
-# corner's factor (flow/common/extract.tcl).
 set corner $::env(CORRELATION_CORNER)
 define_corners $corner
 foreach library $::env(CORRELATION_LIBRARIES) { read_liberty -corner $corner $library }
 read_db $::env(CORRELATION_ODB)
 
+# EXTRACTION
+# CORRELATION_SCALE 1 reads it as the flow's final report did, at capacitance
+# 1.0; corner reads it with sign-off's factor.
 set ::env(RCX_RULES) $::env(CORRELATION_RULES)
 source $::env(CORRELATION_FLOW)/common/extract.tcl
 if {$::env(CORRELATION_SCALE) eq "corner"} {

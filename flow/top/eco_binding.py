@@ -1,8 +1,8 @@
-"""Names the mode whose check missed its margins by most, for the next ECO round."""
 import pathlib
 import sys
 
 checks, setup_margin, hold_margin = pathlib.Path(sys.argv[1]), float(sys.argv[2]), float(sys.argv[3])
+# The mode whose check missed its margins by most repairs next
 worst = None
 files = sorted(checks.glob("*.txt"))
 if not files:

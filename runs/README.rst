@@ -168,6 +168,36 @@ Figures at placement use ideal clocks.
      -
      -
      - clock-selection.rst
+   * - flow against sign-off, lane and top of record
+     - both
+     - 6_final, timing only
+     - lane +0.193 (flow now and sign-off), +0.41 (flow before)
+     -
+     - lane +0.052, top +0.044 (fast, all three)
+     -
+     -
+     - gap 0.0 ps at the ten worst endpoints
+     - flow-correlation.rst
+   * - top ECO one mode a session, round 1 (trial)
+     - top
+     - 6_final of eco1
+     - +0.771 (flow checks)
+     - 0
+     - -0.042 shift removal (slow)
+     - 0
+     - router clean
+     - 1 clock buffer out, 15 hold buffers
+     - top-eco-2.rst
+   * - top ECO one mode a session, round 2 (trial)
+     - top
+     - 6_final of eco2
+     - +0.770 (flow checks)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - router clean
+     - 2 hold buffers; all six checks met
+     - top-eco-2.rst
 
 The own checks were each seen to fail once on a bad input:
 

@@ -65,6 +65,13 @@ reason = "the core reset pin clears the clock selection and is released through 
 
 [[crossing]]
 scheme = "reset"
+modes = ["shift"]
+from = ["rst_core_n"]
+to = ["u_clock_select.u_narrow_enable_sync.stage", "u_clock_select.u_narrow_on_sync.stage", "u_clock_select.u_wide_enable_sync.stage", "u_clock_select.u_wide_on_sync.stage"]
+reason = "in test mode the tester drives rst_core_n straight to the registers, and it still clears the clock selection's synchronizers in clk_wide and clk_narrow, which release on their own clocks; in test mode the test multiplexer passes clk_scan, so those synchronizers select nothing"
+
+[[crossing]]
+scheme = "reset"
 modes = ["wide", "narrow"]
 from = ["rst_axi_n"]
 to = ["u_axi_reset_sync.u_sync.stage"]

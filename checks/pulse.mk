@@ -1,28 +1,40 @@
 # CLK_CORE PULSE CHECK
-# Netlist simulation of the routed top with SDF from sign-off's extraction at
-# the slow and fast corners. The lanes run as their RTL behind the lane's
-# timing view, since each lane has a gate-level bench of its own in sign-off.
-# PULSE_SDF, when given, is simulated in place of the SDF written from the
-# database, to try a changed delay.
-PULSE_RESULTS ?= $(CURDIR)/build/top_eco/results/ihp-sg13g2/sbs_top/base
+# Netlist simulation of the routed top and the four routed lanes, each with
+# SDF from its own database and sign-off's extraction, at the slow and fast
+# corners. PULSE_SDF and PULSE_LANE_SDF, when given, are simulated in place of
+# the SDF written from the databases, to try a changed delay.
+# PULSE_LANE_FORM=rtl runs the lanes as RTL behind the lane's timing view,
+# which is quicker for work on the clock selection but is no check of record.
+PULSE_RESULTS ?= $(CURDIR)/build/top_eco/results/ihp-sg13g2/sbs_top/record
 PULSE_ODB ?= $(PULSE_RESULTS)/6_final.odb
 PULSE_NETLIST ?= $(PULSE_RESULTS)/6_final.v
 PULSE_SPEF_DIR ?= $(CURDIR)/build/signoff/top/parasitics
 PULSE_LANE_VIEWS ?= $(CURDIR)/build/top/lane_views
 PULSE_SDC ?= $(CURDIR)/constraints/top_wide.sdc
+PULSE_LANE_RESULTS ?= $(CURDIR)/build/lane/results/ihp-sg13g2/sbs_lane/record
+PULSE_LANE_ODB ?= $(PULSE_LANE_RESULTS)/6_final.odb
+PULSE_LANE_NETLIST ?= $(PULSE_LANE_RESULTS)/6_final.v
+PULSE_LANE_SPEF_DIR ?= $(CURDIR)/build/signoff/lane/parasitics
+PULSE_LANE_SDC ?= $(CURDIR)/constraints/lane_wide.sdc
+PULSE_LANE_FORM ?= sdf
 PULSE_CASE ?= $(CURDIR)/tests/cases/switch
 PULSE_WORK ?= $(CURDIR)/build/checks_pulse
 PULSE_CORNERS ?= slow,fast
 PULSE_JOBS ?= 2
 PULSE_LIMIT_NS ?= 3.6
-PULSE_SIM_TIMEOUT ?= 1800
-PULSE_LANE_RTL = $(addprefix $(CURDIR)/rtl/,sbs_pkg.sv sram_2p_256x32.sv complex_multiplier.sv sideband_former.sv \
+# With the lanes as netlists the switch vectors ran about 2,000 ticks in 44
+# minutes, so the 17,324 ticks take about six and a half hours a corner.
+PULSE_SIM_TIMEOUT ?= 36000
+PULSE_LANE_RTL = $(addprefix $(CURDIR)/rtl/,sram_2p_256x32.sv complex_multiplier.sv sideband_former.sv \
                  accumulator_update.sv lms_step.sv coefficient_port.sv lane_clear.sv sbs_lane.sv)
 
 .PHONY: check-pulse
 
 check-pulse:
 	python3 checks/pulse/run_pulse.py --odb $(PULSE_ODB) --netlist $(PULSE_NETLIST) --spef-dir $(PULSE_SPEF_DIR) \
-	    --lane-views $(PULSE_LANE_VIEWS) --sdc $(PULSE_SDC) --case $(PULSE_CASE) --lane-rtl $(PULSE_LANE_RTL) \
+	    --lane-views $(PULSE_LANE_VIEWS) --sdc $(PULSE_SDC) --case $(PULSE_CASE) --package $(CURDIR)/rtl/sbs_pkg.sv \
+	    --lane-form $(PULSE_LANE_FORM) --lane-netlist $(PULSE_LANE_NETLIST) --lane-odb $(PULSE_LANE_ODB) \
+	    --lane-spef-dir $(PULSE_LANE_SPEF_DIR) --lane-sdc $(PULSE_LANE_SDC) --lane-rtl $(PULSE_LANE_RTL) \
 	    --work $(PULSE_WORK) --corners $(PULSE_CORNERS) --jobs $(PULSE_JOBS) --limit $(PULSE_LIMIT_NS) \
-	    --sim-timeout $(PULSE_SIM_TIMEOUT) $(if $(PULSE_SDF),--sdf-override $(PULSE_SDF))
+	    --sim-timeout $(PULSE_SIM_TIMEOUT) $(if $(PULSE_SDF),--sdf-override $(PULSE_SDF)) \
+	    $(if $(PULSE_LANE_SDF),--lane-sdf-override $(PULSE_LANE_SDF))

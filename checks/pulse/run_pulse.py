@@ -3,12 +3,16 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from netlist_delays import DelayError, parameterize_models, parse_instances, write_timed_lane, write_timed_netlist
+
 HERE = Path(__file__).resolve().parent
-BENCH_FILES = ("pulse_monitor.sv", "lane_shell.sv", "pulse_bench.sv")
+BENCH_FILES = {"sdf": ("pulse_monitor.sv", "lane_netlist.sv", "pulse_bench.sv"),
+               "rtl": ("pulse_monitor.sv", "lane_shell.sv", "pulse_bench.sv")}
 TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
 ARRIVAL_TOLERANCE_NS = 0.010
 
@@ -16,21 +20,32 @@ CORNERS = {
     "slow": {"cells": "slow_1p08V_125C", "sram": "slow_1p08V_125C", "spef": "slow_1p08V_125C"},
     "fast": {"cells": "fast_1p32V_m40C", "sram": "fast_1p32V_m55C", "spef": "fast_1p32V_m40C"},
 }
+FORMS = {
+    "sdf": "lanes as routed netlists with SDF at the {corner} corner",
+    "rtl": "lanes as RTL behind their timing views (not the check of record)",
+}
 
 
 class CheckError(Exception):
     pass
 
 
-def run(command, log, timeout, cwd=None, env=None):
+def run(command, log, timeout, cwd=None, env=None, usage=None):
     start = time.time()
     with open(log, "w") as out:
-        try:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd, env=env)
-        except subprocess.TimeoutExpired:
-            raise CheckError("%s timed out after %d s (%s)" % (command[0], timeout, log))
-    if result.returncode != 0:
-        raise CheckError("%s exited with %d (%s)" % (command[0], result.returncode, log))
+        process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, cwd=cwd, env=env)
+        timer = threading.Timer(timeout, process.kill)
+        timer.start()
+        _, status, resources = os.wait4(process.pid, 0)
+        expired = not timer.is_alive()
+        timer.cancel()
+    process.returncode = os.waitstatus_to_exitcode(status)
+    if usage is not None:
+        usage[Path(log).stem] = resources.ru_maxrss / 1024.0
+    if expired:
+        raise CheckError("%s timed out after %d s (%s)" % (command[0], timeout, log))
+    if process.returncode != 0:
+        raise CheckError("%s exited with %d (%s)" % (command[0], process.returncode, log))
     return time.time() - start
 
 
@@ -63,14 +78,23 @@ def prepare_netlist(source, target):
     return netlist_instances(text)
 
 
-def prepare_cells(source, target):
-    # The kit's models state 10 ps precision, which would round every SDF delay
-    # by up to 5 ps against a margin of 36 ps.
-    text = Path(source).read_text()
-    text, count = re.subn(r"`timescale\s+1ns\s*/\s*10ps", "`timescale 1ns/1ps", text)
+# The kit's models state 10 ps precision, which would round every SDF delay
+# by up to 5 ps against a margin of 36 ps. The SRAM model states none and
+# takes 1 ps here as well.
+def prepare_models(cells, cells_target, sram, sram_target):
+    text, count = re.subn(r"`timescale\s+1ns\s*/\s*10ps", "`timescale 1ns/1ps", Path(cells).read_text())
     if count == 0:
-        raise CheckError("no timescale found in %s" % source)
-    Path(target).write_text(text)
+        raise CheckError("no timescale found in %s" % cells)
+    try:
+        text, paths, inputs = parameterize_models(text)
+        sram_text, sram_paths, sram_inputs = parameterize_models(Path(sram).read_text())
+    except DelayError as error:
+        raise CheckError("cell models: %s" % error)
+    Path(cells_target).write_text(text)
+    Path(sram_target).write_text("`timescale 1ns/1ps\n" + sram_text)
+    paths.update(sram_paths)
+    inputs.update(sram_inputs)
+    return paths, inputs
 
 
 # SDF
@@ -118,9 +142,10 @@ def largest(text):
 
 # Icarus reads only the typical value of a triple, stops at a COND it cannot
 # parse, and finds no bit of a bus port, so the simulated copy keeps the later
-# delay of each arc and leaves out what Icarus cannot place. Every left-out
-# entry is counted in the report.
-def filter_sdf(source, target, instances, stats):
+# delay of each arc and leaves out what Icarus cannot place. Wires to a bit of
+# a bus port are returned, to be written into the netlist instead. Every
+# left-out entry is counted in the report.
+def filter_sdf(source, target, instances, stats, bus_wires):
     header, cells = split_cells(Path(source).read_text().splitlines())
     if not header or not header[0].startswith("(DELAYFILE"):
         raise CheckError("%s is no SDF" % source)
@@ -171,6 +196,10 @@ def filter_sdf(source, target, instances, stats):
                     reason = "interconnects at lane pins"
                 elif any(buses):
                     reason = "interconnects at bus ports"
+                if reason in ("interconnects at lane pins", "interconnects at bus ports"):
+                    delays = [float(match.group(3) or match.group(1)) for match in VALUE.finditer(body)]
+                    bus_wires.append((plain(ends[0]), plain(ends[1]), delays[0], delays[-1]))
+                    reason = reason.replace("interconnects", "bus wires")
                 if reason:
                     stats[reason] = stats.get(reason, 0) + 1
                     stats[reason + " max_ns"] = max(stats.get(reason + " max_ns", 0.0), largest(body))
@@ -211,6 +240,30 @@ def lane_clock_delay(liberty):
     return float(match.group(1))
 
 
+# STA SESSIONS
+
+def sta_session(script, env, log, args, result, key):
+    if Path(env["PULSE_SDF"]).exists():
+        Path(env["PULSE_SDF"]).unlink()
+    result["times"][key] = run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", str(HERE / script)],
+                               log, args.step_timeout, cwd=Path(log).parent, env=env, usage=result["memory"])
+    found = {}
+    for line in Path(log).read_text().splitlines():
+        if line.startswith("PULSE_STA "):
+            fields = line.split()
+            found.setdefault(fields[1], fields[2:])
+    if "unannotated_drivers" not in found or not Path(env["PULSE_SDF"]).is_file():
+        raise CheckError("openroad gave no SDF (%s)" % log)
+    if found["unannotated_drivers"] != ["0"]:
+        raise CheckError("%s drivers of loaded nets have no parasitics in %s (%s)"
+                         % (found["unannotated_drivers"][0], env["PULSE_SPEF"], log))
+    return found
+
+
+def numbers(fields):
+    return {fields[i]: float(fields[i + 1]) for i in range(0, len(fields), 2)}
+
+
 # ONE CORNER
 
 def corner_run(corner, args):
@@ -219,72 +272,92 @@ def corner_run(corner, args):
     views = CORNERS[corner]
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
     pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
-    result = {"corner": corner, "times": {}, "stats": {}, "failures": []}
+    form = args.lane_form
+    result = {"corner": corner, "form": FORMS[form].format(corner=corner), "times": {}, "memory": {}, "stats": {},
+              "lane stats": {}, "wire stats": {}, "failures": []}
     start = time.time()
+    cell_liberty = need(platform / ("lib/sg13g2_stdcell_%s.lib" % views["cells"]))
+    sram_liberty = need(pdk / ("sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_%s.lib" % views["sram"]))
 
-    # SDF AND CLOCK ARRIVALS
+    # TOP SDF AND CLOCK ARRIVALS
     lane_liberty = need(Path(args.lane_views) / ("sbs_lane_%s.lib" % corner))
-    liberty = [need(platform / ("lib/sg13g2_stdcell_%s.lib" % views["cells"])),
-               need(pdk / ("sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_%s.lib" % views["sram"])),
-               lane_liberty]
     raw_sdf = work / "sbs_top.sdf"
-    env = dict(os.environ, PULSE_LIBERTY=" ".join(liberty), PULSE_ODB=need(args.odb),
+    env = dict(os.environ, PULSE_LIBERTY=" ".join([cell_liberty, sram_liberty, lane_liberty]), PULSE_ODB=need(args.odb),
                PULSE_SPEF=need(Path(args.spef_dir) / ("%s.spef" % views["spef"])), PULSE_SDC=need(args.sdc),
                PULSE_SDF=str(raw_sdf))
-    if raw_sdf.exists():
-        raw_sdf.unlink()
-    result["times"]["sdf"] = run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit",
-                                  str(HERE / "write_sdf.tcl")], work / "sdf.log", args.step_timeout, cwd=work, env=env)
-    sta = {}
-    reference = None
-    unannotated = None
-    for line in (work / "sdf.log").read_text().splitlines():
-        if line.startswith("PULSE_STA unannotated_drivers "):
-            unannotated = int(line.split()[2])
-        elif line.startswith("PULSE_STA reference "):
-            reference = line.split(None, 2)[2].strip()
-        elif line.startswith("PULSE_STA clk_"):
-            fields = line.split()
-            sta[fields[1]] = {fields[i]: float(fields[i + 1]) for i in range(2, len(fields), 2)}
-    if reference is None or set(sta) != {"clk_wide", "clk_narrow"} or not raw_sdf.is_file():
-        raise CheckError("openroad gave no SDF or no clock arrivals (%s)" % (work / "sdf.log"))
-    if unannotated != 0:
-        raise CheckError("%s drivers of loaded nets have no parasitics in %s (%s)"
-                         % (unannotated, env["PULSE_SPEF"], work / "sdf.log"))
-    result["sta"] = sta
-    result["reference"] = reference
+    found = sta_session("write_sdf.tcl", env, work / "sdf.log", args, result, "sdf")
+    if "reference" not in found or "clk_wide" not in found or "clk_narrow" not in found:
+        raise CheckError("openroad gave no clock arrivals (%s)" % (work / "sdf.log"))
+    result["sta"] = {port: numbers(found[port]) for port in ("clk_wide", "clk_narrow")}
+    reference = found["reference"][0]
+
+    # LANE SDF AND CLOCK ARRIVAL
+    if form == "sdf":
+        lane_sdf = work / "sbs_lane.sdf"
+        env = dict(os.environ, PULSE_LIBERTY=" ".join([cell_liberty, sram_liberty]), PULSE_ODB=need(args.lane_odb),
+                   PULSE_SPEF=need(Path(args.lane_spef_dir) / ("%s.spef" % views["spef"])), PULSE_SDC=need(args.lane_sdc),
+                   PULSE_SDF=str(lane_sdf))
+        found = sta_session("write_lane_sdf.tcl", env, work / "lane_sdf.log", args, result, "lane sdf")
+        if "lane_reference" not in found or "lane_clock" not in found:
+            raise CheckError("openroad gave no lane reference register (%s)" % (work / "lane_sdf.log"))
+        result["lane sta"] = numbers(found["lane_clock"])
+        lane_reference = found["lane_reference"][0]
+        if args.lane_sdf_override:
+            lane_sdf = Path(need(args.lane_sdf_override))
 
     # SIMULATION INPUTS
     if args.sdf_override:
         raw_sdf = Path(need(args.sdf_override))
     instances = prepare_netlist(need(args.netlist), work / "netlist.v")
     cells = pdk / "sg13g2_stdcell/verilog"
-    prepare_cells(need(cells / "sg13g2_stdcell.v"), work / "cells.v")
-    lane_output = filter_sdf(raw_sdf, work / "sim.sdf", instances, result["stats"])
-    lane_clock = lane_clock_delay(lane_liberty)
-    if lane_output - lane_clock <= 0.0:
-        raise CheckError("lane clock to output %.4f ns is shorter than its clock tree %.4f ns" % (lane_output, lane_clock))
-    result["lane"] = (lane_clock, lane_output)
+    sram = pdk / "sg13g2_sram/verilog"
+    paths, inputs = prepare_models(need(cells / "sg13g2_stdcell.v"), work / "cells.v",
+                                   need(sram / "RM_IHPSG13_2P_256x32_c2_bm_bist.v"), work / "sram.v")
+    bus_wires = []
+    lane_output = filter_sdf(raw_sdf, work / "sim.sdf", instances, result["stats"], bus_wires)
+    try:
+        text = (work / "netlist.v").read_text()
+        write_timed_netlist(text, parse_instances(text), bus_wires, {}, work / "netlist.v", result["wire stats"])
+    except DelayError as error:
+        raise CheckError("top bus wires: %s" % error)
     instance, pin = reference.rsplit("/", 1)
     (work / "reference.svh").write_text("`define PULSE_REFERENCE dut.\\%s .%s\n" % (instance, pin))
+    plusargs = ["+sdf=%s" % (work / "sim.sdf"), "+case=%s" % args.case,
+                "+wide_latency_ns=%.4f" % result["sta"]["clk_wide"]["latency"],
+                "+narrow_latency_ns=%.4f" % result["sta"]["clk_narrow"]["latency"],
+                "+pulse_limit_ns=%.4f" % args.limit]
+    sources = [str(work / "cells.v"), str(work / "sram.v"), need(sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
+               need(cells / "sg13g2_udp.v"), str(work / "netlist.v"), need(args.package)]
+    defines = []
+    if form == "rtl":
+        lane_clock = lane_clock_delay(lane_liberty)
+        if lane_output - lane_clock <= 0.0:
+            raise CheckError("lane clock to output %.4f ns is shorter than its clock tree %.4f ns" % (lane_output, lane_clock))
+        result["lane"] = (lane_clock, lane_output)
+        plusargs += ["+lane_clock_ns=%.4f" % lane_clock, "+lane_output_ns=%.4f" % (lane_output - lane_clock)]
+        sources += [need(path) for path in args.lane_rtl]
+        defines = ["-DFUNCTIONAL"]
+    else:
+        try:
+            lane_instances = write_timed_lane(need(args.lane_netlist), lane_sdf, work / "lane.v", paths, inputs,
+                                              result["lane stats"])
+        except DelayError as error:
+            raise CheckError("lane delays: %s" % error)
+        sources.append(str(work / "lane.v"))
+        instance, pin = lane_reference.rsplit("/", 1)
+        if instance not in lane_instances:
+            raise CheckError("lane reference register %s is not in %s" % (lane_reference, args.lane_netlist))
+        (work / "lane_reference.svh").write_text("`define PULSE_LANE_REFERENCE u_netlist.\\%s .%s\n" % (instance, pin))
+    sources += [str(HERE / name) for name in BENCH_FILES[form]]
 
     # COMPILE AND RUN
-    sram = pdk / "sg13g2_sram/verilog"
-    sources = [str(work / "cells.v"), need(cells / "sg13g2_udp.v"), str(work / "netlist.v")]
-    sources += [need(path) for path in args.lane_rtl]
-    sources += [need(sram / "RM_IHPSG13_2P_256x32_c2_bm_bist.v"),
-                need(sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
-    sources += [str(HERE / name) for name in BENCH_FILES]
-    result["times"]["compile"] = run(["iverilog", "-g2012", "-gspecify", "-ginterconnect", "-DFUNCTIONAL",
-                                      "-I", str(work), "-s", "pulse_bench", "-o", str(work / "bench.vvp")] + sources,
-                                     work / "compile.log", args.step_timeout)
-    plusargs = ["+sdf=%s" % (work / "sim.sdf"), "+case=%s" % args.case,
-                "+wide_latency_ns=%.4f" % sta["clk_wide"]["latency"],
-                "+narrow_latency_ns=%.4f" % sta["clk_narrow"]["latency"],
-                "+lane_clock_ns=%.4f" % lane_clock, "+lane_output_ns=%.4f" % (lane_output - lane_clock),
-                "+pulse_limit_ns=%.4f" % args.limit]
-    result["times"]["simulation"] = run(["vvp", "-n", str(work / "bench.vvp")] + plusargs, work / "simulation.log",
-                                        args.sim_timeout)
+    result["times"]["compile"] = run(["iverilog", "-g2012", "-gspecify", "-ginterconnect"] + defines +
+                                     ["-I", str(work), "-I", str(HERE.parent.parent), "-s", "pulse_bench",
+                                      "-o", str(work / "bench.vvp")] + sources,
+                                     work / "compile.log", args.step_timeout, usage=result["memory"])
+    # Line buffering keeps the log readable during a run of hours.
+    result["times"]["simulation"] = run(["stdbuf", "-oL", "vvp", "-n", str(work / "bench.vvp")] + plusargs,
+                                        work / "simulation.log", args.sim_timeout, usage=result["memory"])
     result["times"]["total"] = time.time() - start
     judge(result, work / "simulation.log", args)
     return result
@@ -295,7 +368,7 @@ def corner_run(corner, args):
 def judge(result, log, args):
     failures = result["failures"]
     lines = log.read_text().splitlines()
-    annotation = [line for line in lines if re.match(r"(SDF (ERROR|WARNING)|VPI error|ERROR:|Error:)", line)]
+    annotation = [line for line in lines if re.match(r"(SDF (ERROR|WARNING)|VPI error|ERROR:|Error:|sorry:)", line)]
     result["annotation problems"] = len(annotation)
     if annotation:
         failures.append("%d SDF annotation messages, first: %s" % (len(annotation), annotation[0].strip()))
@@ -363,14 +436,31 @@ def judge(result, log, args):
             failures.append("%d output mismatches in the %s segment from tick %d" % (errors, select, tick))
     result["lanes"] = []
     for line in lines:
-        if line.startswith("PULSE lane"):
-            item = line.split()
-            lane = (item[2].rsplit(".", 2)[-2], int(item[8]), float(item[10]), float(item[12]))
-            result["lanes"].append(lane)
+        if not line.startswith("PULSE lane"):
+            continue
+        item = line.split()
+        name = item[2].rsplit(".", 2)[-2]
+        if args.lane_form == "rtl":
+            lane = (name, int(item[8]), float(item[10]), float(item[12]))
             if lane[1] == 0 or lane[2] <= 0.0 or lane[3] <= 0.0:
-                failures.append("lane %s inputs change at its clock (setup %.4f ns, hold %.4f ns)" % (lane[0], lane[2], lane[3]))
+                failures.append("lane %s inputs change at its clock (setup %.4f ns, hold %.4f ns)" % lane)
+        else:
+            lane = {"name": name, "edges": int(item[4]), "rise": (float(item[6]), float(item[7])),
+                    "fall": (float(item[9]), float(item[10])), "min_high": float(item[12]), "min_low": float(item[14]),
+                    "unknown": int(item[16])}
+            if lane["edges"] == 0:
+                failures.append("no clock edges at the reference register of lane %s" % name)
+            if lane["unknown"]:
+                failures.append("clock unknown %d times at the reference register of lane %s" % (lane["unknown"], name))
+            if "lane sta" in result:
+                for edge in ("rise", "fall"):
+                    expected = result["lane sta"][edge]
+                    if max(abs(value - expected) for value in lane[edge]) > ARRIVAL_TOLERANCE_NS:
+                        failures.append("lane %s clock pin to reference register, %s, %.4f..%.4f ns in simulation "
+                                        "against %.4f ns in the lane's STA" % ((name, edge) + lane[edge] + (expected,)))
+        result["lanes"].append(lane)
     if len(result["lanes"]) != 4:
-        failures.append("lane margins missing")
+        failures.append("lane reports missing")
     ended = fields("PULSE bench")
     if ended and ended[2] != "ended":
         failures.append("bench stopped at tick %s of %s" % (ended[4], ended[6]))
@@ -387,9 +477,10 @@ def table(results):
         for result in results:
             try:
                 cells.append(function(result))
-            except (KeyError, IndexError, TypeError):
+            except (KeyError, IndexError, TypeError, ValueError):
                 cells.append("-")
-        rows.append([label] + cells)
+        if any(cell != "-" for cell in cells):
+            rows.append([label] + cells)
 
     row("minimum high phase", lambda r: "%.4f ns" % r["pulses"]["min_high"])
     row("minimum low phase", lambda r: "%.4f ns" % r["pulses"]["min_low"])
@@ -408,23 +499,47 @@ def table(results):
     for index in range(3):
         row("words checked, segment %d" % index,
             lambda r, index=index: "%s: %d, %d bad" % (r["segments"][index][0], r["segments"][index][2], r["segments"][index][3]))
+
+    # RTL lanes
     row("lane input margin (setup/hold)",
         lambda r: "%.3f/%.3f ns" % (min(lane[2] for lane in r["lanes"]), min(lane[3] for lane in r["lanes"])))
     row("lane model (tree/output delay)", lambda r: "%.3f/%.3f ns" % (r["lane"][0], r["lane"][1] - r["lane"][0]))
-    row("SDF cell arcs/interconnects kept",
+
+    # netlist lanes
+    for edge in ("rise", "fall"):
+        row("lane clock pin to reference register, %s (sim/STA)" % edge,
+            lambda r, edge=edge: "%.4f..%.4f/%.4f ns" % (min(lane[edge][0] for lane in r["lanes"]),
+                                                         max(lane[edge][1] for lane in r["lanes"]), r["lane sta"][edge]))
+    row("lane reference register, minimum high/low",
+        lambda r: "%.4f/%.4f ns" % (min(lane["min_high"] for lane in r["lanes"]), min(lane["min_low"] for lane in r["lanes"])))
+
+    row("top SDF cell arcs/wires annotated",
         lambda r: "%d/%d" % (r["stats"]["cell arcs kept"], r["stats"]["interconnects kept"]))
-    for reason in ("bus ports", "lane pins", "absent cells"):
-        key = ("interconnects at %s" if reason != "absent cells" else "interconnects to %s") % reason
-        row("SDF interconnects left out, %s" % reason,
-            lambda r, key=key: "%d (max %.3f ns)" % (r["stats"].get(key, 0), r["stats"].get(key + " max_ns", 0.0)))
-    row("SDF cells left out (lanes, not in netlist)",
-        lambda r: "%d, %d" % (r["stats"].get("lane cells", 0),
-                              sum(count for key, count in r["stats"].items() if key.startswith("absent "))))
-    row("SDF conditional arcs, timing checks left out",
-        lambda r: "%d, %d" % (r["stats"].get("conditional arcs", 0), r["stats"].get("timing check blocks", 0)))
+    row("top SDF wires to lane bus pins, other bus pins (in the netlist)",
+        lambda r: "%d, %d (max %.3f ns)" % (r["stats"].get("bus wires at lane pins", 0), r["stats"].get("bus wires at bus ports", 0),
+                                            max(r["stats"].get("bus wires at lane pins max_ns", 0.0),
+                                                r["stats"].get("bus wires at bus ports max_ns", 0.0))))
+    row("top SDF cells, wires left out (lane views, absent cells)",
+        lambda r: "%d, %d (max %.3f ns)" % (r["stats"].get("lane cells", 0), r["stats"].get("interconnects to absent cells", 0),
+                                            r["stats"].get("interconnects to absent cells max_ns", 0.0)))
+    row("top SDF conditional arcs, timing checks left out",
+        lambda r: "%d, %d" % (r["stats"]["conditional arcs"], r["stats"].get("timing check blocks", 0)))
+    row("lane SDF cell arcs/wires in the netlist",
+        lambda r: "%d/%d" % (r["lane stats"]["cell arcs kept"], r["lane stats"]["interconnects kept"]))
+    row("lane SDF wires left out (absent cells)",
+        lambda r: "%d (max %.3f ns)" % (r["lane stats"]["interconnects to absent cells"],
+                                        r["lane stats"]["interconnects to absent cells max_ns"]))
+    row("lane SDF conditional arcs, timing checks left out",
+        lambda r: "%d, %d" % (r["lane stats"]["conditional arcs"], r["lane stats"].get("timing check blocks", 0)))
+    row("lane SRAM output arcs merged (bit spread), model paths without arc",
+        lambda r: "%d (%.1f ps), %d" % (r["lane stats"]["bus arcs merged"], 1000.0 * r["lane stats"]["bus arc spread_ns"],
+                                        r["lane stats"]["model paths without an arc"]))
     row("SDF annotation messages", lambda r: "%d" % r["annotation problems"])
-    row("run time (SDF, compile, simulation)",
-        lambda r: "%.0f, %.0f, %.0f s" % (r["times"]["sdf"], r["times"]["compile"], r["times"]["simulation"]))
+    row("run time (SDF, lane SDF, compile, simulation)",
+        lambda r: "%.0f, %s, %.0f, %.0f s" % (r["times"]["sdf"], "%.0f" % r["times"]["lane sdf"] if "lane sdf" in r["times"] else "-",
+                                             r["times"]["compile"], r["times"]["simulation"]))
+    row("peak memory (compile, simulation)",
+        lambda r: "%.0f, %.0f MB" % (r["memory"]["compile"], r["memory"]["simulation"]))
 
     widths = [max(len(str(line[column])) for line in rows + [["item"] + corners]) for column in range(len(corners) + 1)]
     for line in [["item"] + corners] + rows:
@@ -439,7 +554,13 @@ def main():
     parser.add_argument("--lane-views", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--case", required=True)
-    parser.add_argument("--lane-rtl", nargs="+", required=True)
+    parser.add_argument("--package", required=True)
+    parser.add_argument("--lane-form", choices=sorted(FORMS), default="sdf")
+    parser.add_argument("--lane-netlist")
+    parser.add_argument("--lane-odb")
+    parser.add_argument("--lane-spef-dir")
+    parser.add_argument("--lane-sdc")
+    parser.add_argument("--lane-rtl", nargs="+", default=[])
     parser.add_argument("--work", required=True)
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--jobs", type=int, default=2)
@@ -447,15 +568,21 @@ def main():
     parser.add_argument("--step-timeout", type=int, default=900)
     parser.add_argument("--sim-timeout", type=int, default=1800)
     parser.add_argument("--sdf-override", help="simulate this SDF in place of the one written from the database")
+    parser.add_argument("--lane-sdf-override", help="simulate this lane SDF in place of the one written from the lane database")
     args = parser.parse_args()
-    for name in ("odb", "netlist", "spef_dir", "lane_views", "sdc", "case", "work", "sdf_override"):
+    for name in ("odb", "netlist", "spef_dir", "lane_views", "sdc", "case", "package", "lane_netlist", "lane_odb",
+                 "lane_spef_dir", "lane_sdc", "work", "sdf_override", "lane_sdf_override"):
         if getattr(args, name):
             setattr(args, name, str(Path(getattr(args, name)).resolve()))
     args.lane_rtl = [str(Path(path).resolve()) for path in args.lane_rtl]
-    need(Path(args.case) / "config.hex")
 
     def guarded(corner):
         try:
+            need(Path(args.case) / "config.hex")
+            if args.lane_form == "rtl" and not args.lane_rtl:
+                raise CheckError("the RTL form needs --lane-rtl")
+            if args.lane_form == "sdf" and not (args.lane_netlist and args.lane_odb and args.lane_spef_dir and args.lane_sdc):
+                raise CheckError("the netlist lanes need --lane-netlist, --lane-odb, --lane-spef-dir and --lane-sdc")
             return corner_run(corner, args)
         except CheckError as error:
             return {"corner": corner, "failures": [str(error)]}
@@ -466,7 +593,9 @@ def main():
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(guarded, corners))
 
-    print("clk_core pulse check: netlist %s, lanes as RTL behind their timing views, limit %.2f ns" % (args.netlist, args.limit))
+    print("clk_core pulse check: top netlist %s, limit %.2f ns" % (args.netlist, args.limit))
+    if args.lane_form != "rtl":
+        print("lane netlist %s" % args.lane_netlist)
     table(results)
     failed = False
     for result in results:
@@ -474,7 +603,7 @@ def main():
             print("%s: %s" % (result["corner"], failure))
         verdict = "FAIL" if result["failures"] else "PASS"
         failed |= bool(result["failures"])
-        print("%s clk_core pulse check, %s corner" % (verdict, result["corner"]))
+        print("%s clk_core pulse check, %s corner, %s" % (verdict, result["corner"], FORMS[args.lane_form].format(corner=result["corner"])))
     sys.exit(1 if failed else 0)
 
 

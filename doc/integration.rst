@@ -7,7 +7,8 @@ Four lanes (``u_lane0`` to ``u_lane3``) stand in a row, each over its own port s
 The top's south strip holds the spectral port registers, the distribution and the sequencer, and its north strip the clock selection, the AXI4-Lite port and the bridge.
 The ports and registers are given in Levice-2SB interface, and the arithmetic, sequencing, clocks and resets in Levice-2SB specification.
 
-Unless stated otherwise, figures come from the databases of record, the top of commit b8a134c on the lane of the third post-route round, as given in the run record Sign-off of both levels, second pass.
+These notes go with release 1.0, whose databases ``signoff run --release`` passed at both levels while the design is not yet signed off (README, section Release 1.0).
+Unless stated otherwise, figures come from the databases that ``make signoff`` built from a clean checkout of commit 0563f3d, the sign-off runs of both levels on them at commit 2dfc060 and the project checks of that clean run, as given in the run record Clean build and sign-off of both levels.
 
 .. figure:: ../runs/top_layout.png
    :alt: the top with its four lanes merged
@@ -117,8 +118,8 @@ The RTL never relies on that phase.
 Every path between clk_axi and clk_core is a crossing of the bridge, bounded by ``set_max_delay -ignore_clock_latency`` at one clk_core period and not checked for hold, so a divider with its own delay changes no timing of ours.
 In narrow mode clk_axi is asynchronous to clk_core.
 
-The pulse check of commit b8a134c drives clk_wide at exactly 50% duty and finds the shortest clk_core phase at the probe point 3.631 ns, against the limit of 3.6 ns.
-With our own distortion as measured, the chip may therefore shorten either phase of clk_wide at our pin by at most about 31 ps.
+The pulse check drives clk_wide at exactly 50% duty and finds the shortest clk_core phase at the probe point 3.634 ns, against the limit of 3.6 ns (lanes as RTL behind their timing views, commit e26b478).
+With our own distortion as measured, the chip may therefore shorten either phase of clk_wide at our pin by at most about 34 ps.
 Our timing carries 3% of each period as setup uncertainty and 50 ps as hold uncertainty, and jitter beyond that is not covered.
 
 clk_core as built
@@ -134,40 +135,35 @@ clk_core as built
      - limit
      - run
    * - insertion delay, slow corner
-     - 3.90 ns
-     - 3.92 ns
+     - 3.831 ns
+     - 3.853 ns
      - 5.1 ns
-     - ``make check-clock-skew``, commit b8a134c
+     - ``make check-clock-skew``, clean run of 0563f3d
    * - insertion delay, fast corner
-     - 1.76 ns
-     - 1.77 ns
+     - 1.771 ns
+     - 1.778 ns
      - 5.1 ns
-     - ``make check-clock-skew`` on the same databases, commit 41fdda0
+     - the same
    * - skew over the lanes and the spectral port registers, slow
-     - 0.567 ns
-     - 0.567 ns
+     - 0.547 ns
+     - 0.547 ns
      - 0.6 ns
-     - ``make check-clock-skew``, commit b8a134c
+     - the same
    * - the same, fast
-     - 0.283 ns
-     - 0.283 ns
+     - 0.284 ns
+     - 0.284 ns
      - 0.6 ns
-     - ``make check-clock-skew``, commit b8a134c
-   * - late arrival at the spectral port registers, slow
-     - 3.717 to 3.817 ns
-     - 3.745 to 3.845 ns
-     -
-     - ``make check-clock-skew`` on the same databases, commit 41fdda0
+     - the same
    * - shortest clk_core phase at the probe, slow
-     - 3.631 ns
+     - 3.634 ns
      -
      - 3.6 ns
-     - ``make check-pulse``, commit b8a134c
+     - ``make check-pulse PULSE_LANE_FORM=rtl``, commit e26b478
    * - duty distortion from the port to the probe, slow and fast
-     - 1.6 to 2.6 ps over both sources
+     - 1.7 to 3.0 ps over both sources
      -
      - 30 ps
-     - ``make top-check-duty``, commit b8a134c
+     - ``make top-check-duty``, clean run of 0563f3d
 
 Insertion is the latest arrival at any register or SRAM clock pin, from our clock pin.
 
@@ -252,7 +248,7 @@ In the functional modes ``scan_en`` and ``test_mode`` are 0, so no register take
 The mean clock arrival is the midpoint of the early and late arrival (5% OCV each way), averaged over the top's registers of that clock.
 Sign-off measures it on our layout and takes the register nearest to it as the reference of every port delay.
 
-.. list-table:: Mean clock arrival at our registers, from our clock pin (ns), top sign-off of commit b8a134c
+.. list-table:: Mean clock arrival at our registers, from our clock pin (ns), from the flat timing check of the clean run; typical is the arrival at the top sign-off's reference register
    :header-rows: 1
 
    * - clock
@@ -262,24 +258,24 @@ Sign-off measures it on our layout and takes the register nearest to it as the r
      - fast
    * - clk_wide
      - wide
-     - 3.584
-     - 2.340
-     - 1.634
+     - 3.351
+     - 2.211
+     - 1.543
    * - clk_narrow
      - narrow
-     - 3.611
-     - 2.355
-     - 1.642
+     - 3.372
+     - 2.223
+     - 1.550
    * - clk_axi
      - wide and narrow
-     - 3.237
-     - 2.027
-     - 1.385
+     - 3.158
+     - 1.976
+     - 1.347
    * - clk_scan
      - shift
-     - 3.326
-     - 2.159
-     - 1.510
+     - 3.121
+     - 2.038
+     - 1.428
 
 For the budgets to hold, the neighbours must meet these conditions:
 
@@ -290,9 +286,9 @@ For the budgets to hold, the neighbours must meet these conditions:
 - Spectral inputs are driven at least as strongly as an ``sg13g2_buf_2``, the AXI and other inputs as an ``sg13g2_buf_4`` and the clock pins as an ``sg13g2_buf_8``.
 - Spectral outputs drive at most 20 fF, and the AXI and scan outputs at most 10 fF, pin and wire together.
 
-With these conditions the top's sign-off of commit b8a134c leaves the following slack on the port paths, which is our margin against a neighbour that falls short.
+With these conditions the top's sign-off of record leaves the following slack on the port paths, which is our margin against a neighbour that falls short.
 
-.. list-table:: Worst port slack, top sign-off of commit b8a134c (ns)
+.. list-table:: Worst port slack, top sign-off of record (ns)
    :header-rows: 1
 
    * - check
@@ -300,21 +296,21 @@ With these conditions the top's sign-off of commit b8a134c leaves the following 
      - narrow
      - path
    * - input setup, slow
-     - +0.771
-     - +1.641
-     - ``spec_in_data[16]`` into its port register
+     - +0.785
+     - +1.655
+     - ``spec_in_data[11]`` into its port register
    * - output setup, slow
-     - +1.435
-     - +2.307
-     - ``spec_out_data[127]``
+     - +1.424
+     - +2.296
+     - ``spec_out_data[113]``
    * - input hold, fast
-     - +0.044
-     - +0.044
-     - ``axi_wdata[28]`` into the bridge's held data
+     - +0.061
+     - +0.061
+     - ``axi_wdata[9]`` into the bridge's held data
    * - output hold, fast
-     - +0.153
-     - +0.153
-     - ``spec_out_data[19]``
+     - +0.152
+     - +0.152
+     - ``spec_out_data[12]``
 
 
 Resets
@@ -371,12 +367,12 @@ The full behaviour of each reset is given in Levice-2SB specification, section R
 Power and IR drop
 =================
 
-The workload run (wide mode, typical corner) draws 396.7 mW, the four lanes' 95.2 mW each included, from the top's sign-off of commit b8a134c.
+The workload run (wide mode, typical corner) draws 399.9 mW, the four lanes' 96.0 mW each included, from the top's sign-off of record.
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
 The static drop limit of 3% per rail is split as 2% inside a lane and 1% in the top.
 
-.. list-table:: Static IR drop, sign-off of commit b8a134c
+.. list-table:: Static IR drop, sign-off of record
    :header-rows: 1
 
    * - level
@@ -386,16 +382,16 @@ The static drop limit of 3% per rail is split as 2% inside a lane and 1% in the 
      - supply held ideal at
    * - lane
      - 2%
-     - 0.42%
-     - 0.17%
+     - 0.40%
+     - 0.15%
      - its 13 VSS and 16 VDD TopMetal1 pin shapes
    * - top, lanes as blocks
      - 1%
-     - 0.08%
+     - 0.085%
      - 0.07%
      - the 39 VSS and 39 VDD TopMetal2 straps
 
-Both figures hold each strap at the ideal supply over its whole length, and the drops of the two levels add to at most 0.50% on VSS.
+Both figures hold each strap at the ideal supply over its whole length, and the drops of the two levels add to at most 0.49% on VSS.
 The chip's grid must therefore feed every one of the 78 TopMetal2 straps, and its own drop up to and along them comes on top of ours.
 The block's plan gives all of the 3% to the block, so it leaves the chip's grid no share.
 With the measured drops, the chip's grid can take up to 2.5% on either rail before the sum reaches 3%, and the chip team must decide whether it may.
@@ -407,7 +403,7 @@ Scan and test
 Scan was inserted by the flow.
 Ten chains reach the top's ports, and no chain mixes clock domains.
 
-.. list-table:: Scan chains, from ``make check-scan-flush`` on the databases of commit b8a134c
+.. list-table:: Scan chains, from ``make check-scan-flush`` in the clean run
    :header-rows: 1
 
    * - ports
@@ -487,6 +483,8 @@ Hand-off views
 
 The chip times against the top's models, which hold the lanes through the same lane views as the top's sign-off.
 The hand-off check reads every view and compares its ports with the netlist, and no check compares the timing models' arcs with sign-off's own timing of the block.
+At the typical and fast corners OpenSTA's timing model of the top left the lanes' internal clock latency out of the clock-tree arcs (0.568 ns in place of 2.00 ns at fast), so ``make handoff`` sets those arcs from the session's own latency report and prints each change.
+The clock-to-output arcs carry the late delay only, so a hold check against them is optimistic by the spread between early and late.
 
 
 Open items and unchecked areas
@@ -495,11 +493,12 @@ Open items and unchecked areas
 The chip team inherits the following:
 
 - The block is not signed off yet.
-  The databases of record were built by the flow's targets run one by one, and ``make signoff`` has not been run from a clean checkout in one go.
-  The lane's base variant was routed before the flow's constraints got back the setup uncertainty on the SRAM clock pins (commit 78aafd0), so a clean rebuild starts the lane from a slightly stricter flow.
-- Surviving mutants that no port-level test reaches.
-  In the top: port B's write enable in the SRAM wrapper's read path of lane 3, one stage of the AXI-ready synchronizer without reset, ``take`` in the bridge's core half, and coef_req of lanes 1 and 2.
-  In the lane: input_valid, the write guard of the read sample, the coef_rdata and spec_out_frame resets, and the collision compare, which the kit's ideal SRAM model hides.
+  The databases of record come from one ``make signoff`` of a clean checkout, in which the top's sign-off failed on an unlisted reset crossing of shift mode and on its old record, and the pulse check on a stale path.
+  Both levels then gave SIGNOFF PASS on those databases, but no single run has yet passed at one commit with every project check.
+- The pulse check of record, with the lanes as routed netlists with SDF, takes about six and a half hours a corner and has not been run to its end on these databases.
+  Its figures here come from the lanes as RTL behind their timing views, which covers the clock selection in full but not the lanes' gates.
+- Surviving mutants that no test at the ports reaches: in the top, port B's read enable of lane 3's coef_l, one stage of the AXI-ready synchronizer without reset, ``take`` in the bridge's core half, and coef_req of lanes 1 and 2; in the lane, input_valid, the write guard of the read sample, and the coef_rdata and spec_out_frame resets.
+  The README gives the reason for each.
 - A stricter reading of the kit's antenna deck marked four gates inside the lane's SRAM macros (two in u_coef_u, two in u_acc2), behind input pins whose nets have no diode joined at Metal1.
   The kit's own deck and sign-off's antenna check pass them, and no project check covers this now.
 - The top's antenna check cannot see the lane inputs, because the lane's abstract carries no antenna areas.
@@ -507,8 +506,7 @@ The chip team inherits the following:
 - Metal density was not checked at either level, and the SRAM macros are black boxes in DRC and LVS.
 - The IR drop was analysed statically with each strap held at the ideal supply.
   The drop along the 3.8 mm TopMetal2 straps fed from their ends, and dynamic drop, were not analysed.
-- In the top's sign-off runs of record the shift mode held ``scan_en`` at 1, so a capture cycle at clk_scan was not timed at the top in those runs.
-  No ATPG patterns were made, so no fault coverage is known, and the scan check only flushes the chains.
-- The pulse check simulates the lanes as their RTL behind fixed delays, and Icarus applies no timing checks.
+- Capture at clk_scan is timed at both levels, but no ATPG patterns were made, so no fault coverage is known, and the scan check only flushes the chains.
+- Icarus applies no timing checks in the pulse check.
   The four-state reset and scan simulations run with zero delay, apart from 100 ps on every flop output.
 - The clock switch was simulated with our own bench as the spectrometer, never with the spectrometer's clock selection.

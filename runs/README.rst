@@ -198,6 +198,46 @@ Figures at placement use ideal clocks.
      - router clean
      - 2 hold buffers; all six checks met
      - top-eco-2.rst
+   * - clean make signoff, lane (0563f3d)
+     - lane
+     - 6_final of eco1 (one round)
+     - +0.182 (sign-off)
+     - 0
+     - +0.089 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 53.87% utilization, SIGNOFF PASS
+     - signoff-3.rst
+   * - clean make signoff, top (0563f3d)
+     - top
+     - 6_final of eco2 (two rounds)
+     - +0.785 (sign-off)
+     - 0
+     - +0.061 (fast, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - SIGNOFF FAIL: crossings, record; flat skew 0.547 ns
+     - signoff-3.rst
+   * - sign-off with --record, both levels (2dfc060)
+     - both
+     - the clean run's databases
+     - lane +0.182, top +0.785
+     - 0
+     - lane +0.089, top +0.061
+     - 0
+     - 0
+     - SIGNOFF PASS at both
+     - signoff-3.rst
+   * - sign-off with --release, both levels (a4ceb83)
+     - both
+     - the clean run's databases
+     - lane +0.182, top +0.785
+     - 0
+     - lane +0.089, top +0.061
+     - 0
+     - 0 (top without the extra rules, as at a release)
+     - SIGNOFF PASS at both, release 1.0
+     - signoff-3.rst
 
 The own checks were each seen to fail once on a bad input:
 

@@ -136,3 +136,17 @@ Sign-off of record
 Against the databases of commit b8a134c (runs/signoff-2.rst) the lane's setup moved from +0.193 to +0.182 ns and its hold from +0.052 to +0.089 ns, the top's hold from +0.044 to +0.061 ns, and flat hold from +0.040 to +0.061 ns, while clk_core skew fell from 0.567 to 0.547 ns.
 
 Not run at this commit: the clk_core pulse check, which failed in the clean run on its stale database path.
+
+Release runs
+------------
+
+``signoff run signoff/lane.toml --release`` and ``signoff run signoff/top.toml --release``, side by side, started with the tree at commit a4ceb83, on the same databases.
+The tree moved to commit e26b478 while they ran, which changed only checks/pulse/, which sign-off does not read.
+At a release the top's DRC leaves out the extra rules (over 10,000 cells); the runs of record above included them.
+
+.. code-block:: text
+
+    SIGNOFF PASS lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff`` then wrote all 33 views from these databases at commit e26b478 (``HANDOFF PASS``).

@@ -5,60 +5,88 @@ It takes the two IF spectra of the spectrometer, four bins per clock, and return
 Each bin has one complex coefficient per sideband, and an in-line LMS step recalibrates them against a Walsh-switched tone at the end of every 16-spectrum Walsh cycle without stalling the stream.
 Four identical hardened lanes (`sbs_lane`, five two-port SRAMs each) sit in a row above their port slots, and the top (`sbs_top`) holds the port registers, the distribution, the Walsh and update sequencer, the glitch-free clock selection of clk_wide (137.5 MHz) and clk_narrow (100 MHz), the AXI4-Lite register port and the bridge between clk_axi and clk_core.
 
-![routed top, with the four lanes over their port slots](runs/top_routed.png)
+![the top with its four lanes merged: standard-cell density (lanes orange, top green), SRAM macros blue, Metal4 pins yellow](runs/top_layout.png)
 
-The sign-off command gives SIGNOFF PASS on the lane and on the top databases of record, and every project check passes on them (runs/signoff-2.rst).
-Those databases were built by the flow's targets run one by one, not by one `make signoff` from a clean checkout, so the design is **not signed off** yet.
+## Status
+
+A fresh clone of commit 0563f3d ran `make signoff` in one go and rebuilt both levels from RTL to GDS with their post-route rounds (runs/signoff-3.rst).
+In that run the lane gave SIGNOFF PASS, and the top failed two checks that came from timing capture in its shift mode: an unlisted reset crossing in shift mode and the record of the old timed endpoints.
+With the crossing listed (commit 2dfc060), both levels gave SIGNOFF PASS with `--record` on the databases of that run, and runs/signoff.csv holds those figures.
+The clk_core pulse check failed in that run on a stale default path, and its check of record, with the lanes as routed netlists, takes about six and a half hours a corner and has not been run to its end on these databases.
+The design is therefore **not signed off**: no single `make signoff` has yet passed at one commit with every project check.
 
 ## Targets and measured results
 
-Figures come from the runs at commit b8a134c (runs/signoff-2.rst, runs/lane-closure-2.rst).
+Unless a row says otherwise, the figures come from the databases that `make signoff` built at commit 0563f3d, the sign-off runs with `--record` at commit 2dfc060 and the project checks of that clean run (runs/signoff-3.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | 256 clk_core cycles per spectrum | 256 | bench run `test=workload`, `FIGURE spectrum_cycles` |
 | spectral latency | 9 cycles, fixed | 9 in every run | every bench run compares spec_out 9 cycles after spec_in |
-| bench, coverage, mutants | all runs pass, 90% of lines and branches, mutants 85% and 70% | pass: top 98.3% of lines, 98.0% of branches, mutants 28/30 and 17/20, lane 100%, 100%, 27/30 and 18/20 | sign-off runs of both levels |
-| lane cells (locked 36,000) | 18,000 planned | 31,720 at synthesis, 38,444 placed | lane sign-off |
-| lane utilization | 52% | 53.4% routed | `make check-outline`, lane sign-off |
-| lane outline | from the first synthesis | 912.48 x 2,071.44 um | runs/lane-closure-2.rst |
-| die | about 1.6:1 | 3,820.32 x 2,358.72 um, 1.62:1 | `make check-outline` |
+| bench, coverage, mutants | all runs pass, 90% of lines and branches, mutants 85% and 70% | pass: top 98.3% of lines, 98.0% of branches, mutants 28/30 and 17/20, lane 100%, 100%, 27/30 and 19/20 | sign-off runs of both levels |
+| cells of the block | about 82,000 placed (four lanes of 18,000 and a top of 10,000) | 162,035 placed (four lanes of 39,202 and a top of 5,227), 123,005 logic cells without buffers and ties | sign-off of both levels |
+| lane cells (locked 36,000) | 18,000 planned | 31,720 at synthesis, 39,202 placed | lane sign-off |
+| SRAMs | 20 two-port 256x32, five a lane | 20 RM_IHPSG13_2P_256x32_c2_bm_bist | lane sign-off (macros) |
+| lane utilization | 52% | 53.87% routed | `make check-outline`, lane sign-off |
+| lane outline, die | lane from the first synthesis, die about 1.6:1, goals 1,945,000 and 9,250,000 um2 | lane 912.48 x 2,071.44 um (1,890,148 um2), die 3,820.32 x 2,358.72 um (9,011,065 um2), 1.62:1 | sign-off goals, `make check-outline` |
 | top channels | at most 40 um | 30.24 um | `make check-outline` |
-| lane setup and hold, all modes, slow and fast | 0 or better | setup +0.193 ns (wide, slow), hold +0.052 ns (fast) | lane sign-off |
-| top setup and hold, all modes, slow and fast | 0 or better | setup +0.771 ns (wide, slow), hold +0.044 ns (fast) | top sign-off |
-| flat setup and hold across the hierarchy | 0 or better | setup +0.193 ns, hold +0.040 ns (fast), every mode | `make check-flat-timing` |
-| clk_core insertion delay | at most 5.1 ns | 3.90 ns (wide), 3.92 ns (narrow), slow | `make check-clock-skew` |
-| clk_core skew across lanes and port registers | at most 0.6 ns | 0.567 ns slow, 0.283 ns fast, both modes | `make check-clock-skew` |
-| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | 3.631 ns low, 3.641 ns high (slow), output bit-exact after each switch | `make check-pulse` |
-| clock-selection duty distortion | at most 30 ps | 1.6 to 2.6 ps | `make top-check-duty` |
-| static IR drop | 2% in a lane, 1% in the top | lane 0.42%, top 0.08% | sign-off of each level |
+| lane setup and hold, all modes, slow and fast | 0 or better | setup +0.182 ns (wide, slow), hold +0.089 ns (fast) | lane sign-off |
+| top setup and hold, all modes, slow and fast | 0 or better | setup +0.785 ns (wide, slow), hold +0.061 ns (fast) | top sign-off |
+| flat setup and hold across the hierarchy | 0 or better | setup +0.233 ns, hold +0.061 ns (fast), every mode | `make check-flat-timing` |
+| clk_core insertion delay | at most 5.1 ns | 3.831 ns (wide), 3.853 ns (narrow), slow | `make check-clock-skew` |
+| clk_core skew across lanes and port registers | at most 0.6 ns | 0.547 ns slow, 0.284 ns fast, both modes | `make check-clock-skew` |
+| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | **not run with the lanes as netlists**; with the lanes as RTL behind their timing views, 3.634 ns low and 3.638 ns high (slow), 17,212 words bit-exact after the switches at slow and fast (commit e26b478) | `make check-pulse`, `PULSE_LANE_FORM=rtl` |
+| clock-selection duty distortion | at most 30 ps | 1.7 to 3.0 ps | `make top-check-duty` |
+| static IR drop | 2% in a lane, 1% in the top | lane 0.40%, top 0.085% | sign-off of each level |
 | DRC, LVS, antenna, routing | clean | clean at both levels | sign-off of each level |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, run over 50 um | no violation | `make check-tm2-spacing` |
 | scan | ten chains, flushed | all ten flush (1,298 flops in each lane chain, 772 and 126 in the top's) | `make check-scan-flush` |
 | four-state reset | no control output unknown after reset | pass on RTL and on the routed netlists, wide and narrow | `make check-reset-x` |
 
 The SRAM timing comes from the kit's Liberty at each corner, and no figure rests on an abstract SRAM model.
-The pulse check simulates the top as its routed netlist and the lanes as their RTL behind the delays of their timing view.
+The flow's own timing agrees with sign-off's at the ten worst endpoints of each level (runs/flow-correlation.rst).
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface and design review (doc/), reference model and vectors (model/, tests/cases/), testbench (tb/) with eleven runs.
+- Specification, interface, design review and integration notes (doc/), reference model and vectors (model/, tests/cases/), testbench (tb/) with twelve runs.
 - RTL of both levels, frozen at commit 4295f68 (specification, section RTL freeze). Coverage and mutants run in CI at both levels.
-- Constraints per mode at both levels, and lane and top flows from synthesis to GDS with scan, clock trunk and balance, three post-route rounds on the lane (`make lane-eco`) and the ECO on the top (`make top-eco`), each on sign-off's own extraction.
-- Sign-off of the lane and of the top databases of record, SIGNOFF PASS at both, and every project check passing on them (runs/signoff-2.rst).
+- Constraints per mode at both levels, with capture at clk_scan timed in shift mode at both, and lane and top flows from synthesis to GDS with scan, clock trunk and balance.
+- Post-route rounds that end by themselves on the lane (`make lane-eco`) and on the top (`make top-eco`), each extracting its database as sign-off does, the top's repairing in one mode and checking every mode in sessions of their own.
+- Sign-off of both levels on the databases of a clean `make signoff`, SIGNOFF PASS at both with `--record` (runs/signoff-3.rst), and every project check but the pulse check passing in that run.
+- The hand-off views (`make handoff`) and release 1.0 with its statement (below).
 
 Open:
 
-- `make signoff` has not yet been run from a clean checkout in one go. The databases of record were built by its own targets in order (`lane-eco`, `top-lane-views`, `top-finish`, `top-route-parasitics`, `top-eco`), and the sign-off runs and checks were then run one by one. The lane's base variant was routed before the flow's constraints got back the setup uncertainty on the SRAM clock pins (commit 78aafd0), so a clean rebuild starts the lane from a slightly stricter flow than the lane of record.
-- Surviving mutants, which no port-level test has reached yet. In the top: port B's write enable in the SRAM wrapper's read path of lane 3, one stage of the AXI-ready synchronizer without reset, `take` in the bridge's core half, and coef_req of lanes 1 and 2. In the lane: input_valid, the write guard of the read sample, the coef_rdata and spec_out_frame resets, and the collision compare, which the kit's ideal SRAM model hides.
+- The design is not signed off until one `make signoff` passes at one commit. The next such run includes the listed crossing and the pulse check of record, which alone takes about six and a half hours a corner with the lanes as netlists.
+- The pulse check with the lanes as routed netlists with SDF was seen to run (2,000 of 17,324 ticks in 44 minutes on the databases of commit b8a134c) and to fail on three bad inputs (a lane netlist with a cut connection, a late lane clock root, the test multiplexer's fall stretched by 100 ps), but has not been run to its end.
+  At that speed it takes longer than the rest of `make signoff` together, so one run of both in a working day needs the switch vectors split over several simulations.
+- Surviving mutants that no test at the ports reaches, with the reason for each:
+  - top, port B's read enable of lane 3's coef_l stuck on: only port B's read data changes, during writes, and coef_rdata loads it two edges after a read.
+  - top, the AXI-ready synchronizer stage without reset: after a core reset the bridge ignores it until ready rises after the 256-cycle clear, and it refills in two cycles.
+  - top, coef_req of lanes 1 and 2 at the wrong cycles: the bridge's request registers change only when it takes a new request, after the lane's coef_done, so the fields are the same when the access issues.
+  - top, `take` inverted in the bridge's core half: held_is_bundle changes on the same clk_axi edge as the request toggle, which takes three clk_core edges to be seen.
+  - lane, input_valid stuck at 1: it only adds accumulator writes during the clear, and spectrum 0 reloads every bin before any read.
+  - lane, the read sample's write guard: it adds a coef_done two cycles after a write, when the bridge is idle or decoding.
+  - lane, coef_rdata and spec_out_frame without reset: the bridge samples coef_rdata only on the edge that loads it, and the top leaves lane 0's spec_out_frame open.
+
+## Release 1.0
+
+Release 1.0 is the pair of databases that the clean `make signoff` of commit 0563f3d built (the lane's first post-route round and the top's second ECO round), with the constraints and sign-off configuration of commit a4ceb83.
+`signoff run --release` gave SIGNOFF PASS on them at both levels (lane 30 checks, top 31), and `make handoff` wrote the 33 hand-off views from them at commit e26b478 (runs/signoff-3.rst).
+The design is **not signed off** (section Status), and the release is made with that statement.
+Its misses are the single `make signoff` that passes at one commit, and the pulse check with the lanes as routed netlists, which has not been run to its end (best figure 3.634 ns with the lanes as RTL, against 3.6 ns).
+The figures of the release are those of the table above.
 
 ## Known weaknesses
 
 - A stricter reading of the kit's antenna deck, which counts a diode only where it is joined at the layer being etched, marked 18 places at four gates inside the lane's SRAM macros (two in u_coef_u, two in u_acc2) on the top of commit b8a134c (runs/signoff-2.rst).
   Those gates sit behind SRAM input pins whose nets have no diode joined at Metal1, so their charge during the etch of Metal2 and Metal3 is not drained until a higher metal joins the driver.
   The kit's own deck and the sign-off command's antenna check pass them, and no project check covers this concern now.
+- Verilator resets an asynchronously reset flop only at a clock edge, so the bench judges the outputs during the first reset only after the clocks start.
+- The top's timing models in the hand-off carry the lanes' clock insertion from the session's latency report at the typical and fast corners, since OpenSTA's timing model left it out there; clock-to-output arcs carry the late delay only.
+- No ATPG patterns were made, so no fault coverage is known; the scan check flushes the chains.
 
 ## Use
 
@@ -71,10 +99,12 @@ Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD
 | `make vectors` | regenerates tests/cases/ from the model |
 | `make model-test` | the model's own tests |
 | `make lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-finish` | the lane flow, each stage saved under build/lane |
-| `make lane-eco` | the lane flow and its three post-route rounds, each on sign-off's extraction of the round before, the third round's result being the lane of record |
+| `make lane-eco` | the lane flow and its post-route rounds, each extracting the routed lane as sign-off does; the rounds stop at the first result with 0.05 ns of setup and hold and no electrical violation (at most four), which build/lane/.../record links to |
 | `make top-lane-views`, `top-place`, `top-finish` | the lane's timing views, one corner a session, and the top flow |
-| `make top-route-parasitics`, `top-eco` | sign-off's extraction of the routed top, then the hold, slew and load ECO on it |
-| `make signoff` | rebuilds both levels to GDS with their rounds and ECO, runs the sign-off command at each level and every check below, and fails unless all pass (hours, so outside CI) |
+| `make top-eco` | the clock balance, hold, slew and load rounds on the routed top, each repairing in one mode and checking every mode at both corners in sessions of their own (at most three), the result linked as build/top_eco/.../record |
+| `make signoff` | rebuilds both levels to GDS with their rounds and ECO, runs the sign-off command at each level (the lane's beside the top's build) and every check below, and fails unless all pass (hours, so outside CI); `SIGNOFF_ARGS=--record` records the figures |
+| `make handoff` | the hand-off views of both levels into build/handoff/ from the databases of record: GDS (the top with its lanes merged), LEF, Liberty at slow, typical and fast for wide and narrow, netlists with and without supply pins, SPEF at each corner, the SDC of each mode, the spectral pin table and a manifest; it fails on any view missing or incomplete |
+| `make picture` | draws runs/top_layout.png from the GDS of record |
 | `make check-flat-timing`, `check-clock-skew` | flat timing of the routed top and lanes in every mode and corner, and clk_core insertion delay and skew |
 | `make check-pulse` | the clk_core pulse check, a netlist switch simulation with routed delays at slow and fast |
 | `make check-scan-flush`, `check-reset-x` | the scan flush through all ten chains and the four-state reset simulation |
@@ -89,4 +119,5 @@ build/ is a plain folder in a fresh checkout, and every result is rebuilt from c
 - doc/specification.rst: the plan, with calibration, pipeline, memories, clocks, resets, floorplan, power, scan and budgets
 - doc/interface.rst: ports, registers and the outcome wherever requests meet
 - doc/design_review.rst: the review of the plan, with the test or run that covers each finding
-- runs/README.rst: the table of runs and the records
+- doc/integration.rst: notes for the chip team: outline, pins, supply, clocks, port budgets, resets, scan, hand-off views and open items
+- runs/README.rst: the table of runs and the records; runs/flow-correlation.rst shows the flow's slack against sign-off's

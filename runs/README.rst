@@ -238,6 +238,16 @@ Figures at placement use ideal clocks.
      - 0 (top without the extra rules, as at a release)
      - SIGNOFF PASS at both, release 1.0
      - signoff-3.rst
+   * - second clean make signoff, pulse check in its RTL form (651fd70)
+     - both
+     - 6_final of eco1 and eco2
+     - lane +0.182, top +0.785
+     - 0
+     - lane +0.089, top +0.061
+     - 0
+     - 0
+     - SIGNOFF PASS at both, every project script passed
+     - signoff-3.rst
 
 The own checks were each seen to fail once on a bad input:
 

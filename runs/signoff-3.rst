@@ -150,3 +150,10 @@ At a release the top's DRC leaves out the extra rules (over 10,000 cells); the r
     SIGNOFF PASS top: 31 passed; not applicable: frozen, rebuilt, faults
 
 ``make handoff`` then wrote all 33 views from these databases at commit e26b478 (``HANDOFF PASS``).
+
+Second clean run
+----------------
+
+A fresh clone of commit 651fd70, with build/ an empty folder, ran ``make signoff SIGNOFF_JOBS=4 PULSE_LANE_FORM=rtl`` in one go, from 05:57.
+The pulse check ran in its RTL form, since its netlist form takes about six and a half hours a corner.
+Lane and top gave SIGNOFF PASS (30 and 31 checks, record included, so its figures match runs/signoff.csv within the command's bounds), and flat timing (setup +0.233 ns, hold +0.061 ns), insertion and skew (0.547 ns), the pulse check in its RTL form (3.634 ns), the scan flush, the four-state reset, TM2 spacing, the outline and the duty distortion all passed; make exited 0 at 07:56 (1 h 59 min). The databases came out identical in their figures to those of the first clean run.

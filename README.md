@@ -13,7 +13,9 @@ A fresh clone of commit 0563f3d ran `make signoff` in one go and rebuilt both le
 In that run the lane gave SIGNOFF PASS, and the top failed two checks that came from timing capture in its shift mode: an unlisted reset crossing in shift mode and the record of the old timed endpoints.
 With the crossing listed (commit 2dfc060), both levels gave SIGNOFF PASS with `--record` on the databases of that run, and runs/signoff.csv holds those figures.
 The clk_core pulse check failed in that run on a stale default path, and its check of record, with the lanes as routed netlists, takes about six and a half hours a corner and has not been run to its end on these databases.
-The design is therefore **not signed off**: no single `make signoff` has yet passed at one commit with every project check.
+A second fresh clone, of commit 651fd70, then ran `make signoff PULSE_LANE_FORM=rtl` in one go, and both levels gave SIGNOFF PASS and every project script passed, the pulse check in its RTL form (runs/signoff-3.rst).
+Its figures equal those of the first clean run.
+The design is still **not signed off**: the pulse check of record, with the lanes as netlists, has not run to its end, and the passing run named that check's quicker form on the command line.
 
 ## Targets and measured results
 

@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 `include "lane_reference.svh"
 
-module sbs_lane_timed (
+module sbs_lane_gates (
   input  wire        clk_core,
   input  wire        rst_core_n,
   input  wire [31:0] spec_in_data,
@@ -28,7 +28,7 @@ module sbs_lane_timed (
   output wire [1:0]  scan_out
 );
 
-  sbs_lane u_netlist (
+  sbs_lane_netlist u_netlist (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
     .spec_in_data    (spec_in_data),

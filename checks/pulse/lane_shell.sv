@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-module sbs_lane_timed (
+module sbs_lane_shell (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic [31:0] spec_in_data,

@@ -1,4 +1,5 @@
 import argparse
+import copy
 import os
 import re
 import subprocess
@@ -11,8 +12,10 @@ from pathlib import Path
 from netlist_delays import DelayError, parameterize_models, parse_instances, write_timed_lane, write_timed_netlist
 
 HERE = Path(__file__).resolve().parent
-BENCH_FILES = {"sdf": ("pulse_monitor.sv", "lane_netlist.sv", "pulse_bench.sv"),
-               "rtl": ("pulse_monitor.sv", "lane_shell.sv", "pulse_bench.sv")}
+BENCH_FILES = ("pulse_monitor.sv", "pulse_bench.sv")
+LANE_PLACEHOLDER = "sbs_lane_timed"
+LANE_WRAPPERS = {"netlist": ("sbs_lane_gates", "lane_netlist.sv"), "rtl": ("sbs_lane_shell", "lane_shell.sv")}
+LANE_SLOTS = 4
 TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
 ARRIVAL_TOLERANCE_NS = 0.010
 
@@ -20,10 +23,18 @@ CORNERS = {
     "slow": {"cells": "slow_1p08V_125C", "sram": "slow_1p08V_125C", "spef": "slow_1p08V_125C"},
     "fast": {"cells": "fast_1p32V_m40C", "sram": "fast_1p32V_m55C", "spef": "fast_1p32V_m40C"},
 }
-FORMS = {
-    "sdf": "lanes as routed netlists with SDF at the {corner} corner",
-    "rtl": "lanes as RTL behind their timing views (not the check of record)",
-}
+FORMS = ("sdf", "rtl")
+
+
+def describe(form, slots, corner):
+    if form == "rtl":
+        return "lanes as RTL behind their timing views (not the check of record)"
+    others = [slot for slot in range(LANE_SLOTS) if slot not in slots]
+    text = "%s as routed netlist%s with SDF at the %s corner" % (
+        ", ".join("u_lane%d" % slot for slot in slots), "s" if len(slots) > 1 else "", corner)
+    if others:
+        text += ", %s as RTL behind the lane's timing view" % ", ".join("u_lane%d" % slot for slot in others)
+    return text
 
 
 class CheckError(Exception):
@@ -71,11 +82,22 @@ def netlist_instances(text):
 
 def prepare_netlist(source, target):
     text = Path(source).read_text()
-    text, lanes = re.subn(r"^(\s*)sbs_lane(\s+u_lane\d\s*\()", r"\1sbs_lane_timed\2", text, flags=re.M)
-    if lanes != 4:
+    text, lanes = re.subn(r"^(\s*)sbs_lane(\s+u_lane\d\s*\()", r"\g<1>%s\2" % LANE_PLACEHOLDER, text, flags=re.M)
+    if lanes != LANE_SLOTS:
         raise CheckError("expected four sbs_lane instances u_lane0..3 in %s, found %d" % (source, lanes))
     Path(target).write_text(text)
     return netlist_instances(text)
+
+
+# Each lane slot gets the wrapper of its form: the routed netlist or the RTL.
+def assign_lane_forms(source, target, slots):
+    def wrapper(match):
+        form = "netlist" if int(match.group(3)) in slots else "rtl"
+        return match.group(1) + LANE_WRAPPERS[form][0] + match.group(2)
+    text, lanes = re.subn(r"^(\s*)%s(\s+u_lane(\d)\s*\()" % LANE_PLACEHOLDER, wrapper, Path(source).read_text(), flags=re.M)
+    if lanes != LANE_SLOTS:
+        raise CheckError("expected four lane instances in %s, found %d" % (source, lanes))
+    Path(target).write_text(text)
 
 
 # The kit's models state 10 ps precision, which would round every SDF delay
@@ -192,7 +214,7 @@ def filter_sdf(source, target, instances, stats, bus_wires):
                 buses = ["[" in re.sub(r"\\.", "", end) for end in ends]
                 if any(owner and owner not in instances for owner in owners):
                     reason = "interconnects to absent cells"
-                elif any(bus and instances.get(owner) == "sbs_lane_timed" for bus, owner in zip(buses, owners)):
+                elif any(bus and instances.get(owner) == LANE_PLACEHOLDER for bus, owner in zip(buses, owners)):
                     reason = "interconnects at lane pins"
                 elif any(buses):
                     reason = "interconnects at bus ports"
@@ -217,7 +239,7 @@ def filter_sdf(source, target, instances, stats, bus_wires):
 
     missing = {}
     for name, celltype in instances.items():
-        if name not in kept_instances and celltype not in TIE_CELLS and celltype != "sbs_lane_timed":
+        if name not in kept_instances and celltype not in TIE_CELLS and celltype != LANE_PLACEHOLDER:
             missing[celltype] = missing.get(celltype, 0) + 1
     if missing:
         raise CheckError("netlist cells without SDF delays: %s" % ", ".join("%s %d" % item for item in sorted(missing.items())))
@@ -265,16 +287,19 @@ def numbers(fields):
 
 
 # ONE CORNER
+# The SDF, the clock arrivals and the timed netlists are written once a
+# corner. Its simulations then differ only in which lane slots hold the
+# routed netlist.
 
-def corner_run(corner, args):
+def corner_prepare(corner, args):
     work = Path(args.work) / corner
     work.mkdir(parents=True, exist_ok=True)
     views = CORNERS[corner]
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
     pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
     form = args.lane_form
-    result = {"corner": corner, "form": FORMS[form].format(corner=corner), "times": {}, "memory": {}, "stats": {},
-              "lane stats": {}, "wire stats": {}, "failures": []}
+    result = {"corner": corner, "times": {}, "memory": {}, "stats": {}, "lane stats": {}, "wire stats": {},
+              "failures": []}
     start = time.time()
     cell_liberty = need(platform / ("lib/sg13g2_stdcell_%s.lib" % views["cells"]))
     sram_liberty = need(pdk / ("sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_%s.lib" % views["sram"]))
@@ -327,38 +352,69 @@ def corner_run(corner, args):
                 "+narrow_latency_ns=%.4f" % result["sta"]["clk_narrow"]["latency"],
                 "+pulse_limit_ns=%.4f" % args.limit]
     sources = [str(work / "cells.v"), str(work / "sram.v"), need(sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
-               need(cells / "sg13g2_udp.v"), str(work / "netlist.v"), need(args.package)]
-    defines = []
-    if form == "rtl":
-        lane_clock = lane_clock_delay(lane_liberty)
-        if lane_output - lane_clock <= 0.0:
-            raise CheckError("lane clock to output %.4f ns is shorter than its clock tree %.4f ns" % (lane_output, lane_clock))
-        result["lane"] = (lane_clock, lane_output)
-        plusargs += ["+lane_clock_ns=%.4f" % lane_clock, "+lane_output_ns=%.4f" % (lane_output - lane_clock)]
-        sources += [need(path) for path in args.lane_rtl]
-        defines = ["-DFUNCTIONAL"]
-    else:
+               need(cells / "sg13g2_udp.v"), need(args.package)]
+
+    # RTL lanes run behind the lane's tree and clock-to-output delay.
+    lane_clock = lane_clock_delay(lane_liberty)
+    if lane_output - lane_clock <= 0.0:
+        raise CheckError("lane clock to output %.4f ns is shorter than its clock tree %.4f ns" % (lane_output, lane_clock))
+    result["lane"] = (lane_clock, lane_output)
+    plusargs += ["+lane_clock_ns=%.4f" % lane_clock, "+lane_output_ns=%.4f" % (lane_output - lane_clock)]
+    rtl_sources = [need(path) for path in args.lane_rtl]
+
+    netlist_sources = []
+    if form == "sdf":
         try:
             lane_instances = write_timed_lane(need(args.lane_netlist), lane_sdf, work / "lane.v", paths, inputs,
                                               result["lane stats"])
         except DelayError as error:
             raise CheckError("lane delays: %s" % error)
-        sources.append(str(work / "lane.v"))
+        # The netlist's module takes a name of its own beside the lane's RTL.
+        text, count = re.subn(r"^module\s+sbs_lane\b", "module sbs_lane_netlist", (work / "lane.v").read_text(), flags=re.M)
+        if count != 1:
+            raise CheckError("expected one module sbs_lane in %s, found %d" % (args.lane_netlist, count))
+        (work / "lane.v").write_text(text)
+        netlist_sources.append(str(work / "lane.v"))
         instance, pin = lane_reference.rsplit("/", 1)
         if instance not in lane_instances:
             raise CheckError("lane reference register %s is not in %s" % (lane_reference, args.lane_netlist))
         (work / "lane_reference.svh").write_text("`define PULSE_LANE_REFERENCE u_netlist.\\%s .%s\n" % (instance, pin))
-    sources += [str(HERE / name) for name in BENCH_FILES[form]]
+    result["times"]["preparation"] = time.time() - start
+    return {"result": result, "work": work, "plusargs": plusargs, "sources": sources, "rtl sources": rtl_sources,
+            "netlist sources": netlist_sources}
+
+
+# ONE SIMULATION
+
+def simulate(prepared, slots, args):
+    result = copy.deepcopy(prepared["result"])
+    result["slots"] = slots
+    result["form"] = describe(args.lane_form, slots, result["corner"])
+    corner_work = prepared["work"]
+    work = corner_work / ("netlist_lanes_%s" % "".join(str(slot) for slot in slots) if slots else "rtl_lanes")
+    work.mkdir(parents=True, exist_ok=True)
+    start = time.time()
+    assign_lane_forms(corner_work / "netlist.v", work / "netlist.v", slots)
+    sources = prepared["sources"] + [str(work / "netlist.v")]
+    if len(slots) < LANE_SLOTS:
+        sources += prepared["rtl sources"] + [str(HERE / LANE_WRAPPERS["rtl"][1])]
+    if slots:
+        sources += prepared["netlist sources"] + [str(HERE / LANE_WRAPPERS["netlist"][1])]
+    sources += [str(HERE / name) for name in BENCH_FILES]
+
+    # Without netlist lanes the SRAM model runs in its functional form, as
+    # the RTL expects. With them its read delay comes from the lane's SDF.
+    defines = [] if slots else ["-DFUNCTIONAL"]
 
     # COMPILE AND RUN
     result["times"]["compile"] = run(["iverilog", "-g2012", "-gspecify", "-ginterconnect"] + defines +
-                                     ["-I", str(work), "-I", str(HERE.parent.parent), "-s", "pulse_bench",
+                                     ["-I", str(corner_work), "-I", str(HERE.parent.parent), "-s", "pulse_bench",
                                       "-o", str(work / "bench.vvp")] + sources,
                                      work / "compile.log", args.step_timeout, usage=result["memory"])
     # Line buffering keeps the log readable during a run of hours.
-    result["times"]["simulation"] = run(["stdbuf", "-oL", "vvp", "-n", str(work / "bench.vvp")] + plusargs,
+    result["times"]["simulation"] = run(["stdbuf", "-oL", "vvp", "-n", str(work / "bench.vvp")] + prepared["plusargs"],
                                         work / "simulation.log", args.sim_timeout, usage=result["memory"])
-    result["times"]["total"] = time.time() - start
+    result["times"]["total"] = time.time() - start + result["times"]["preparation"]
     judge(result, work / "simulation.log", args)
     return result
 
@@ -440,12 +496,17 @@ def judge(result, log, args):
             continue
         item = line.split()
         name = item[2].rsplit(".", 2)[-2]
-        if args.lane_form == "rtl":
-            lane = (name, int(item[8]), float(item[10]), float(item[12]))
-            if lane[1] == 0 or lane[2] <= 0.0 or lane[3] <= 0.0:
-                failures.append("lane %s inputs change at its clock (setup %.4f ns, hold %.4f ns)" % lane)
+        slot = int(name[-1])
+        form = "rtl" if item[3] == "clock_ns" else "netlist"
+        if form != ("netlist" if slot in result["slots"] else "rtl"):
+            failures.append("lane %s ran as %s" % (name, form))
+        if form == "rtl":
+            lane = {"name": name, "form": form, "edges": int(item[8]), "setup": float(item[10]), "hold": float(item[12])}
+            if lane["edges"] == 0 or lane["setup"] <= 0.0 or lane["hold"] <= 0.0:
+                failures.append("lane %s inputs change at its clock (setup %.4f ns, hold %.4f ns)"
+                                % (name, lane["setup"], lane["hold"]))
         else:
-            lane = {"name": name, "edges": int(item[4]), "rise": (float(item[6]), float(item[7])),
+            lane = {"name": name, "form": form, "edges": int(item[4]), "rise": (float(item[6]), float(item[7])),
                     "fall": (float(item[9]), float(item[10])), "min_high": float(item[12]), "min_low": float(item[14]),
                     "unknown": int(item[16])}
             if lane["edges"] == 0:
@@ -459,7 +520,7 @@ def judge(result, log, args):
                         failures.append("lane %s clock pin to reference register, %s, %.4f..%.4f ns in simulation "
                                         "against %.4f ns in the lane's STA" % ((name, edge) + lane[edge] + (expected,)))
         result["lanes"].append(lane)
-    if len(result["lanes"]) != 4:
+    if sorted(lane["name"] for lane in result["lanes"]) != ["u_lane%d" % slot for slot in range(LANE_SLOTS)]:
         failures.append("lane reports missing")
     ended = fields("PULSE bench")
     if ended and ended[2] != "ended":
@@ -468,8 +529,13 @@ def judge(result, log, args):
 
 # REPORT
 
+def sim_label(result):
+    slots = result.get("slots", ())
+    return "%s %s" % (result["corner"], "netlist " + "".join(str(slot) for slot in slots) if slots else "rtl")
+
+
 def table(results):
-    corners = [result["corner"] for result in results]
+    corners = [sim_label(result) for result in results]
     rows = []
 
     def row(label, function):
@@ -501,17 +567,27 @@ def table(results):
             lambda r, index=index: "%s: %d, %d bad" % (r["segments"][index][0], r["segments"][index][2], r["segments"][index][3]))
 
     # RTL lanes
-    row("lane input margin (setup/hold)",
-        lambda r: "%.3f/%.3f ns" % (min(lane[2] for lane in r["lanes"]), min(lane[3] for lane in r["lanes"])))
-    row("lane model (tree/output delay)", lambda r: "%.3f/%.3f ns" % (r["lane"][0], r["lane"][1] - r["lane"][0]))
+    def lanes(result, form):
+        found = [lane for lane in result["lanes"] if lane["form"] == form]
+        if not found:
+            raise KeyError(form)
+        return found
+
+    row("RTL lanes' input margin (setup/hold)",
+        lambda r: "%.3f/%.3f ns" % (min(lane["setup"] for lane in lanes(r, "rtl")),
+                                    min(lane["hold"] for lane in lanes(r, "rtl"))))
+    row("RTL lane model (tree/output delay)",
+        lambda r: "%.3f/%.3f ns" % (r["lane"][0], r["lane"][1] - r["lane"][0]) if lanes(r, "rtl") else "-")
 
     # netlist lanes
     for edge in ("rise", "fall"):
         row("lane clock pin to reference register, %s (sim/STA)" % edge,
-            lambda r, edge=edge: "%.4f..%.4f/%.4f ns" % (min(lane[edge][0] for lane in r["lanes"]),
-                                                         max(lane[edge][1] for lane in r["lanes"]), r["lane sta"][edge]))
+            lambda r, edge=edge: "%.4f..%.4f/%.4f ns" % (min(lane[edge][0] for lane in lanes(r, "netlist")),
+                                                         max(lane[edge][1] for lane in lanes(r, "netlist")),
+                                                         r["lane sta"][edge]))
     row("lane reference register, minimum high/low",
-        lambda r: "%.4f/%.4f ns" % (min(lane["min_high"] for lane in r["lanes"]), min(lane["min_low"] for lane in r["lanes"])))
+        lambda r: "%.4f/%.4f ns" % (min(lane["min_high"] for lane in lanes(r, "netlist")),
+                                    min(lane["min_low"] for lane in lanes(r, "netlist"))))
 
     row("top SDF cell arcs/wires annotated",
         lambda r: "%d/%d" % (r["stats"]["cell arcs kept"], r["stats"]["interconnects kept"]))
@@ -555,7 +631,9 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--case", required=True)
     parser.add_argument("--package", required=True)
-    parser.add_argument("--lane-form", choices=sorted(FORMS), default="sdf")
+    parser.add_argument("--lane-form", choices=FORMS, default="sdf")
+    parser.add_argument("--netlist-lanes", default="0,1,2,3",
+                        help="lane slots that run as netlists, one comma-separated group a simulation")
     parser.add_argument("--lane-netlist")
     parser.add_argument("--lane-odb")
     parser.add_argument("--lane-spef-dir")
@@ -576,35 +654,68 @@ def main():
             setattr(args, name, str(Path(getattr(args, name)).resolve()))
     args.lane_rtl = [str(Path(path).resolve()) for path in args.lane_rtl]
 
-    def guarded(corner):
+    # Lane slots that run as netlists, one group a simulation
+    groups = [()]
+    if args.lane_form == "sdf":
+        groups = []
+        for group in args.netlist_lanes.split(","):
+            if not re.fullmatch(r"[0-3]+", group) or len(set(group)) != len(group):
+                parser.error("--netlist-lanes takes groups of lane slots 0 to 3, such as 0,1,2,3 or 0123")
+            groups.append(tuple(sorted(int(slot) for slot in group)))
+        if sorted(set(slot for group in groups for slot in group)) != list(range(LANE_SLOTS)):
+            parser.error("--netlist-lanes must run every lane slot as a netlist in some simulation")
+
+    def failed(corner, slots, message):
+        return {"corner": corner, "slots": slots, "form": describe(args.lane_form, slots, corner), "failures": [message]}
+
+    def guarded_prepare(corner):
         try:
             need(Path(args.case) / "config.hex")
-            if args.lane_form == "rtl" and not args.lane_rtl:
-                raise CheckError("the RTL form needs --lane-rtl")
+            if not args.lane_rtl:
+                raise CheckError("the lanes' RTL is needed (--lane-rtl)")
             if args.lane_form == "sdf" and not (args.lane_netlist and args.lane_odb and args.lane_spef_dir and args.lane_sdc):
                 raise CheckError("the netlist lanes need --lane-netlist, --lane-odb, --lane-spef-dir and --lane-sdc")
-            return corner_run(corner, args)
+            return corner_prepare(corner, args)
         except CheckError as error:
-            return {"corner": corner, "failures": [str(error)]}
+            return {"failure": str(error), "corner": corner}
         except Exception as error:
-            return {"corner": corner, "failures": ["the check crashed: %r" % error]}
+            return {"failure": "the check crashed: %r" % error, "corner": corner}
+
+    def guarded_simulate(task):
+        prepared, slots = task
+        if "failure" in prepared:
+            return failed(prepared["corner"], slots, prepared["failure"])
+        try:
+            return simulate(prepared, slots, args)
+        except CheckError as error:
+            return failed(prepared["result"]["corner"], slots, str(error))
+        except Exception as error:
+            return failed(prepared["result"]["corner"], slots, "the check crashed: %r" % error)
 
     corners = args.corners.split(",")
+    with ThreadPoolExecutor(max_workers=min(args.jobs, len(corners))) as pool:
+        prepared = list(pool.map(guarded_prepare, corners))
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(guarded, corners))
+        results = list(pool.map(guarded_simulate, [(item, slots) for item in prepared for slots in groups]))
 
     print("clk_core pulse check: top netlist %s, limit %.2f ns" % (args.netlist, args.limit))
     if args.lane_form != "rtl":
-        print("lane netlist %s" % args.lane_netlist)
+        print("lane netlist %s, netlist lanes in each simulation: %s" % (args.lane_netlist, args.netlist_lanes))
     table(results)
-    failed = False
+    failed_any = False
     for result in results:
         for failure in result["failures"]:
-            print("%s: %s" % (result["corner"], failure))
+            print("%s: %s" % (sim_label(result), failure))
         verdict = "FAIL" if result["failures"] else "PASS"
-        failed |= bool(result["failures"])
-        print("%s clk_core pulse check, %s corner, %s" % (verdict, result["corner"], FORMS[args.lane_form].format(corner=result["corner"])))
-    sys.exit(1 if failed else 0)
+        failed_any |= bool(result["failures"])
+        print("%s clk_core pulse check, %s corner, %s" % (verdict, result["corner"], result["form"]))
+    if args.lane_form == "sdf":
+        for corner in corners:
+            own = [result for result in results if result["corner"] == corner]
+            verdict = "FAIL" if any(result["failures"] for result in own) else "PASS"
+            print("%s clk_core pulse check, %s corner, every lane as its routed netlist with SDF in %d simulation%s"
+                  % (verdict, corner, len(own), "s" if len(own) > 1 else ""))
+    sys.exit(1 if failed_any else 0)
 
 
 if __name__ == "__main__":

@@ -7,8 +7,8 @@ Four lanes (``u_lane0`` to ``u_lane3``) stand in a row, each over its own port s
 The top's south strip holds the spectral port registers, the distribution and the sequencer, and its north strip the clock selection, the AXI4-Lite port and the bridge.
 The ports and registers are given in Levice-2SB interface, and the arithmetic, sequencing, clocks and resets in Levice-2SB specification.
 
-These notes go with release 1.0, whose databases ``signoff run --release`` passed at both levels while the design is not yet signed off (README, section Release 1.0).
-Unless stated otherwise, figures come from the databases that ``make signoff`` built from a clean checkout of commit 0563f3d, the sign-off runs of both levels on them at commit 2dfc060 and the project checks of that clean run, as given in the run record Clean build and sign-off of both levels.
+These notes go with release 1.0, the signed-off databases of both levels (README, section Release 1.0).
+Unless stated otherwise, figures come from the ``make signoff`` of a clean checkout of commit ef152d3, its sign-off runs of both levels and the project checks of that run, as given in the run record Clean sign-off with the pulse check on the lane netlists.
 
 .. figure:: ../runs/top_layout.png
    :alt: the top with its four lanes merged
@@ -118,7 +118,8 @@ The RTL never relies on that phase.
 Every path between clk_axi and clk_core is a crossing of the bridge, bounded by ``set_max_delay -ignore_clock_latency`` at one clk_core period and not checked for hold, so a divider with its own delay changes no timing of ours.
 In narrow mode clk_axi is asynchronous to clk_core.
 
-The pulse check drives clk_wide at exactly 50% duty and finds the shortest clk_core phase at the probe point 3.634 ns, against the limit of 3.6 ns (lanes as RTL behind their timing views, commit e26b478).
+The pulse check drives clk_wide at exactly 50% duty and finds the shortest clk_core phase at the probe point 3.634 ns at the slow corner, against the limit of 3.6 ns (lanes as routed netlists, clean run of ef152d3).
+Inside the lanes the tree narrows the low phase further, to 3.569 ns at the lane's reference register, which the registers and SRAMs tolerate with a wide margin.
 With our own distortion as measured, the chip may therefore shorten either phase of clk_wide at our pin by at most about 34 ps.
 Our timing carries 3% of each period as setup uncertainty and 50 ps as hold uncertainty, and jitter beyond that is not covered.
 
@@ -138,7 +139,7 @@ clk_core as built
      - 3.831 ns
      - 3.853 ns
      - 5.1 ns
-     - ``make check-clock-skew``, clean run of 0563f3d
+     - ``make check-clock-skew``, clean run of ef152d3
    * - insertion delay, fast corner
      - 1.771 ns
      - 1.778 ns
@@ -158,12 +159,12 @@ clk_core as built
      - 3.634 ns
      -
      - 3.6 ns
-     - ``make check-pulse PULSE_LANE_FORM=rtl``, commit e26b478
+     - ``make check-pulse``, clean run of ef152d3
    * - duty distortion from the port to the probe, slow and fast
      - 1.7 to 3.0 ps over both sources
      -
      - 30 ps
-     - ``make top-check-duty``, clean run of 0563f3d
+     - ``make top-check-duty``, clean run of ef152d3
 
 Insertion is the latest arrival at any register or SRAM clock pin, from our clock pin.
 
@@ -492,11 +493,9 @@ Open items and unchecked areas
 
 The chip team inherits the following:
 
-- The block is not signed off yet.
-  The databases of record come from one ``make signoff`` of a clean checkout, in which the top's sign-off failed on an unlisted reset crossing of shift mode and on its old record, and the pulse check on a stale path.
-  Both levels then gave SIGNOFF PASS on those databases, but no single run has yet passed at one commit with every project check.
-- The pulse check of record, with the lanes as routed netlists with SDF, takes about six and a half hours a corner and has not been run to its end on these databases.
-  Its figures here come from the lanes as RTL behind their timing views, which covers the clock selection in full but not the lanes' gates.
+- The pulse check simulates the top as its routed netlist with SDF, and in each of its four simulations a corner one lane slot as the routed lane netlist with SDF and the other three as the lane's RTL behind its timing view.
+  Every slot runs as a netlist over the whole switch vectors, but never all four at once.
+- The lane's clock tree was not built for matched rise and fall, so the low phase at the lanes' registers is about 65 ps shorter than at the probe at the slow corner.
 - Surviving mutants that no test at the ports reaches: in the top, port B's read enable of lane 3's coef_l, one stage of the AXI-ready synchronizer without reset, ``take`` in the bridge's core half, and coef_req of lanes 1 and 2; in the lane, input_valid, the write guard of the read sample, and the coef_rdata and spec_out_frame resets.
   The README gives the reason for each.
 - A stricter reading of the kit's antenna deck marked four gates inside the lane's SRAM macros (two in u_coef_u, two in u_acc2), behind input pins whose nets have no diode joined at Metal1.

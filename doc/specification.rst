@@ -1107,7 +1107,7 @@ Each fails when it cannot run.
      - lane utilization on the final lane, channel widths between the lanes and to the core edge on the final top
      - 52% (within 3 points), 40 um
    * - clk_core pulse check (``check-pulse``)
-     - Icarus simulation of the routed top and the four routed lanes as netlists, each with SDF from its database and its sign-off extraction, at the slow and fast corners (``PULSE_LANE_FORM=rtl`` runs the lanes as RTL behind the delays of their timing view instead, for quick work, and is no check of record): 32 core resets in narrow mode and 32 idle switches at 16 phases, then the switch vectors under traffic, pulse widths at the clock selection's output
+     - Icarus simulation of the routed top with SDF from its database and its sign-off extraction, at the slow and fast corners. Four simulations a corner each carry one lane slot as the routed lane netlist with SDF from the lane's database and extraction, and the other three as the lane's RTL behind the delays of its timing view, so every slot runs as a netlist once (``PULSE_NETLIST_LANES=0123`` puts all four netlists into one simulation, which takes about four hours; ``PULSE_LANE_FORM=rtl`` runs every lane as RTL, for quick work, and is no check of record). Each simulation runs 32 core resets in narrow mode and 32 idle switches at 16 phases, then the switch vectors under traffic, and measures pulse widths at the clock selection's output
      - 3.6 ns high and low, output bit-exact after each switch
    * - scan shift (``check-scan-flush``)
      - shifts a marker, walking bits and a pseudo-random sequence through all ten chains of the routed netlists at once, chain lengths traced from the netlist

@@ -236,7 +236,7 @@ Figures at placement use ideal clocks.
      - lane +0.089, top +0.061
      - 0
      - 0 (top without the extra rules, as at a release)
-     - SIGNOFF PASS at both, release 1.0
+     - SIGNOFF PASS at both, first release 1.0 before sign-off, replaced at ef152d3
      - signoff-3.rst
    * - second clean make signoff, pulse check in its RTL form (651fd70)
      - both
@@ -248,6 +248,36 @@ Figures at placement use ideal clocks.
      - 0
      - SIGNOFF PASS at both, every project script passed
      - signoff-3.rst
+   * - pulse check, all four lanes as netlists in one simulation (databases of b8a134c)
+     - top
+     - fast corner ended, slow stopped at tick 16,000
+     -
+     -
+     -
+     -
+     -
+     - fast simulation ended after about 4 h 15 min with 3.635 ns and 17,212 words bit-exact; no verdict, since the check waited for the slow corner
+     - signoff-4.rst
+   * - clean make signoff, pulse check with one netlist lane a simulation (ef152d3)
+     - both
+     - 6_final of eco1 and eco2
+     - lane +0.182, top +0.785
+     - 0
+     - lane +0.089, top +0.061
+     - 0
+     - 0
+     - SIGNOFF PASS at both, every project script passed, pulse 3.634 ns; signed off
+     - signoff-4.rst
+   * - sign-off with --record and --release, both levels (ef152d3)
+     - both
+     - the clean run's databases
+     - lane +0.182, top +0.785
+     - 0
+     - lane +0.089, top +0.061
+     - 0
+     - 0
+     - SIGNOFF PASS at both, release 1.0
+     - signoff-4.rst
 
 The own checks were each seen to fail once on a bad input:
 
@@ -257,7 +287,7 @@ The own checks were each seen to fail once on a bad input:
 - ``flow/top/check_clock.tcl``: the stock clock tree (skew 1.13 ns).
 - ``flow/top/check_clock_chain.tcl``: the flow without the chain protection (18 findings: buffers removed, tree buffers inserted).
 - ``checks/flat_timing.py`` (flat timing, insertion and skew): a lane netlist with one clock buffer deleted (48 unparsed lines, 20 SRAM clock pins lost from the tree), a missing fast-corner SPEF, a lane SPEF with 195 nets cut (780 loaded nets without parasitics, clock input annotated on 0 of 4 lanes, skew 0.649 ns), and results made from other inputs (refused). On the first final top it failed for real: skew 0.666 ns and one boundary hold path at -0.003 ns, which the clock ECO then fixed.
-- ``checks/pulse/run_pulse.py``: an SDF with the test mux's fall delay stretched by 100 ps (low phase 3.534 ns, 12,374 phases under the limit), a clock selection whose wide side enables without waiting for the narrow gate (12 phases down to 0.191 ns), cells written without typical delays (caught by the STA comparison), the top's extraction from before its ECO (349 loaded nets without parasitics) and a missing SPEF.
+- ``checks/pulse/run_pulse.py``: an SDF with the test mux's fall delay stretched by 100 ps (low phase 3.534 ns, 12,374 phases under the limit), a clock selection whose wide side enables without waiting for the narrow gate (12 phases down to 0.191 ns), cells written without typical delays (caught by the STA comparison), the top's extraction from before its ECO (349 loaded nets without parasitics) and a missing SPEF. With one lane slot as a netlist in each simulation (commit ef152d3), a lane SDF with the output buffer of ``spec_out_data[0]`` delayed by 8 ns failed all four slow-corner simulations at ticks 405 to 413; 6 ns was still captured in its cycle and passed.
 - ``checks/scan/scan_flush.py``: a lane netlist with one flop's scan input tied low (chains 0, 2, 4 and 6 broken after 601 flops), a top netlist with a scan input swapped between chains 8 and 9 (mixed clocks, 256 mismatches on each), and the kit's zero-delay models (chain 8 one bit short).
 - ``checks/reset/reset_x.py``: an RTL copy and a netlist copy without the reset of axi_bvalid (unknown in 8 of 622 samples). On the first routed top it failed for real, with scan_out[8:0] unknown after reset, which led to the scan output gates.
 - ``checks/tm2_spacing.py``: a copy of the top's GDS with a 10 x 100 um TopMetal2 rectangle 3 um from a strap (one violation; a 40 um control run not counted), the lane's GDS given as the top (no TopMetal2) and a missing file.

@@ -416,7 +416,7 @@ Reads wait for the end of the clear, so READY always reads 1.
    * - 8
      - PARITY
      - 0
-     - parity bit of the update
+     - coefficient that the next update steps (0 cu, 1 cl); toggles only at a spectrum 15 whose update runs
    * - 20:16
      - STEP
      - 0

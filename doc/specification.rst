@@ -170,17 +170,23 @@ The accumulators restart with spectrum 0 of the next cycle, so the stream never 
 Update multipliers and parity
 -----------------------------
 
-With ``UPDATE_MULTIPLIERS`` = 2 each lane has two complex multipliers for the step, and both coefficients of a bin are updated in every enabled update.
-The lane is built with 2, and section Size gives the reasons.
+With ``UPDATE_MULTIPLIERS`` = 1 a lane has one complex multiplier for the step, shared through a multiplexer.
+The lane is built with 1, and section Size gives the reasons.
+A parity bit in the sequencer chooses the coefficient that steps, cu with parity 0 and cl with parity 1, and the other pair of sums is not used.
+The sidebands are therefore updated on alternate Walsh cycles that run an update.
 
-With ``UPDATE_MULTIPLIERS`` = 1 a lane has one complex multiplier, shared through a multiplexer.
-A parity bit then chooses cu (parity 0) or cl (parity 1), and the other pair of sums is not used.
 The parity bit is cleared by the core reset.
-It toggles at the frame start of every spectrum 15, after the update flags of that spectrum have been decided, whether the update is enabled or not and whether it is cut later or not.
-A cycle that is dropped before spectrum 15 does not toggle it.
+It toggles at the frame start of a spectrum 15 whose update runs (section Control bundle), after the update flags of that spectrum have been decided.
+A cut of that update later in spectrum 15 does not undo the toggle.
+A cycle that is dropped before spectrum 15, or whose update does not run because calibration is disabled, leaves the parity as it is.
+Otherwise a program that enables single cycles an even number of cycles apart would step cu every time and never cl.
+STATUS bit 8 therefore shows the coefficient that the next update will step.
+
+With ``UPDATE_MULTIPLIERS`` = 2 each lane has two complex multipliers, and both coefficients of a bin are updated in every update that runs.
+The parity bit then still toggles as above and selects nothing.
 
 The top sends separate flags ``update_u`` and ``update_l`` with every bin and the lane obeys them.
-With ``UPDATE_MULTIPLIERS`` = 1 the sequencer never raises both in one cycle.
+With ``UPDATE_MULTIPLIERS`` = 1 the sequencer never raises both in one cycle, so the lane has no rule for that case.
 
 Control bundle
 --------------
@@ -729,60 +735,73 @@ In the first trial a stand-alone Yosys mapping without the flow's area script co
 
 The tables give each unit at synthesis, from Yosys ``stat`` on the synthesized netlists of the lane and the top of record, with areas from the kit's typical Liberty.
 
-.. list-table:: Lane units at synthesis
+.. list-table:: Lane units at synthesis, release 1.1 (one update multiplier) beside release 1.0 (two)
    :header-rows: 1
-   :widths: 46 14 18 22
+   :widths: 44 14 14 14 14
 
    * - unit
-     - cells
-     - area (um²)
-     - share of cell area
+     - cells, 1.1
+     - area (um²), 1.1
+     - cells, 1.0
+     - area (um²), 1.0
    * - sideband former, two complex multipliers (``u_former.u_upper_product``, ``u_lower_product``)
+     - 12,766
+     - 134,351
      - 12,768
      - 134,159
-     - 33.3%
    * - sideband former without its multipliers (``u_former``)
+     - 674
+     - 7,296
      - 646
      - 7,043
-     - 1.7%
-   * - LMS step, two complex multipliers (``u_update.g_path[0:1].u_product``)
+   * - LMS step, complex multipliers (``u_update.g_path[*].u_product``), one in 1.1 and two in 1.0
+     - 5,717
+     - 61,669
      - 11,410
      - 123,798
-     - 30.7%
    * - LMS step without its multipliers (``u_update``: old coefficient delay line, shift, subtract)
+     - 1,812
+     - 31,049
      - 3,286
      - 56,706
-     - 14.1%
    * - accumulator update (``u_accumulate``)
      - 1,944
      - 32,465
-     - 8.1%
+     - 1,944
+     - 32,465
    * - lane level (input register, bin counter, delay lines, write forwarding)
      - 573
      - 22,744
-     - 5.6%
+     - 573
+     - 22,744
    * - SRAM wrappers, five (read data registers and ties)
      - 335
+     - 15,786
+     - 335
      - 15,785
-     - 3.9%
    * - coefficient port (``u_coefficient_port``)
      - 712
      - 9,419
-     - 2.3%
+     - 712
+     - 9,419
    * - coefficient clear (``u_clear``)
      - 46
      - 757
-     - 0.2%
+     - 46
+     - 757
    * - standard cells
+     - 24,579
+     - 315,535
      - 31,720
      - 402,875
-     - 100%
    * - SRAM macros
      - 5
      - 481,333
-     -
+     - 5
+     - 481,333
 
-The four complex multipliers take 24,178 cells (76%) and 257,956 um² (64%) of the lane's standard cells.
+With one update multiplier the lane loses 7,141 cells and 87,340 um² at synthesis (22%), the multiplier itself and its path's old-coefficient delay line, shift, round and subtract.
+The three complex multipliers take 18,483 cells (75%) and 196,020 um² (62%) of the lane's standard cells.
 
 .. list-table:: Top units at synthesis, lanes not counted
    :header-rows: 1
@@ -1046,23 +1065,23 @@ It does not override parameters or reach inside the design, and all its runs tog
    * - run
      - covers
    * - ``test=workload``
-     - Sustained stream in wide mode over several Walsh cycles with calibration on, bit-exact output and coefficients. Coefficient writes presented with the frame start of spectrum 15 in every lane and sideband, which must wait out the update. Prints ``FIGURE spectrum_cycles`` with the measured cycles per output spectrum, against the 256 cycles of a spectrum. Its activity gives the power figure.
+     - Sustained stream in wide mode over several Walsh cycles with calibration on, bit-exact output and coefficients. Coefficient writes presented with the frame start of spectrum 15 in every lane and sideband, which must wait out the update. cu and cl of the same bins read back with STATUS around each of the last five updates, which step the two coefficients in turn. Prints ``FIGURE spectrum_cycles`` with the measured cycles per output spectrum, against the 256 cycles of a spectrum. Its activity gives the power figure.
    * - ``test=narrow``
-     - The same in narrow mode, with step and enable rewritten during the update spectrum, bit-exact.
+     - The same in narrow mode, with step and enable rewritten during the update spectrum, bit-exact. Then calibration enabled for single Walsh cycles two and three cycles apart, with STATUS in every cycle and cu and cl read back around each update, which must alternate.
    * - ``test=switch``
      - Clock switches both ways outside spectrum 15 under traffic, output bit-exact after each switch, RESYNC_COUNT.
    * - ``test=switch_update``
-     - Clock switches inside spectrum 15, the cut checked by coefficient readback in every lane.
+     - Clock switches inside spectrum 15, the cut checked by coefficient readback in every lane, and STATUS after each. An early frame start that cuts an update, followed by the full update of the next cycle, with cu and cl read back on both sides of the cut before, between and after the two updates.
    * - ``test=resync``
      - Early, late and missing frame starts in several spectra, inside spectrum 15 too, the cut by readback, both counters, STATUS. Early frame starts 9, 10 and 11 cycles into spectrum 15, with the next spectrum bit-exact under the forwarding rule.
    * - ``test=axi``
      - Every register written and read back, a coefficient in each lane and sideband, no aliasing, byte strobes, SLVERR cases, handshake order and held responses. At its end, test mode on clk_scan: both test muxes, the reset bypass, AXI access and a Walsh cycle with update.
    * - ``test=collide``
-     - Coefficient writes and reads during the update spectrum (the AXI value stays), writes to the address port A is reading, CONTROL writes during a Walsh cycle, a disable during a cycle followed by coefficient loads, accesses during the clear.
+     - Coefficient writes and reads during the update spectrum (the AXI value stays), writes to the address port A is reading, CONTROL writes during a Walsh cycle, a disable during a cycle followed by coefficient loads, accesses during the clear. Disables and enables that reach the core just before and just after the frame start of spectrum 15, with the active enable on and off, and STATUS in every cycle.
    * - ``test=reset_core``
-     - ``rst_core_n`` alone at its minimum length in mid-traffic and in each cycle of a transfer between clocks, SLVERR for open and new accesses, CONTROL write during the reset and its resend, the clear, the lock of ``spec_out``, an access in the first cycle after the reset ends.
+     - ``rst_core_n`` alone at its minimum length in mid-traffic and in each cycle of a transfer between clocks, SLVERR for open and new accesses, CONTROL write during the reset and its resend, the clear, the lock of ``spec_out``, an access in the first cycle after the reset ends. STATUS before and after the reset, with the parity bit cleared, and after the first update that follows.
    * - ``test=reset_axi``
-     - ``rst_axi_n`` alone at its minimum length in mid-traffic and in each cycle of a transfer, a coefficient write in flight (done in full or not at all, no other address written), streaming with calibration off, an access in the first cycle after the reset ends, an AXI reset just before a spectrum 15 (no update until a new bundle arrives) and one while a write waits out the update.
+     - ``rst_axi_n`` alone at its minimum length in mid-traffic and in each cycle of a transfer, a coefficient write in flight (done in full or not at all, no other address written), streaming with calibration off, an access in the first cycle after the reset ends, an AXI reset just before a spectrum 15 (no update until a new bundle arrives) and one while a write waits out the update. AXI resets in the middle of two enabled cycles, with CONTROL enabled again before and after spectrum 15, and cu and cl read back to show which cycle updates and which coefficient it steps.
    * - ``test=reset_both``
      - Both resets at their minimum lengths, together and overlapping, from a random start state.
    * - ``test=saturation``

@@ -236,6 +236,7 @@ class Run:
         self.zero_ticks = set()
         self.switch_masks = []
         self.timeline = None
+        self.cases = []               # (name, ticks spanned, check returning None or a complaint)
         self.reset_core_at(0, initial=True)
 
     # TIME
@@ -678,6 +679,48 @@ class Run:
                     op.flags |= F_ALT_DATA
                     op.alt = data
 
+    # CASES
+    # Each case names what it must show in the model, so that an edit of the schedule cannot drop it unseen.
+
+    def side(self, parity):
+        return "ul" if self.update_multipliers == 2 else "ul"[parity]
+
+    def expect_events(self, name, lo, hi, expected):
+        """Spectrum 15 frame starts, cuts and drops of the model between ticks lo and hi, in order."""
+        def check():
+            seen = [event[1:] for event in self.final_core.events if lo <= event[0] <= hi]
+            if seen != list(expected):
+                return "events %s, expected %s" % (seen, list(expected))
+            return None
+        self.cases.append((name, lambda: (lo, hi), check))
+
+    def expect_status(self, name, op, parity, enable=None):
+        def check():
+            value = op.exp
+            if value >> 8 & 1 != parity:
+                return "STATUS %08x at %d has parity %d" % (value, op.tick, value >> 8 & 1)
+            if enable is not None and value & 1 != enable:
+                return "STATUS %08x at %d has ENABLE %d" % (value, op.tick, value & 1)
+            return None
+        self.cases.append((name, lambda: (op.tick, op.window[1]), check))
+
+    def expect_steps(self, name, before, after, side):
+        """Between two readbacks of the same bins exactly the coefficients in side have moved."""
+        def check():
+            for (g, upper, lower), (g_after, upper_after, lower_after) in zip(before, after):
+                assert g == g_after
+                moved = "u" * (upper.exp != upper_after.exp) + "l" * (lower.exp != lower_after.exp)
+                if moved != side:
+                    return "bin %d: %r moved, expected %r" % (g, moved, side)
+            return None
+        self.cases.append((name, lambda: (before[0][1].tick, after[-1][2].window[1]), check))
+
+    def check_cases(self):
+        for name, span, check in self.cases:
+            complaint = check()
+            if complaint:
+                raise ValueError("%s: case '%s' (ticks %d..%d): %s" % ((self.name, name) + span() + (complaint,)))
+
     # OUTPUT
 
     def alternate(self, tick, lane, value):
@@ -745,6 +788,16 @@ def registers(run, note=""):
         run.read(addr, note=note)
 
 
+def pair_reads(run, bins, note, tick=None):
+    """cu and cl of the same global bins, read back to back."""
+    group = []
+    for index, g in enumerate(bins):
+        upper = run.read(coef_address("u", g), tick=tick if index == 0 else None, note=note)
+        lower = run.read(coef_address("l", g), note=note)
+        group.append((g, upper, lower))
+    return group
+
+
 def readback(run, count, note="readback"):
     for _ in range(count):
         side = run.rng.choice("ul")
@@ -757,7 +810,7 @@ def workload(um):
     source = Source(run.rng, sigma=10.0, tone=30.0)
     begin(run, control_word(1, 2))
     cycles = [run.spectra(source, 16) for _ in range(9)]
-    run.spectra(source, 3)
+    run.spectra(source, 4)
     run.idle(24)
 
     # A coefficient write presented with the frame start of spectrum 15 reaches the lane after the
@@ -782,11 +835,27 @@ def workload(um):
     registers(run)
     readback(run, 16)
     frame_write(3, 2, "u")
+
+    # cu and cl of the same bins after each of the last updates, with STATUS before and after each
+    bins = (4 * 20, 4 * 45 + 1, 4 * 90 + 2, 4 * 130 + 3)
+    groups = []
+    statuses = []
     for index, (lane, side) in enumerate(((3, "l"), (0, "l"), (1, "u"), (2, "l"), (3, "u")), start=4):
+        statuses.append(run.read(m.ADDR_STATUS, tick=cycles[index][10] + 40, note="before the update"))
+        groups.append(pair_reads(run, bins, "before the update"))
         frame_write(index, lane, side)
-    run.read(m.ADDR_STATUS, note="final status")
+    statuses.append(run.read(m.ADDR_STATUS, note="final status"))
     registers(run)
+    groups.append(pair_reads(run, bins, "after the last update"))
     readback(run, 4)
+
+    run.expect_events("an update in every cycle", 0, cycles[8][15],
+                      [("update", run.side(index % 2)) for index in range(9)])
+    for index, status in enumerate(statuses, start=4):
+        run.expect_status("STATUS before update %d" % (index + 1), status, index % 2)
+    for index in range(4, 9):
+        run.expect_steps("update %d" % (index + 1), groups[index - 4], groups[index - 3],
+                         run.side(index % 2))
     return run
 
 
@@ -794,8 +863,8 @@ def narrow(um):
     run = Run("narrow", select=1, axi_free=True, seed=202, update_multipliers=um)
     source = Source(run.rng, sigma=12.0, tone=28.0)
     begin(run, control_word(1, 3))
-    cycles = [run.spectra(source, 16) for _ in range(3)]
-    run.spectra(source, 2)
+    cycles = [run.spectra(source, 16) for _ in range(10)]
+    run.spectra(source, 3)
     run.idle(24)
 
     run.read(m.ADDR_STATUS, tick=cycles[0][3] + 40, note="narrow status")
@@ -812,9 +881,43 @@ def narrow(um):
     run.read(m.ADDR_CONTROL)
     readback(run, 6)
     run.read(coef_address("u", 4 * 160), tick=cycles[2][15] + 12, note="lane 0 read waits out the update")
-    run.read(m.ADDR_STATUS, tick=cycles[2][15] + 256 + 80)
+    statuses = {3: run.read(m.ADDR_STATUS, tick=cycles[2][15] + 256 + 80)}
     registers(run)
     readback(run, 4)
+
+    # Calibration enabled for single cycles 5, 7 and 10, two and then three cycles apart. Each enable lands
+    # in the cycle before, and each disable after the frame start of spectrum 15 of its own cycle, so every
+    # enabled cycle makes exactly one update. The updates must still take cu and cl in turn.
+    bins = (4 * 37, 4 * 118 + 1, 4 * 201 + 2, 4 * 66 + 3)
+    writes = {3: (15, control_word(1, 2)), 4: (15, control_word(0, 2)), 5: (8, control_word(1, 3)),
+              6: (15, control_word(0, 3)), 8: (8, control_word(1, 2)), 9: (15, control_word(0, 2))}
+    groups = {}
+    run.write(m.ADDR_CONTROL, control_word(0, 1), tick=cycles[3][4] + 40, note="disable after a run of updates")
+    for index in range(3, 10):
+        if index > 3:
+            statuses[index] = run.read(m.ADDR_STATUS, tick=cycles[index][1] + 30, note="single cycles")
+        if index in (4, 5, 7, 9):
+            groups[index] = pair_reads(run, bins, "single cycles")
+        if index in writes:
+            spectrum, value = writes[index]
+            run.write(m.ADDR_CONTROL, value, tick=cycles[index][spectrum] + 40,
+                      note="CONTROL %x in spectrum %d" % (value, spectrum))
+    final = run.read(m.ADDR_STATUS, tick=cycles[9][15] + 256 + 40, note="after the last single cycle")
+    registers(run)
+    groups[10] = pair_reads(run, bins, "single cycles")
+
+    run.expect_events("updates of every cycle, then single cycles", cycles[0][0], cycles[9][15] + 256, [
+        ("update", run.side(0)), ("update", run.side(1)), ("update", run.side(0)), ("no update", "pending"),
+        ("update", run.side(1)), ("no update", "active"), ("update", run.side(0)), ("no update", "active"),
+        ("no update", "active"), ("update", run.side(1))])
+    parities = {3: 1, 4: 1, 5: 0, 6: 0, 7: 1, 8: 1, 9: 1}
+    for index, parity in parities.items():
+        run.expect_status("STATUS parity in cycle %d" % (index + 1), statuses[index], parity)
+    run.expect_status("STATUS parity after cycle 10", final, 0, enable=0)
+    run.expect_steps("single cycle 5, two after cycle 3", groups[4], groups[5], run.side(1))
+    run.expect_steps("single cycle 7, two after cycle 5", groups[5], groups[7], run.side(0))
+    run.expect_steps("cycles 8 and 9 disabled", groups[7], groups[9], "")
+    run.expect_steps("single cycle 10, three after cycle 7", groups[9], groups[10], run.side(1))
     return run
 
 
@@ -896,6 +999,12 @@ def resync(um):
         cut_cycles.append((cut, following))
     last = run.spectra(source, 8)
     run.idle(24)
+
+    # Every cut moves the parity, so the early frames at 10 bins forward the words of both coefficients.
+    cut_events = [event for cut, parity in zip((256, 70, 3, 9, 10, 11, 10, 10), (1, 0, 1, 0, 1, 0, 1, 0))
+                  for event in (("update", run.side(parity)), ("cut", cut))]
+    run.expect_events("drops, then cut updates", 0, last[0],
+                      [("update", run.side(0)), ("drop", 2), ("drop", 3)] + cut_events)
 
     run.read(m.ADDR_STATUS, tick=first[3] + 30)
     registers(run)
@@ -1040,7 +1149,8 @@ def collide(um):
     second = run.spectra(source, 16)
     third = run.spectra(source, 16)
     fourth = run.spectra(source, 16)
-    run.spectra(source, 6)
+    fifth, sixth, seventh, eighth, ninth = [run.spectra(source, 16) for _ in range(5)]
+    run.spectra(source, 3)
     run.idle(24)
 
     # CONTROL rewritten in spectrum 15, then a coefficient write that waits out the update
@@ -1083,10 +1193,45 @@ def collide(um):
     run.write(m.ADDR_CONTROL, control_word(0, 5), tick=fourth[5] + 40, note="disable mid-cycle")
     run.write(coef_address("u", 4 * 120 + 1), 0x2222DDDD, tick=fourth[10] + 20, note="loaded after disable")
     run.write(coef_address("l", 4 * 121 + 2), 0xE000E000, note="loaded after disable")
+
+    # CONTROL writes whose bundle lands just before or just after the frame start of a spectrum 15, as close
+    # as the bridge latency allows. The update runs when active and pending are both enabled at that frame
+    # start, and only an update that runs moves the parity.
+    before, after = -(BRIDGE_TICKS + 3), 3
+    run.write(m.ADDR_CONTROL, control_word(1, 5), tick=fourth[15] + after, note="enable just after")
     run.read(coef_address("u", 4 * 120 + 1), tick=fourth[15] + 256 + 80, note="loaded value stays")
     run.read(coef_address("l", 4 * 121 + 2))
-    run.read(m.ADDR_STATUS)
+    status_fifth = run.read(m.ADDR_STATUS)
     registers(run)
+    loaded = pair_reads(run, (4 * 120 + 1, 4 * 121 + 2), "loaded after disable")
+
+    run.write(m.ADDR_CONTROL, control_word(0, 5), tick=fifth[15] + after, note="disable just after")
+    status_sixth = run.read(m.ADDR_STATUS, tick=sixth[1] + 30)
+    stepped = pair_reads(run, (4 * 120 + 1, 4 * 121 + 2, 4 * 254 + 3), "update ran in full")
+    run.write(m.ADDR_CONTROL, control_word(1, 5), tick=sixth[15] + before, note="enable just before, active off")
+
+    status_seventh = run.read(m.ADDR_STATUS, tick=seventh[1] + 30)
+    run.write(m.ADDR_CONTROL, control_word(0, 5), tick=seventh[5] + 40, note="disable mid-cycle")
+    run.write(m.ADDR_CONTROL, control_word(1, 5), tick=seventh[15] + before, note="enable just before")
+
+    status_eighth = run.read(m.ADDR_STATUS, tick=eighth[1] + 30)
+    run.write(m.ADDR_CONTROL, control_word(0, 5), tick=eighth[15] + before, note="disable just before")
+    run.write(m.ADDR_CONTROL, control_word(1, 5), tick=eighth[15] + after, note="enable just after")
+
+    status_ninth = run.read(m.ADDR_STATUS, tick=ninth[1] + 30)
+    registers(run)
+    final = run.read(m.ADDR_STATUS, tick=ninth[15] + 256 + 40, note="after the last update")
+    registers(run)
+
+    run.expect_events("disable and enable around spectrum 15", first[0], ninth[15] + 256, [
+        ("update", run.side(0)), ("update", run.side(1)), ("no update", "pending"), ("no update", "pending"),
+        ("update", run.side(0)), ("no update", "active"), ("update", run.side(1)), ("no update", "pending"),
+        ("update", run.side(0))])
+    for name, op, parity, enable in (("in cycle 5", status_fifth, 0, 1), ("in cycle 6", status_sixth, 1, 0),
+                                     ("in cycle 7", status_seventh, 1, 1), ("in cycle 8", status_eighth, 0, 1),
+                                     ("in cycle 9", status_ninth, 0, 1), ("after cycle 9", final, 1, 1)):
+        run.expect_status("STATUS %s" % name, op, parity, enable)
+    run.expect_steps("disable just after spectrum 15 leaves the update whole", loaded, stepped, run.side(0))
     return run
 
 
@@ -1095,10 +1240,10 @@ def switch_update_run(um, cut_values=None):
     source = Source(run.rng, sigma=10.0, tone=30.0)
     begin(run, control_word(1, 2))
     run.spectra(source, 16)
-    run.spectra(source, 15)
+    second = run.spectra(source, 15)
     early = run.spectrum(source, length=120)
     third = run.spectra(source, 16)
-    run.spectra(source, 15)
+    fourth = run.spectra(source, 15)
     to_narrow = run.spectrum(source, length=140)
     fifth = run.spectra(source, 16)
     run.spectra(source, 15)
@@ -1109,16 +1254,33 @@ def switch_update_run(um, cut_values=None):
     run.snapshot_ticks = (early, early + 120, to_narrow, to_wide)
     run.marks = {"early": early, "cuts": cuts}
 
-    run.read(m.ADDR_STATUS, tick=third[1] + 30, note="after the early frame")
+    # Both coefficients of bins on either side of the early frame's cut, before the cut update, after it
+    # and after the full update of the next cycle, which steps the other coefficient.
+    below, above = (4 * 60 + 1, 4 * 100 + 3), (4 * 200 + 2, 4 * 140)
+    groups = [pair_reads(run, below + above, "before the cut update", tick=second[2] + 30)]
+    status_cut = run.read(m.ADDR_STATUS, tick=third[1] + 30, note="after the early frame")
     registers(run)
     if cut_values:
         run.read(coef_address("u", 4 * 60 + 1), note="updated before the early frame")
         run.read(coef_address("l", 4 * 200 + 2), note="not reached before the early frame")
         exact_reads(run, 118, 122)
+    groups.append(pair_reads(run, below + above, "after the cut update"))
+    status_next = run.read(m.ADDR_STATUS, tick=fourth[1] + 30, note="after the next update")
+    groups.append(pair_reads(run, below + above, "after the next update"))
+    run.expect_status("STATUS after the cut update", status_cut, 0)
+    run.expect_status("STATUS after the next update", status_next, 1)
+    run.expect_steps("cut update, below the cut", groups[0][:2], groups[1][:2], run.side(1))
+    run.expect_steps("cut update, above the cut", groups[0][2:], groups[1][2:], "")
+    run.expect_steps("next update", groups[1], groups[2], run.side(0))
+    run.expect_events("cut updates and the next ones", 0, seventh[-1], [
+        ("update", run.side(0)), ("update", run.side(1)), ("cut", 120), ("update", run.side(0)),
+        ("update", run.side(1)), ("cut", 101), ("no update", "active"), ("update", run.side(0)), ("cut", 181)])
+
     for index, (frame, position, select, following) in enumerate(cuts):
         run.write(m.ADDR_CONTROL, control_word(0, 2), tick=frame + 10, note="disable in spectrum 15")
         run.clock_select(frame + position, select)
-        run.read(m.ADDR_STATUS, tick=following[1] + 30, note="after the switch")
+        status = run.read(m.ADDR_STATUS, tick=following[1] + 30, note="after the switch")
+        run.expect_status("STATUS after switch %d in spectrum 15" % (index + 1), status, index % 2, enable=0)
         registers(run)
         if cut_values:
             before, after = cut_values[index]
@@ -1192,11 +1354,12 @@ def reset_core(um):
     # mid-traffic reset with an access while it is asserted
     run.read(m.ADDR_STATUS, tick=first[4] + 30)
     registers(run)
+    status_before = run.read(m.ADDR_STATUS, tick=second[1] + 30, note="parity before the reset")
     ready = run.reset_core_at(first_reset)
     op = run.read(coef_address("u", 4 * 10 + 1), tick=first_reset + 4, resp=m.SLVERR, note="access during reset")
     op.latency = 16
     run.read(m.ADDR_BRIDGE_STATUS, tick=first_reset + 40, expect=0, note="clearing")
-    run.read(m.ADDR_STATUS, note="waits for the clear, idle")
+    status_cleared = run.read(m.ADDR_STATUS, note="waits for the clear, idle")
     run.read(m.ADDR_BRIDGE_STATUS, expect=2, note="ready again")
     run.read(m.ADDR_CONTROL)
     run.read(m.ADDR_STATUS, tick=after[1] + 30, note="locked again")
@@ -1221,8 +1384,13 @@ def reset_core(um):
     run.read(m.ADDR_BRIDGE_STATUS, tick=second_reset + 40, expect=0, note="clearing")
     run.read(m.ADDR_STATUS, tick=final[2] + 30)
     registers(run)
-    run.read(m.ADDR_STATUS, tick=final[16] + 30)
+    status_final = run.read(m.ADDR_STATUS, tick=final[16] + 30)
     registers(run)
+    run.expect_status("parity before the core reset", status_before, 1)
+    run.expect_status("parity cleared by the core reset", status_cleared, 0)
+    run.expect_status("parity after the first update after the resets", status_final, 1)
+    run.expect_events("first update after the resets steps cu", 0, final[16],
+                      [("update", run.side(0)), ("drop", 2), ("update", run.side(0))])
 
     # an access in the first clk_axi cycle after a reset
     third_ready = run.reset_core_at(third_reset)
@@ -1241,6 +1409,7 @@ def reset_axi(um):
     second = run.spectra(source, 16)
     third = run.spectra(ZeroSource(), 16)
     fourth = run.spectra(source, 16)
+    resumed, interrupted, following = [run.spectra(source, 16) for _ in range(3)]
     fifth = run.spectra(source, 16)
     sixth = run.spectra(source, 16)
     run.spectra(source, 2)
@@ -1278,14 +1447,47 @@ def reset_axi(um):
     registers(run)
     readback(run, 6)
     run.write(m.ADDR_CONTROL, control_word(1, 2), tick=fourth[12] + 30, note="step 2 for cycle 5")
-    run.read(m.ADDR_STATUS, tick=fourth[15] + 256 + 30)
+    status_resumed = run.read(m.ADDR_STATUS, tick=fourth[15] + 256 + 30)
     registers(run)
+
+    # AXI resets in the middle of two enabled cycles. CONTROL is enabled again before spectrum 15 of the
+    # first, whose update then runs on its active bundle, and only after spectrum 15 of the second, which
+    # makes no update and leaves the parity for the cycle after it.
+    bins = (4 * 60, 4 * 110 + 2, 4 * 170 + 3)
+    before_resumed = pair_reads(run, bins, "before the AXI reset")
+    settle = run.reset_axi_at(resumed[6] + 100)
+    status_reset = run.read(m.ADDR_STATUS, tick=settle + 8, note="active bundle kept")
+    run.read(m.ADDR_CONTROL, note="CONTROL back to its reset value")
+    run.write(m.ADDR_CONTROL, control_word(1, 2), note="enable before spectrum 15")
+    status_interrupted = run.read(m.ADDR_STATUS, tick=interrupted[1] + 30)
+    after_resumed = pair_reads(run, bins, "after the resumed update")
+    run.reset_axi_at(interrupted[6] + 100)
+    run.write(m.ADDR_CONTROL, control_word(1, 2), tick=interrupted[15] + 30, note="enable after spectrum 15")
+    status_following = run.read(m.ADDR_STATUS, tick=following[1] + 30)
+    registers(run)
+    after_interrupted = pair_reads(run, bins, "no update after the AXI reset")
+    status_fifth = run.read(m.ADDR_STATUS, tick=fifth[1] + 30)
+    after_following = pair_reads(run, bins, "update after the AXI reset")
+
+    run.expect_events("AXI resets mid-cycle", fourth[15], fifth[0], [
+        ("update", run.side(1)), ("update", run.side(0)), ("no update", "pending"), ("update", run.side(1))])
+    run.expect_events("every spectrum 15", 0, sixth[15] + 256, [
+        ("update", run.side(0)), ("no update", "pending"), ("no update", "active"), ("update", run.side(1)),
+        ("update", run.side(0)), ("no update", "pending"), ("update", run.side(1)), ("no update", "axi"),
+        ("update", run.side(0))])
+    for name, op, parity, enable in (("resumed cycle", status_resumed, 0, 1), ("AXI reset", status_reset, 0, 1),
+                                     ("interrupted cycle", status_interrupted, 1, 1),
+                                     ("following cycle", status_following, 1, 1), ("cycle after", status_fifth, 0, 1)):
+        run.expect_status("STATUS in the %s" % name, op, parity, enable)
+    run.expect_steps("update of the resumed cycle", before_resumed, after_resumed, run.side(0))
+    run.expect_steps("no update in the interrupted cycle", after_resumed, after_interrupted, "")
+    run.expect_steps("update of the following cycle", after_interrupted, after_following, run.side(1))
 
     # An AXI reset whose axi_ready comes back to the core just before the frame start of spectrum 15.
     # pending.enable counts as 0 from the reset until the reset bundle has arrived, so no update runs.
     reset_tick = fifth[15] - 44
     run.reset_axi_at(reset_tick, spectrum15=True)
-    run.write(m.ADDR_CONTROL, control_word(1, 2), tick=fifth[15] + 30, note="enable for cycle 6")
+    run.write(m.ADDR_CONTROL, control_word(1, 2), tick=fifth[15] + 30, note="enable for the next cycle")
     run.read(m.ADDR_STATUS, note="no update after the AXI reset")
     registers(run)
     readback(run, 6)
@@ -1418,7 +1620,7 @@ RUNS = ("workload", "narrow", "switch", "switch_update", "resync", "axi", "colli
         "reset_both", "saturation", "latency")
 
 
-def generate(name, um):
+def generate(name, um, verbose=False):
     m.STATS.clear()
     run = globals()[name](um)
     run.build()
@@ -1428,21 +1630,26 @@ def generate(name, um):
         for key in ("sat8_high", "sat8_low", "sat16_high", "sat16_low", "clamp"):
             if m.STATS[key] == 0:
                 raise ValueError("saturation: no %s event" % key)
+    run.check_cases()
     run.write_files(ROOT / "tests" / "cases" / name)
     updates = run.final_core.update_count
     print("%-14s %6d ticks %4d ops %5d alternates, %d updates, %d resyncs, stats %s" % (
         name, run.now, len(run.ops), len(run.alternates), updates, run.final_core.resync_count,
         dict(m.STATS) if name == "saturation" else ""))
+    if verbose:
+        for case, span, _ in run.cases:
+            print("    %6d..%-6d %s" % (span() + (case,)))
     return run
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("--cases", action="store_true", help="list the checked cases of each run")
     args = parser.parse_args()
     um = m.package_update_multipliers(ROOT)
     for name in args.runs:
-        generate(name, um)
+        generate(name, um, args.cases)
 
 
 if __name__ == "__main__":

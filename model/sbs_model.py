@@ -182,6 +182,8 @@ class Core:
         self.pending = (0, 0)
         self.axi_ready = True
         self.clock_select = 0
+        self.tick = -1                # step() calls since construction, kept through resets
+        self.events = []              # (tick, kind, detail) of every spectrum 15, cut and drop
         self.reset(0)
         self.clear_left = 0
         self.ready = True
@@ -285,6 +287,16 @@ class Core:
 
     # SEQUENCER
 
+    def update_runs(self):
+        return bool(self.active[0] and self.pending[0] and self.axi_ready)
+
+    def idle_reason(self):
+        if not self.axi_ready:
+            return "axi"
+        if not self.active[0]:
+            return "active"
+        return "pending"
+
     def _sequence(self, frame, walsh):
         """Frame check, Walsh count and update flags for the word entering at this edge."""
         resync = self.select_event
@@ -300,6 +312,9 @@ class Core:
             self.resync_count += 1
             if self.running and self.spectrum == 15 and (self.update_u or self.update_l):
                 self.cut_bin = self.bin + 1
+                self.events.append((self.tick, "cut", self.cut_bin))
+            elif self.running:
+                self.events.append((self.tick, "drop", self.spectrum))
             self.running = False
             self.update_u = self.update_l = False
 
@@ -315,7 +330,7 @@ class Core:
             if self.spectrum == 0:
                 self.active = self.pending
             if self.spectrum == 15:
-                if self.active[0] and self.pending[0] and self.axi_ready:
+                if self.update_runs():
                     self.update_count += 1
                     if self.update_multipliers == 2:
                         self.update_u = self.update_l = True
@@ -323,7 +338,10 @@ class Core:
                         self.update_u = True
                     else:
                         self.update_l = True
-                self.parity ^= 1
+                    self.parity ^= 1
+                    self.events.append((self.tick, "update", "u" * self.update_u + "l" * self.update_l))
+                else:
+                    self.events.append((self.tick, "no update", self.idle_reason()))
                 self.cut_bin = None
 
         if self.running:
@@ -334,6 +352,7 @@ class Core:
 
     def step(self, data, frame, walsh):
         """Word entering the input port register; returns (spec_out_data, spec_out_frame) of it."""
+        self.tick += 1
         self.cycle += 1
         self._land_update_writes(self.cycle)
         if not self.ready:

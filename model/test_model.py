@@ -179,6 +179,90 @@ class Sequencer(unittest.TestCase):
         self.assertEqual(outputs[261][1], 1)
 
 
+class Parity(unittest.TestCase):
+    DATA = 0x20F01030
+
+    def run_cycles(self, core, enables, before_update=None):
+        """One Walsh cycle per entry of enables, with the bundle set before its spectrum 0. Returns the update
+        flags and the parity seen at each frame start of spectrum 15."""
+        seen = []
+        for index, enable in enumerate(enables):
+            if enable is not None:
+                core.set_bundle(enable, 0)
+            for spectrum in range(m.WALSH_SPECTRA):
+                if spectrum == 15 and before_update is not None:
+                    before_update(core, index)
+                for position in range(m.SPECTRUM_CYCLES):
+                    core.step(self.DATA, int(position == 0), 0)
+                    if spectrum == 15 and position == 0:
+                        seen.append((core.last_flags, core.status() >> 8 & 1))
+        return seen
+
+    def test_disabled_cycle_keeps_parity(self):
+        core = m.Core(1)
+        seen = self.run_cycles(core, [1, 0, 1, 0, 1])
+        self.assertEqual(seen, [((True, False), 1), ((False, False), 1), ((False, True), 0),
+                                ((False, False), 0), ((True, False), 1)])
+        self.assertEqual(core.update_count, 3)
+
+    def test_single_cycles_alternate(self):
+        for spacing in (2, 3):
+            core = m.Core(1)
+            plan = ([1] + [0] * (spacing - 1)) * 2 + [1]
+            sides = [flags for flags, _ in self.run_cycles(core, plan) if any(flags)]
+            self.assertEqual(sides, [(True, False), (False, True), (True, False)], spacing)
+
+    def test_disable_before_spectrum_15(self):
+        core = m.Core(1)
+
+        def disable_in_first(core, index):
+            if index == 0:
+                core.set_bundle(0, 0)
+
+        seen = self.run_cycles(core, [1, 1, None], before_update=disable_in_first)
+        self.assertEqual(seen, [((False, False), 0), ((True, False), 1), ((False, True), 0)])
+        self.assertEqual(core.events[0][1:], ("no update", "pending"))
+
+    def test_axi_side_not_ready(self):
+        core = m.Core(1)
+
+        def axi_reset(core, index):
+            core.set_axi_ready(index != 1)
+
+        seen = self.run_cycles(core, [1, 1, 1], before_update=axi_reset)
+        self.assertEqual(seen, [((True, False), 1), ((False, False), 1), ((False, True), 0)])
+
+    def test_cut_update_moves_parity(self):
+        core = m.Core(1)
+        core.set_bundle(1, 0)
+        for _ in range(15):
+            for position in range(m.SPECTRUM_CYCLES):
+                core.step(self.DATA, int(position == 0), 0)
+        for position in range(40):
+            core.step(self.DATA, int(position == 0), 0)
+        self.assertEqual(core.status() >> 8 & 1, 1)
+        seen = self.run_cycles(core, [None])
+        self.assertEqual([event[1:] for event in core.events], [("update", "u"), ("cut", 40), ("update", "l")])
+        self.assertEqual(seen, [((False, True), 0)])
+
+    def test_dropped_cycle_keeps_parity(self):
+        core = m.Core(1)
+        core.set_bundle(1, 0)
+        for _ in range(7):
+            for position in range(m.SPECTRUM_CYCLES):
+                core.step(self.DATA, int(position == 0), 0)
+        for position in range(90):
+            core.step(self.DATA, int(position == 0), 0)
+        seen = self.run_cycles(core, [None, 0, None])
+        self.assertEqual(seen, [((True, False), 1), ((False, False), 1), ((False, False), 1)])
+        self.assertEqual([event[1:] for event in core.events[:2]], [("drop", 7), ("update", "u")])
+
+    def test_two_multipliers_step_both(self):
+        core = m.Core(2)
+        seen = self.run_cycles(core, [1, 0, 1])
+        self.assertEqual(seen, [((True, True), 1), ((False, False), 1), ((True, True), 0)])
+
+
 class SkyBias(unittest.TestCase):
     """References and residues summed in different spectra keep sky noise out of the LMS product."""
 

@@ -27,7 +27,6 @@ module lms_step #(
   logic [8:1]  upper_delay;
   logic [8:1]  lower_delay;
   logic [7:0]  address_delay [3];
-  logic        lower_entry;
 
   logic [23:0] reference_upper;
   logic [23:0] residue_lower;
@@ -46,7 +45,6 @@ module lms_step #(
 
   // PATH SELECTION
   if (UPDATE_MULTIPLIERS == 2) begin : g_two
-    assign lower_entry = update_lower;
     assign coefficient_entry[0] = coefficient_upper;
     assign residue_entry[0] = residue_upper;
     assign reference_entry[0] = reference_lower;
@@ -56,9 +54,8 @@ module lms_step #(
     assign write_data_upper = result[0];
     assign write_data_lower = result[1];
   end else begin : g_one
-    // One multiplier serves whichever flag is set. The upper flag wins if
-    // both were ever set, and the lower update of that bin is dropped.
-    assign lower_entry = update_lower & ~update_upper;
+    // One multiplier serves whichever flag is set. The sequencer never
+    // raises both in one cycle.
     assign coefficient_entry[0] = update_upper ? coefficient_upper : coefficient_lower;
     assign residue_entry[0] = upper_delay[4] ? residue_upper : residue_lower;
     assign reference_entry[0] = upper_delay[4] ? reference_lower : reference_upper;
@@ -73,7 +70,7 @@ module lms_step #(
       lower_delay <= 8'd0;
     end else begin
       upper_delay <= {upper_delay[7:1], update_upper};
-      lower_delay <= {lower_delay[7:1], lower_entry};
+      lower_delay <= {lower_delay[7:1], update_lower};
     end
   end
 

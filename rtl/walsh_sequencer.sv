@@ -145,7 +145,9 @@ module walsh_sequencer (
         end
       end
 
-      if (last_start) begin
+      // Only an update that runs moves the parity, so cycles without one
+      // never leave a sideband uncalibrated.
+      if (last_start && update_run) begin
         parity <= ~parity;
       end
     end

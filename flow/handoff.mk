@@ -39,6 +39,9 @@ handoff_lane_libs = $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_$(HANDOFF_PVT_$(1)).lib 
 handoff_top_libs = $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_$(HANDOFF_PVT_$(1)).lib $(HANDOFF_LANE_VIEWS)/sbs_lane_$(1).lib
 
 # VIEWS
+# A model's name ends in its mode and corner (sbs_lane_wide_slow.lib).
+handoff_mode = $(word 3,$(subst _, ,$(basename $(notdir $(1)))))
+handoff_corner = $(lastword $(subst _, ,$(basename $(notdir $(1)))))
 HANDOFF_LANE_MODELS = $(foreach mode,$(HANDOFF_TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/sbs_lane_$(mode)_$(corner).lib))
 HANDOFF_TOP_MODELS = $(foreach mode,$(HANDOFF_TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/sbs_top_$(mode)_$(corner).lib))
 HANDOFF_LANE_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/sbs_lane_$(HANDOFF_PVT_$(corner)).spef)
@@ -60,17 +63,19 @@ HANDOFF_SCRIPTS = $(wildcard flow/handoff/*.tcl flow/handoff/*.py) flow/top/lane
 .PHONY: handoff handoff-views handoff-inputs
 
 # The views are written two sessions at a time, and a run fails on the first
-# view that can't be written. The check then reads every view and lists each
-# in the manifest.
+# view that can't be written. The check then reads every view, times a few
+# arcs of each model again on its own database, and lists each view in the
+# manifest.
 handoff:
 	$(MAKE) -j$(HANDOFF_JOBS) handoff-views
 	@$(HANDOFF_CHECK) check --manifest $(HANDOFF_DIR)/MANIFEST.csv \
 	    --view gds $(HANDOFF_LANE)/sbs_lane.gds sbs_lane $(HANDOFF_LANE_RESULTS)/6_final.gds \
 	    --view verilog $(HANDOFF_LANE)/sbs_lane.v sbs_lane $(HANDOFF_LANE_ODB) \
 	    --view pgverilog $(HANDOFF_LANE)/sbs_lane.pg.v sbs_lane $(HANDOFF_LANE_ODB) \
-	    --view lef $(HANDOFF_LANE)/sbs_lane.lef sbs_lane $(HANDOFF_LANE_ODB) \
+	    --view abstract $(HANDOFF_LANE)/sbs_lane.lef sbs_lane $(HANDOFF_LANE_ODB) \
 	    $(foreach model,$(HANDOFF_LANE_MODELS),--view lib $(model) sbs_lane \
-	        $(HANDOFF_LANE_ODB)+$(HANDOFF_LANE_SPEF_DIR)/$(HANDOFF_PVT_$(lastword $(subst _, ,$(basename $(notdir $(model)))))).spef) \
+	        $(HANDOFF_LANE_ODB)+$(HANDOFF_LANE_SPEF_DIR)/$(HANDOFF_PVT_$(call handoff_corner,$(model))).spef \
+	        --arcs $(model) $(CURDIR)/constraints/lane_$(call handoff_mode,$(model)).sdc $(call handoff_lane_libs,$(call handoff_corner,$(model)))) \
 	    $(foreach corner,$(HANDOFF_CORNERS),--view spef $(HANDOFF_LANE)/sbs_lane_$(HANDOFF_PVT_$(corner)).spef sbs_lane \
 	        $(HANDOFF_LANE_SPEF_DIR)/$(HANDOFF_PVT_$(corner)).spef+$(HANDOFF_LANE_ODB)) \
 	    $(foreach sdc,$(HANDOFF_LANE_SDCS),--view sdc $(sdc) sbs_lane $(HANDOFF_LANE_ODB)+$(HANDOFF_LANE_SPEF_DIR)/$(HANDOFF_PVT_slow).spef) \
@@ -80,10 +85,12 @@ handoff:
 	    --view lef $(HANDOFF_TOP)/sbs_top.lef sbs_top $(HANDOFF_TOP_ODB) \
 	    --view pins $(HANDOFF_TOP)/sbs_top_spectral_pins.csv sbs_top $(HANDOFF_TOP_ODB) \
 	    $(foreach model,$(HANDOFF_TOP_MODELS),--view lib $(model) sbs_top \
-	        $(HANDOFF_TOP_ODB)+$(HANDOFF_TOP_SPEF_DIR)/$(HANDOFF_PVT_$(lastword $(subst _, ,$(basename $(notdir $(model)))))).spef+$(HANDOFF_LANE_VIEWS)/sbs_lane_$(lastword $(subst _, ,$(basename $(notdir $(model))))).lib) \
+	        $(HANDOFF_TOP_ODB)+$(HANDOFF_TOP_SPEF_DIR)/$(HANDOFF_PVT_$(call handoff_corner,$(model))).spef+$(HANDOFF_LANE_VIEWS)/sbs_lane_$(call handoff_corner,$(model)).lib \
+	        --arcs $(model) $(CURDIR)/constraints/top_$(call handoff_mode,$(model)).sdc $(call handoff_top_libs,$(call handoff_corner,$(model)))) \
 	    $(foreach corner,$(HANDOFF_CORNERS),--view spef $(HANDOFF_TOP)/sbs_top_$(HANDOFF_PVT_$(corner)).spef sbs_top \
 	        $(HANDOFF_TOP_SPEF_DIR)/$(HANDOFF_PVT_$(corner)).spef+$(HANDOFF_TOP_ODB)) \
-	    $(foreach sdc,$(HANDOFF_TOP_SDCS),--view sdc $(sdc) sbs_top $(HANDOFF_TOP_ODB)+$(HANDOFF_TOP_SPEF_DIR)/$(HANDOFF_PVT_slow).spef)
+	    $(foreach sdc,$(HANDOFF_TOP_SDCS),--view sdc $(sdc) sbs_top $(HANDOFF_TOP_ODB)+$(HANDOFF_TOP_SPEF_DIR)/$(HANDOFF_PVT_slow).spef) \
+	    --jobs $(HANDOFF_JOBS) --threads $(HANDOFF_THREADS) --timeout $(HANDOFF_TIMEOUT)
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -121,7 +128,7 @@ $(HANDOFF_LANE_FIXED) &: $(HANDOFF_DEPENDS)
 	HANDOFF_LEF=$(HANDOFF_LOGS)/sbs_lane.raw.lef REPORTS_DIR=$(HANDOFF_LOGS) \
 	    $(HANDOFF_SESSION) flow/handoff/views.tcl > $(HANDOFF_LOGS)/lane_views.log 2>&1 || \
 	    { tail -5 $(HANDOFF_LOGS)/lane_views.log; rm -f $(HANDOFF_LANE_FIXED); exit 1; }
-	LANE_LEF_IN=$(HANDOFF_LOGS)/sbs_lane.raw.lef LANE_LEF_OUT=$(HANDOFF_LANE)/sbs_lane.lef \
+	LANE_LEF_IN=$(HANDOFF_LOGS)/sbs_lane.raw.lef LANE_LEF_OUT=$(HANDOFF_LANE)/sbs_lane.lef LANE_ODB=$(HANDOFF_LANE_ODB) \
 	    openroad -no_init -exit flow/top/lane_lef.tcl > $(HANDOFF_LOGS)/lane_lef.log 2>&1 || \
 	    { tail -5 $(HANDOFF_LOGS)/lane_lef.log; rm -f $(HANDOFF_LANE_FIXED); exit 1; }
 	cmp $(HANDOFF_LANE)/sbs_lane.lef $(HANDOFF_LANE_VIEWS)/sbs_lane.lef || \

@@ -23,12 +23,17 @@ LANE_ABSTRACT_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/fl
 
 # The views are written from an SDC without driving cells, since the timing
 # model would count the clock port's driver into every arc. They read the
-# lane's extraction with each corner's capacitance factor, which the abstract
-# step takes as 6_final.spef. Without it the step estimated from placement
-# and put coef_rdata's clock to output at 3.25 ns where extraction gives 2.37.
-# Each Liberty file gets a library name of its own, so that the corners don't
-# collide. The lane is built by its own targets: while it is rebuilt, the
-# views in hand stay.
+# lane's extraction with each corner's capacitance factor. Without it the
+# abstract step estimated from placement and put coef_rdata's clock to output
+# at 3.25 ns where extraction gives 2.37. Each Liberty file gets a library
+# name of its own, so that the corners don't collide. The lane is built by its
+# own targets: while it is rebuilt, the views in hand stay.
+#
+# A routed lane's models come from the hand-off's model writer, one corner a
+# session, with sign-off's derates in every arc and an early twin of each
+# clock-to-output arc, and each is checked against OpenSTA's timing of the
+# lane. The abstract step then gives only the LEF. A placed lane (CI's early
+# checks) keeps the abstract step's models.
 top-lane-views: $(TOP_LANE_VIEWS)/sbs_lane.lef
 
 $(TOP_LANE_VIEWS)/sbs_lane.lef: $(wildcard $(LANE_RECORD)/$(LANE_ABSTRACT_SOURCE).odb)
@@ -39,14 +44,28 @@ $(TOP_LANE_VIEWS)/sbs_lane.lef: $(wildcard $(LANE_RECORD)/$(LANE_ABSTRACT_SOURCE
 	grep -v '^set_driving_cell' $(LANE_RECORD)/$(LANE_ABSTRACT_SOURCE).sdc > $(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc
 	$(if $(LANE_ROUTED),$(LANE_ABSTRACT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_db.tcl RUN_LOG_NAME_STEM=6_0_extract \
 	    ECO_ODB=$(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb EXTRACT_BASE=$(LANE_ABSTRACT_RESULTS)/extraction)
+	$(if $(LANE_ROUTED),cp $(LANE_ABSTRACT_RESULTS)/extraction_slow.spef $(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).spef && \
+	    $(LANE_ABSTRACT_ORFS) CORNERS=slow do-generate_abstract,\
 	for corner in slow fast typ; do \
-	    if [ $$corner = typ ]; then spef=extraction.spef; else spef=extraction_$$corner.spef; fi; \
-	    $(if $(LANE_ROUTED),cp $(LANE_ABSTRACT_RESULTS)/$$spef $(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).spef;) \
 	    $(LANE_ABSTRACT_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
 	    sed 's/^library (sbs_lane)/library (sbs_lane_'$$corner')/' $(LANE_ABSTRACT_RESULTS)/sbs_lane_$$corner.lib \
 	        > $(TOP_LANE_VIEWS)/sbs_lane_$$corner.lib; \
-	done
-	LANE_LEF_IN=$(LANE_ABSTRACT_RESULTS)/sbs_lane.lef LANE_LEF_OUT=$@ \
+	done)
+	$(if $(LANE_ROUTED),$(foreach corner,slow fast typ,\
+	HANDOFF_ODB=$(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb HANDOFF_LIBERTY="$(call handoff_lane_libs,$(corner))" \
+	HANDOFF_SPEF=$(LANE_ABSTRACT_RESULTS)/$(if $(filter typ,$(corner)),extraction,extraction_$(corner)).spef \
+	HANDOFF_SDC=$(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc \
+	HANDOFF_LIBRARY=sbs_lane_$(corner) HANDOFF_CELL=sbs_lane HANDOFF_OUT=$(TOP_LANE_VIEWS)/sbs_lane_$(corner).lib \
+	    openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/handoff/timing_model.tcl \
+	    > $(LANE_ABSTRACT_RESULTS)/sbs_lane_$(corner)_model.log 2>&1 || \
+	    { tail -5 $(LANE_ABSTRACT_RESULTS)/sbs_lane_$(corner)_model.log; rm -f $(TOP_LANE_VIEWS)/sbs_lane_$(corner).lib; exit 1; }; \
+	python3 flow/handoff/check_views.py arcs --model $(TOP_LANE_VIEWS)/sbs_lane_$(corner).lib \
+	    --odb $(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb \
+	    --spef $(LANE_ABSTRACT_RESULTS)/$(if $(filter typ,$(corner)),extraction,extraction_$(corner)).spef \
+	    --sdc $(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc --liberty $(call handoff_lane_libs,$(corner)) \
+	    --log $(LANE_ABSTRACT_RESULTS)/sbs_lane_$(corner)_arcs.log --threads $(TOP_CORES) || \
+	    { rm -f $(TOP_LANE_VIEWS)/sbs_lane_$(corner).lib; exit 1; };))
+	LANE_LEF_IN=$(LANE_ABSTRACT_RESULTS)/sbs_lane.lef LANE_LEF_OUT=$@ LANE_ODB=$(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb \
 	    openroad -no_init -exit flow/top/lane_lef.tcl
 
 top-synth: $(TOP_LANE_VIEWS)/sbs_lane.lef
@@ -79,16 +98,20 @@ top-check-floorplan:
 	    --config flow/top/config.mk --pins flow/top/spectral_pin_order.csv
 
 # CHECKS ON THE LAYOUT
-# Both read the newest database of the run, with its SPEF, its extraction or
-# its global routes where the stage has them (flow/top/load_top.tcl). The duty
-# check also takes a synthesized clock selection alone, as
-# DUTY_NETLIST=FILE DUTY_DESIGN=clock_select.
+# Both read the top with its SPEF, its extraction or its global routes where
+# the stage has them (flow/top/load_top.tcl). The clock check reads the
+# newest database of the run. The duty check also takes a synthesized clock
+# selection alone, as DUTY_NETLIST=FILE DUTY_DESIGN=clock_select.
 TOP_CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(TOP_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb)))
 TOP_CHECK = TOP_FLOW=$(CURDIR)/flow/top TOP_CONSTRAINTS=$(CURDIR)/constraints LANE_VIEWS=$(TOP_LANE_VIEWS) \
             TOP_ODB=$(TOP_CHECK_ODB) openroad -no_init -no_splash -exit -threads $(TOP_CORES)
 
+# The duty check reads the top's database of record, the one that sign-off
+# judges (top_results in signoff/top.toml, through flow/handoff.mk), and not
+# the flow's base database ahead of the ECO rounds.
 top-check-duty:
-	$(TOP_CHECK) flow/top/check_duty.tcl
+	TOP_FLOW=$(CURDIR)/flow/top TOP_CONSTRAINTS=$(CURDIR)/constraints LANE_VIEWS=$(TOP_LANE_VIEWS) \
+	TOP_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/top/check_duty.tcl
 
 top-check-clock:
 	status=0; for mode in wide narrow; do MODE=$$mode $(TOP_CHECK) flow/top/check_clock.tcl || status=1; done; exit $$status

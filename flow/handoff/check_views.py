@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -15,6 +16,11 @@ SUPPLIES = {"VDD", "VSS"}
 
 # Nominal voltage and temperature of each corner's Liberty
 CORNERS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
+
+# A model's arc against OpenSTA's own timing of its database. Setup and hold
+# arcs agree to the last digit; clock to output is read off the load table
+# at the pin's own capacitance, which the model gives to 0.1 fF.
+ARC_TOLERANCE_NS = 0.002
 
 
 class Failed(Exception):
@@ -105,6 +111,28 @@ def check_lef(path, cell, ports):
     return f"{size.group(1)} x {size.group(2)} um, {len(pins)} pins, obstructions on {' '.join(layers)}"
 
 
+# The lane's abstract carries the gate area behind each input and the
+# diffusion area behind each output, on a named layer.
+def check_abstract(path, cell, ports):
+    detail = check_lef(path, cell, ports)
+    text = path.read_text(errors="replace")
+    counts = {"gate": 0, "diff": 0}
+    missing = []
+    for pin, body in re.findall(r"^  PIN (\S+)\s*\n(.*?)^  END \1\s*$", text, re.S | re.M):
+        if pin in SUPPLIES:
+            continue
+        direction = re.search(r"^\s+DIRECTION (\w+) ;", body, re.M)
+        kind = "gate" if direction and direction.group(1) == "INPUT" else "diff"
+        area = re.search(rf"^\s+ANTENNA{kind.upper()}AREA ([\d.]+) LAYER \S+ ;", body, re.M)
+        if not area or float(area.group(1)) <= 0:
+            missing.append(pin)
+        else:
+            counts[kind] += 1
+    if missing:
+        raise Failed(f"{len(missing)} pins without a layered antenna area: {' '.join(sorted(missing)[:5])}")
+    return f"{detail}, gate areas on {counts['gate']} inputs, diffusion areas on {counts['diff']} outputs"
+
+
 def check_liberty(path, cell, library, corner, ports):
     text = text_of(path, 1024)
     name = re.search(r"^library \((\S+)\)", text, re.M)
@@ -127,8 +155,106 @@ def check_liberty(path, cell, library, corner, ports):
     missing = [kind for kind, count in counts.items() if not count]
     if missing:
         raise Failed(f"no {' or '.join(missing)} arcs")
+    early = len(re.findall(r"timing_type\s*:\s*rising_edge;\s*min_delay_flag\s*:\s*true;", text))
+    if 2 * early != counts["rising_edge"]:
+        raise Failed(f"{early} early clock-to-output arcs for {counts['rising_edge'] - early} late ones")
     return (f"{len(pins)} pins, {len(kinds)} timing arcs ({counts['setup_rising']} setup, {counts['hold_rising']} hold, "
-            f"{counts['rising_edge']} clock to output)")
+            f"{early} clock to output, early and late)")
+
+
+# MODEL ARCS
+def model_pins(text):
+    pins = {}
+    pin = group = table = None
+    for line in text.splitlines():
+        if match := re.match(r'\s+pin\("([^"]+)"\) \{$', line):
+            pin = pins.setdefault(match.group(1), {"capacitance": None, "groups": []})
+        elif pin is None:
+            continue
+        elif match := re.match(r"\s+capacitance : ([-\d.]+);", line):
+            pin["capacitance"] = float(match.group(1))
+        elif re.match(r"\s+timing\(\) \{$", line):
+            group = {"related": None, "type": None, "early": False, "tables": {}}
+            pin["groups"].append(group)
+        elif group is None:
+            continue
+        elif match := re.match(r'\s+related_pin : "([^"]+)";', line):
+            group["related"] = match.group(1)
+        elif match := re.match(r"\s+timing_type : (\w+);", line):
+            group["type"] = match.group(1)
+        elif re.match(r"\s+min_delay_flag : true;", line):
+            group["early"] = True
+        elif match := re.match(r"\s+(\w+)\(\w+\) \{$", line):
+            table = None
+            if match.group(1) in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"):
+                table = group["tables"].setdefault(match.group(1), {"index": None, "values": None})
+        elif table is not None and (match := re.match(r'\s+(index_1|values)\("([^"]+)"\);', line)):
+            table["index" if match.group(1) == "index_1" else "values"] = [float(value) for value in match.group(2).split(",")]
+    return pins
+
+
+def at_load(table, load):
+    index, values = table["index"], table["values"]
+    if not index:
+        return values[0]
+    for low, high, first, second in zip(index, index[1:], values, values[1:]):
+        if load <= high or high == index[-1]:
+            return first + (second - first) * (load - low) / (high - low)
+    return values[0]
+
+
+# The largest setup and hold arcs, the latest late clock to output and the
+# earliest early one
+def sample_arcs(path):
+    pins = model_pins(text_of(path, 1024))
+    candidates = {"setup": [], "hold": [], "max": [], "min": []}
+    for name, pin in pins.items():
+        for group in pin["groups"]:
+            for table_name, table in group["tables"].items():
+                edge = "rise" if "rise" in table_name else "fall"
+                if group["type"] in ("setup_rising", "hold_rising"):
+                    kind = group["type"].split("_")[0]
+                    candidates[kind].append((table["values"][0], name, group["related"], edge))
+                elif group["type"] == "rising_edge" and table_name.startswith("cell_"):
+                    kind = "min" if group["early"] else "max"
+                    value = at_load(table, pin["capacitance"])
+                    candidates[kind].append((value if kind == "max" else -value, name, group["related"], edge))
+    arcs = []
+    for kind, found in candidates.items():
+        if not found:
+            raise Failed(f"no {kind} arc to compare")
+        value, name, related, edge = max(found)
+        arcs.append((kind, name, related, edge, -value if kind == "min" else value))
+    return arcs
+
+
+def run_arcs(model, odb, spef, sdc, liberty, log, threads, timeout):
+    arcs = sample_arcs(model)
+    environment = dict(os.environ, HANDOFF_ODB=str(odb), HANDOFF_SPEF=str(spef), HANDOFF_SDC=str(sdc),
+                       HANDOFF_LIBERTY=" ".join(str(path) for path in liberty),
+                       HANDOFF_ARCS=" ".join(" ".join(arc[:4]) for arc in arcs))
+    script = Path(__file__).with_name("check_arcs.tcl")
+    try:
+        run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), str(script)],
+                             env=environment, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise Failed(f"timing the arcs took over {timeout} s")
+    output = run.stdout + run.stderr
+    Path(log).write_text(output)
+    measured = {tuple(match.group(1, 2, 3, 4)): float(match.group(5))
+                for match in re.finditer(r"^ARC (\S+) (\S+) (\S+) (\S+) ([-\d.]+)$", output, re.M)}
+    if run.returncode or len(measured) != len(arcs):
+        failure = re.search(r"^HANDOFF FAIL: (.*)$", output, re.M)
+        raise Failed(f"no timing of the arcs ({failure.group(1) if failure else 'see ' + shown(log)})")
+    found = []
+    largest = 0.0
+    for kind, name, related, edge, value in arcs:
+        reported = measured[(kind, name, related, edge)]
+        if abs(reported - value) > ARC_TOLERANCE_NS:
+            raise Failed(f"{kind} arc {name} {edge} is {value:.5f} ns, OpenSTA gives {reported:.5f} ns (log {shown(log)})")
+        largest = max(largest, abs(reported - value))
+        found.append(f"{kind} {name} {edge} {value:.4f}")
+    return f"arcs {', '.join(found)} ns, at most {largest * 1000:.2f} ps from OpenSTA's timing"
 
 
 def signoff_odb(spef, odb):
@@ -227,6 +353,21 @@ def check(arguments):
     digests = {}
     # Netlists first, since the other views are compared with their ports
     views = sorted(arguments.view, key=lambda view: {"verilog": 0, "pgverilog": 1}.get(view[0], 2))
+
+    # Each model's arcs are timed on its own database, some sessions at a time.
+    references = {Path(spec[0]): spec[1:] for spec in arguments.arcs}
+    logs = arguments.manifest.parent / "logs"
+
+    def time_model(path, source):
+        if path not in references:
+            raise Failed("no constraints and libraries given to time its arcs with")
+        odb, spef = source.split("+")[:2]
+        sdc, *liberty = references[path]
+        return run_arcs(path, odb, spef, sdc, liberty, logs / f"{path.stem}_arcs.log", arguments.threads, arguments.timeout)
+
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        timings = {Path(path): pool.submit(time_model, Path(path), source)
+                   for kind, path, cell, source in views if kind == "lib"}
     for kind, path, cell, source in views:
         path = Path(path)
         try:
@@ -240,9 +381,12 @@ def check(arguments):
                 raise Failed(f"no netlist of {cell} to compare with")
             elif kind == "lef":
                 detail = check_lef(path, cell, ports[cell])
+            elif kind == "abstract":
+                detail = check_abstract(path, cell, ports[cell])
             elif kind == "lib":
                 library, corner = re.fullmatch(r"(.+_(slow|typ|fast))\.lib", path.name).groups()
                 detail = check_liberty(path, cell, library, corner, ports[cell])
+                detail += "; " + timings[path].result()
             elif kind == "spef":
                 extraction, odb = source.split("+")
                 detail = check_spef(path, cell, Path(extraction), Path(odb))
@@ -313,12 +457,38 @@ def read_back(arguments):
     return 0
 
 
+# The arcs of one model, outside the hand-off
+def arcs(arguments):
+    try:
+        detail = run_arcs(arguments.model, arguments.odb, arguments.spef, arguments.sdc, arguments.liberty,
+                          arguments.log, arguments.threads, arguments.timeout)
+    except Failed as error:
+        print(f"FAIL  {shown(arguments.model)}: {error}")
+        return 1
+    print(f"PASS  {shown(arguments.model)}: {detail}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     checking = commands.add_parser("check")
     checking.add_argument("--view", nargs=4, action="append", default=[], metavar=("KIND", "PATH", "CELL", "SOURCE"))
+    checking.add_argument("--arcs", nargs="+", action="append", default=[], metavar="MODEL SDC LIBERTY",
+                          help="a model, its mode's SDC and its corner's libraries")
     checking.add_argument("--manifest", type=Path, required=True)
+    checking.add_argument("--jobs", type=int, default=2)
+    checking.add_argument("--threads", type=int, default=1)
+    checking.add_argument("--timeout", type=int, default=1800)
+    timing = commands.add_parser("arcs")
+    timing.add_argument("--model", type=Path, required=True)
+    timing.add_argument("--odb", required=True)
+    timing.add_argument("--spef", required=True)
+    timing.add_argument("--sdc", required=True)
+    timing.add_argument("--liberty", nargs="+", required=True)
+    timing.add_argument("--log", type=Path, required=True)
+    timing.add_argument("--threads", type=int, default=1)
+    timing.add_argument("--timeout", type=int, default=1800)
     reading = commands.add_parser("read-back")
     reading.add_argument("--sdc", required=True)
     reading.add_argument("--netlist", required=True)
@@ -327,7 +497,7 @@ def main():
     reading.add_argument("--log", type=Path, required=True)
     reading.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
-    return check(arguments) if arguments.command == "check" else read_back(arguments)
+    return {"check": check, "arcs": arcs, "read-back": read_back}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

@@ -100,3 +100,17 @@ proc handoff_constrain {sdc {drivers 1}} {
   }
   puts "HANDOFF constraints $sdc skipped_driving_cells $::handoff_skipped_drivers"
 }
+
+# Sign-off's derates, early and late, unless HANDOFF_DERATES gives others
+proc handoff_derates {} {
+  if {[info exists ::env(HANDOFF_DERATES)] && $::env(HANDOFF_DERATES) ne ""} { return $::env(HANDOFF_DERATES) }
+  return {0.95 1.05}
+}
+
+proc handoff_report {args} {
+  sta::redirect_string_begin
+  set failed [catch { uplevel 1 $args } message]
+  set text [sta::redirect_string_end]
+  if {$failed} { handoff_fail "$args: $message" }
+  return $text
+}

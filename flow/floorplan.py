@@ -22,11 +22,15 @@ LEVELS = {
     "lane": {
         "design": "sbs_lane",
         "utilization": 0.52,
-        "growth": 1.10,             # clock tree and timing repair, over the scan netlist
-        # Side channels, which carry about 350 nets past a macro pair. At 80 um
-        # the lane came out 2,166 um tall and the die 1.49:1, so the channels
-        # are widened until the die is about 1.6:1.
-        "corridor": 100.0,
+        # Clock tree and timing repair over the scan netlist. The routed lane
+        # with two update multipliers grew by 1.18, and the downsizing after
+        # routing is expected to take about 0.04 of that back.
+        "growth": 1.14,
+        # Side channels, which carry about 350 nets past a macro pair. With
+        # two update multipliers 70 um overflowed at global routing and 80 um
+        # routed. With one the lane is shorter, and 74 um keeps the die about
+        # 1.6:1.
+        "corridor": 74.0,
         "margin": (4.80, 3.78),     # die edge to core, x and y
         "back_to_back": 7.56,
         "min_band": 60.0,

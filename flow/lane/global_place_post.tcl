@@ -3,4 +3,5 @@
 # final order.
 set lane_flow [file dirname [info script]]
 source $lane_flow/place_registers.tcl
+source $::env(COMMON_FLOW_DIR)/share_ties.tcl
 source $lane_flow/scan_stitch.tcl

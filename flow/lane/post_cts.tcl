@@ -26,7 +26,7 @@ foreach net [$block getNets] {
   foreach iterm $registers {
     set inst [$iterm getInst]
     set box [$inst getBBox]
-    insert_buffer -buffer_cell sg13g2_buf_16 \
+    insert_buffer -buffer_cell sg13g2_buf_4 \
       -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
       -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
       -buffer_name trunk_sink_buffer_$count -net_name trunk_sink_clk_$count
@@ -42,3 +42,20 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# CLOCK DUTY AT THE REGISTERS
+# The fall of clk_core reaches a register half a clk_wide period after its
+# rise at the pin. Any delay beyond that is lost from the low phase.
+set half_period [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+set lost {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {$rise eq "" || $fall eq ""} continue
+  lappend lost [expr {$fall - $rise - $half_period}]
+}
+set lost [lsort -real $lost]
+set total 0.0
+foreach value $lost { set total [expr {$total + $value}] }
+puts [format "clock duty: fall later than rise by %.4f to %.4f ns, mean %.4f ns, at %d register clock pins" \
+  [lindex $lost 0] [lindex $lost end] [expr {$total / [llength $lost]}] [llength $lost]]

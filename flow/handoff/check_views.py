@@ -169,6 +169,9 @@ def model_pins(text):
     for line in text.splitlines():
         if match := re.match(r'\s+pin\("([^"]+)"\) \{$', line):
             pin = pins.setdefault(match.group(1), {"capacitance": None, "groups": []})
+        elif re.match(r'\s+bus\("', line):
+            # A bus's own attributes follow the last pin of the bus before it.
+            pin = group = table = None
         elif pin is None:
             continue
         elif match := re.match(r"\s+capacitance : ([-\d.]+);", line):

@@ -43,3 +43,9 @@ ports = ["scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches two chains after global placement"
+
+# The die-area goal of the limits is a ceiling. Release 1.1's outline, from
+# the floorplan script on its first synthesis, is 860.64 x 1,992.06 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1715000

@@ -86,3 +86,9 @@ reason = "request fields held stable by the AXI half from before the request tog
 scheme = "qualified"
 from = ["u_bridge_core.response_data"]
 reason = "read data held by the core half from before the acknowledge toggle flips; the AXI half takes it only after the toggle has passed its three-flop synchronizer"
+
+# The die-area goal of the limits is a ceiling. Release 1.1's outline, from
+# the lane's abstract and the strips, is 3,612.96 x 2,279.34 um.
+[[goal]]
+figure = "die_area_um2"
+max = 8240000

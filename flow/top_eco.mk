@@ -4,7 +4,9 @@ TOP_ECO_VARIANTS = $(TOP_ECO_WORK)/results/ihp-sg13g2/sbs_top
 TOP_ECO_CORES ?= 4
 TOP_ECO_ROUNDS ?= 3
 TOP_ECO_SETUP_MARGIN ?= 0.05
-TOP_ECO_HOLD_MARGIN ?= 0.04
+# The round's hold check equals sign-off's, and the block keeps 0.05 ns of hold
+# at sign-off at each level.
+TOP_ECO_HOLD_MARGIN ?= 0.05
 TOP_ECO_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
                WORK_HOME=$(TOP_ECO_WORK) NUM_CORES=$(TOP_ECO_CORES) LANE_VIEWS=$(CURDIR)/build/top/lane_views \
                TOP_CONSTRAINTS=$(CURDIR)/constraints \

@@ -81,15 +81,12 @@ export CAP_MARGIN = 25
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
-# At the slow corner sg13g2_buf_16 and buf_8 at the tree's light loads delay
-# a fall 4 to 8 ps more than a rise, and a tree of buf_16 delayed the fall at
-# the registers 87 ps more than the rise. buf_4 delays the rise more, so it
-# takes the leaves, which halves that (runs record Lane with one update
-# multiplier). A root and delay buffers of buf_2 made the same, but their
-# chain across the SRAM pair clocked the macros 1.3 ns late.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
-                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
-                  -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -root_buf sg13g2_buf_8
+# The tree builder's own choice is sg13g2_buf_16 throughout. A tree of
+# buf_8 with buf_4 leaves halved the delay of the fall behind the rise at
+# the registers (87 to 42 ps at placement), but spread the routed lane's
+# clock arrivals over 0.70 ns against 0.54 ns, and the block's skew reached
+# 0.748 ns against its limit of 0.6 ns (runs record Lane with one update
+# multiplier).
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl

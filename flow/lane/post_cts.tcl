@@ -26,7 +26,7 @@ foreach net [$block getNets] {
   foreach iterm $registers {
     set inst [$iterm getInst]
     set box [$inst getBBox]
-    insert_buffer -buffer_cell sg13g2_buf_4 \
+    insert_buffer -buffer_cell sg13g2_buf_16 \
       -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
       -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
       -buffer_name trunk_sink_buffer_$count -net_name trunk_sink_clk_$count

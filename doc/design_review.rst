@@ -3,7 +3,8 @@ Levice-2SB design review
 ========================
 
 The plan was reviewed once before design work, by reviews that had only the requirements and the plan and worked concrete cases through it.
-The last five rows were found afterwards, while the specification and the lane were written from the plan.
+Five rows after those were found afterwards, while the specification and the lane were written from the plan.
+The last four rows come from the review of release 1.1, one update multiplier and a narrower lane, which was read against the requirements and the whole plan in the same way.
 Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the bench run, sign-off run or script that covers it.
 
 .. list-table:: Findings
@@ -90,3 +91,19 @@ Each row gives the failing case, its severity, the fix now in the specification 
      - serious
      - A port A read that meets the update write of its bin is not enabled, and the lane forwards the written word, so the read returns the new value whenever the write lands in the same or an earlier cycle. Accumulator port A is not enabled in a restart spectrum, whose read data is unused.
      - ``test=resync``, with early frame starts 9, 10 and 11 cycles into spectrum 15, bit-exact in the following spectrum
+   * - The plan for one update multiplier removed only the multiplier, but each LMS path also has its own old-coefficient delay line, shift, round and subtract. The lane then synthesizes at about 24,500 cells, not 26,200, and a lane of 880 to 900 um gives a die of 1.67:1 to 1.74:1. The 1.6:1 die needs a lane of about 860 um with corridors of about 74 um, between the 70 um that overflowed and the 80 um that routed, and no crossing net leaves with the second path.
+     - serious
+     - The estimates are corrected. The outline is derived from the first synthesis of 1.1 with the area that recovery takes out, and the 74 um corridor was tried at global routing before anything else.
+     - floorplan script and ``make check-outline``; global routing of the 1.1 lane at 74 um corridors with no overflow (runs record Lane with one update multiplier)
+   * - With one multiplier the parity toggled at every spectrum 15. A program that disables calibration for one cycle after each update, or enables single cycles an even number of cycles apart, steps cu every time and never cl.
+     - serious
+     - The parity toggles only at a spectrum 15 whose update runs, cut or not. Sequencer, specification and model changed together, and STATUS bit 8 shows the coefficient that steps next.
+     - ``test=narrow`` (single enabled cycles two and three cycles apart), ``test=collide``, ``test=reset_axi`` and ``test=switch_update``, each with cu and cl read back and STATUS around the updates; the model's own tests of the rule
+   * - With one multiplier the lane's guard against both update flags in one cycle can never act, so a mutant that removes it survives.
+     - minor
+     - The guard is removed, since the sequencer never raises both flags.
+     - lane mutants, with no survivor in the LMS step
+   * - Early and late clock-to-output arcs alone would leave the input hold arcs of the hand-off models built from the nominal clock arrival, about 0.25 ns optimistic at 5 ns of insertion with 5% OCV.
+     - minor
+     - The models of the lane and the top are written with sign-off's derates in every arc, so input setup arcs use the early clock arrival and hold arcs the late one, and each clock-to-output arc has an early twin for minimum delay.
+     - ``make handoff``, whose view check times one arc of each kind in every model against OpenSTA on the same database within 2 ps, and the lane views that the top flow and the top's sign-off read

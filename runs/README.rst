@@ -278,6 +278,46 @@ Figures at placement use ideal clocks.
      - 0
      - SIGNOFF PASS at both, release 1.0
      - signoff-4.rst
+   * - one update multiplier, 74 um corridors, tree of buf_8 (1.1)
+     - lane
+     - 5_1_grt
+     - -0.179 (flow)
+     -
+     - +0.050 (flow)
+     - 0
+     - not routed
+     - 397,499 cells' area, 52.0% utilization
+     - lane-one-multiplier.rst
+   * - shared tie cells, tree with a buf_2 root (1.1)
+     - lane
+     - 5_1_grt, stopped
+     - -0.182 (flow), SRAMs clocked 1.3 ns late
+     -
+     - +0.043 (flow)
+     - 0
+     - not routed
+     - 381,361, 51.1%
+     - lane-one-multiplier.rst
+   * - shared tie cells, tree of buf_8 with buf_4 leaves (1.1)
+     - lane
+     - 6_final of eco1
+     - -0.033 (flow, global routing), +0.295 (round's extraction)
+     -
+     - +0.084 (round's extraction)
+     - 0
+     - 0
+     - 380,999, 51.1%
+     - lane-one-multiplier.rst
+   * - block on the lane with the buf_8 tree, top rounds at 0.04 ns of hold (1.1)
+     - both
+     - 6_final of lane eco1 and top eco2
+     - lane +0.295, top +0.689 (sign-off and round)
+     -
+     - lane +0.084, flat +0.042
+     - 0
+     - 0
+     - flat skew 0.748 ns against 0.6 ns; the lane tree went back to buf_16, the top's hold margin up to 0.05 ns
+     - lane-one-multiplier.rst
 
 The own checks were each seen to fail once on a bad input:
 

@@ -13,7 +13,7 @@ The top (``sbs_top``) holds the port registers, the distribution of bins and con
 The latency is fixed in every mode and state, and there is no stall and no back pressure.
 The ports, the slot layout, the register map and the outcome wherever requests meet are given in Levice-2SB interface.
 
-The number of complex multipliers of the LMS step per lane is set by ``UPDATE_MULTIPLIERS`` in ``sbs_pkg`` (planned 2, 1 allowed).
+The number of complex multipliers of the LMS step per lane is set by ``UPDATE_MULTIPLIERS`` in ``sbs_pkg`` (planned 2, 1 allowed). Release 1.0 was built with 2 and release 1.1 with 1.
 ``sbs_lane`` takes its default from the package, the top instantiates the lanes without a parameter override, and the testbench never overrides it.
 
 
@@ -728,8 +728,9 @@ Size
 
 The requirements estimate the lane at 18,000 cells and the top at 10,000, and accept one or two update multipliers per lane with two planned.
 The limits lock twice each estimate (36,000 and 20,000), because synthesis settings alone move the count by half.
-As built, the lane has 31,720 cells at synthesis and 38,444 after placement, tree and repair, and the top has 2,718 at synthesis and 5,227 placed.
-Sign-off's size check counts the cells without buffers and ties, 30,124 in the lane and 2,509 in the top, and passes both against its bars of 54,000 and 30,000 for the locked 36,000 and 20,000 (run record Sign-off of both levels, second pass).
+In release 1.0, with two multipliers, the lane had 31,720 cells at synthesis and 39,202 placed, and the top 2,718 at synthesis and 5,227 placed.
+In release 1.1, with one, the lane has 24,579 cells at synthesis and 28,507 placed, and the top 2,659 at synthesis and 5,126 placed, so the block places 119,154 cells against the plan's estimate of about 125,000 for one multiplier and the requirements' 82,000.
+Sign-off's size check counts the cells without buffers and ties, 23,312 in the lane and 2,451 in the top, against its bars of 54,000 and 30,000 for the locked 36,000 and 20,000.
 The lane's count stands far above the estimate because the flow's area script maps for delay.
 In the first trial a stand-alone Yosys mapping without the flow's area script counted 18,744 cells with two multipliers and 14,116 with one (run record Lane: first synthesis to first GDS), and the estimate compares with those.
 
@@ -852,18 +853,18 @@ The three complex multipliers take 18,483 cells (75%) and 196,020 um² (62%) of 
      - 61,775
      - 100%
 
-We keep ``UPDATE_MULTIPLIERS`` = 2, as planned:
+Release 1.0 kept ``UPDATE_MULTIPLIERS`` = 2, as planned, and placed 39,202 cells a lane.
+Release 1.1 sets it to 1:
 
-- With one multiplier each coefficient steps only in every other Walsh cycle (cu with parity 0, cl with parity 1) and half of the accumulated sums go unused, so a coefficient needs twice as many spectra to converge at the same step.
-- One multiplier would save one of the LMS step's two, about 5,700 cells and 62,000 um² (15% of the lane's cell area), less the multiplexer that shares the other.
-  That would not bring the lane near the 18,000 of the estimate.
-- With two, the lane passes sign-off's size check, its outline gives the die 1.62:1 and it meets timing at sign-off (setup +0.193 ns, hold +0.052 ns, run record Sign-off of both levels, second pass).
+- The stand-alone mapping that chose two is not the flow that places the cells. The flow's first synthesis counted 31,720 lane cells with two, and one comes nearer the estimate at every count that the flow gives.
+- One multiplier removes one of the LMS step's two paths, the multiplier with its old-coefficient delay line, shift, round and subtract, 7,141 cells and 87,340 um² at synthesis (22%).
+- Each coefficient then steps only in every other Walsh cycle that runs an update, and half of the accumulated sums go unused, so a coefficient needs twice as many spectra to converge at the same step.
 
 Outline
 -------
 
 Utilization is the area of standard cells and macros over the core area, as OpenROAD reports it, and the lane is planned at 52%.
-The lane width is set by the macro (702.83 um) and a corridor on each side, planned at 70 um (about 850 um), first built at 80 um (872.64 um) and now at 100 um (912.48 um).
+The lane width is set by the macro (702.83 um) and a corridor on each side, planned at 70 um (about 850 um), built at 100 um (912.48 um) in release 1.0 and at 74 um (860.64 um) in release 1.1.
 The height follows from the area::
 
     A_lane = (A_cells + 5 x 96,267 um²) / 0.52
@@ -872,10 +873,13 @@ The height follows from the area::
 With the estimate of 0.38 mm² of standard cells (scan, clock tree and repair included) and 0.481 mm² of SRAM, A_lane is 1.66 mm² and H_lane is about 1,950 um.
 In the estimate the three bands and five macros took 1,735 um of that height, and the rest went to the macro halos.
 
-As built, the floorplan script takes the 402,875 um² of standard cells at synthesis, adds 39,888 um² for the larger scan twins of 2,748 flops and multiplies by 1.10 for the tree and repair.
-That gives 0.487 mm² of standard cells and a core of 1,862,255 um² at 52%.
-With the core 902.88 um wide, it is 2,063.88 um tall, and the lane is 912.48 x 2,071.44 um.
-Of the core height the three bands take 1,285.20 um, the five macros 684.85 um and the north band 67.15 um, and the remaining 26.68 um go to the gaps between macros placed back to back and to the row grid.
+In release 1.1 the floorplan script takes the 315,535 um² of standard cells at synthesis, adds 32,543 um² for the larger scan twins of 2,242 flops and multiplies by 1.14 for the tree and repair.
+The routed lane of 1.0 had grown by 1.18 over its scan netlist, and the shared tie cells were expected to take about 0.04 of that back.
+That gives 0.397 mm² of standard cells and a core of 1,688,735 um² at 52%.
+With the core 851.04 um wide (74 um corridors), it is 1,984.50 um tall, and the lane is 860.64 x 1,992.06 um.
+Of the core height the three bands take 1,205.82 um, the five macros 684.85 um and the north band 67.15 um, and the remaining 26.68 um go to the gaps between macros placed back to back and to the row grid.
+With the 1.0 netlist, 70 um corridors overflowed at global routing and 80 um routed, and at 74 um the lane of 1.1 routed globally with no overflow (run record Lane with one update multiplier).
+In release 1.0 the same script gave 0.487 mm² of standard cells and a lane of 912.48 x 2,071.44 um with 100 um corridors.
 
 The die follows from the lanes and the strips::
 
@@ -883,7 +887,7 @@ The die follows from the lanes and the strips::
     H_die = H_lane + H_south + H_north + 2 x 11.34 um
 
 The plan took 30 um channels and 110 um across and 40 um up and down for the end gaps and the edge margins, which gives 3,600 x 2,250 um (about 1.6:1) with the estimate.
-As built, the channels and end gaps are 30.24 um, the strips 162.54 um and 102.06 um, and the core sits 9.60 um inside the die edge across and 11.34 um up and down, so the die is 3,820.32 x 2,358.72 um (1.62:1).
+As built, the channels and end gaps are 30.24 um, the strips 162.54 um and 102.06 um, and the core sits 9.60 um inside the die edge across and 11.34 um up and down, so the die is 3,612.96 x 2,279.34 um (1.59:1) in release 1.1 and was 3,820.32 x 2,358.72 um (1.62:1) in release 1.0.
 A lane only 12% larger (1.86 mm²) would no longer fit this die, so the floorplan script derives both outlines from the measured area, and the locked cell setting stays at twice the estimate.
 
 .. list-table:: Lane and die outline
@@ -914,12 +918,24 @@ A lane only 12% larger (1.86 mm²) would no longer fit this die, so the floorpla
      - 1.86 mm²
      - 912.48 x 2,071.44 um
      - 3,820.32 x 2,358.72 um (1.62:1)
-   * - routed lane of record (lane sign-off in the run record Sign-off of both levels, second pass)
-     - 0.514 mm² (38,444 cells placed)
+   * - routed lane of release 1.0 (clean run of ef152d3)
+     - 0.522 mm² (39,202 cells placed)
      - 0.481 mm²
-     - 1.86 mm² core, 53.4% used
+     - 1.86 mm² core, 53.87% used
      - 912.48 x 2,071.44 um
      - 3,820.32 x 2,358.72 um (1.62:1)
+   * - release 1.1, measured after the first synthesis
+     - 0.397 mm² (0.316 at synthesis, scan flops, 1.14 for tree and repair)
+     - 0.481 mm²
+     - 1.69 mm²
+     - 860.64 x 1,992.06 um (74 um corridors)
+     - 3,612.96 x 2,279.34 um (1.59:1)
+   * - routed lane of release 1.1 (clean run of b97ff9a)
+     - 0.397 mm² (28,507 cells placed)
+     - 0.481 mm²
+     - 1.69 mm² core, 52.01% used
+     - 860.64 x 1,992.06 um
+     - 3,612.96 x 2,279.34 um (1.59:1)
 
 Pins
 ----
@@ -1022,7 +1038,7 @@ Budgets
    * - static IR drop
      - 2% in a lane plus 1% in the top
    * - cells
-     - lane 18,000 and top 10,000 estimated, locked at twice each (36,000 and 20,000) because synthesis settings alone move the count by half, built at 31,720 and 2,718 at synthesis (section Size)
+     - lane 18,000 and top 10,000 estimated, locked at twice each (36,000 and 20,000) because synthesis settings alone move the count by half, built at 24,579 and 2,659 at synthesis in release 1.1 (31,720 and 2,718 in 1.0, section Size)
 
 The signoff corners are slow (1.08 V, 125 C) for setup and hold, and fast for hold.
 
@@ -1092,7 +1108,13 @@ It does not override parameters or reach inside the design, and all its runs tog
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4295f68, its last change.
+The RTL of release 1.0 was frozen at commit 4295f68.
+Release 1.1 changed it once after that freeze, in commit 0849c8c, for two reasons.
+The lane of 1.0 was placed at 39,202 cells against the estimate of 18,000, and one update multiplier, which the requirements accept, comes nearer at every count that the flow gives (section Size).
+With one multiplier the parity rule of 1.0 could leave a sideband uncalibrated, and the lane's guard against both update flags could never act (Levice-2SB design review, release 1.1 rows).
+So ``UPDATE_MULTIPLIERS`` is 1, the parity toggles only at a spectrum 15 whose update runs, and the guard is removed.
+No other function changed.
+The RTL of release 1.1 is frozen at commit 0849c8c.
 From there on a change to rtl/ needs a reason from a report, a review finding or a failing test, which its commit message names, and coverage runs in CI at both levels.
 Changes that the layout needs without changing the function, such as the scan stitching and the scan output gates, are made by the flow and are not RTL changes.
 

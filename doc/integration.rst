@@ -2,13 +2,13 @@
 Levice-2SB integration notes
 ============================
 
-Levice-2SB is a hard block of 3,820.32 x 2,358.72 um that sits beside the spectrometer with its spectral port along its south edge.
+Levice-2SB is a hard block of 3,612.96 x 2,279.34 um that sits beside the spectrometer with its spectral port along its south edge.
 Four lanes (``u_lane0`` to ``u_lane3``) stand in a row, each over its own port slot.
 The top's south strip holds the spectral port registers, the distribution and the sequencer, and its north strip the clock selection, the AXI4-Lite port and the bridge.
 The ports and registers are given in Levice-2SB interface, and the arithmetic, sequencing, clocks and resets in Levice-2SB specification.
 
-These notes go with release 1.0, the signed-off databases of both levels (README, section Release 1.0).
-Unless stated otherwise, figures come from the ``make signoff`` of a clean checkout of commit ef152d3, its sign-off runs of both levels and the project checks of that run, as given in the run record Clean sign-off with the pulse check on the lane netlists.
+These notes go with release 1.1, one update multiplier a lane (README, section Releases).
+Unless stated otherwise, figures come from the ``make signoff`` of a clean checkout of commit b97ff9a, its sign-off runs of both levels and the project checks of that run, as given in the run record Clean sign-off of release 1.1.
 
 .. figure:: ../runs/top_layout.png
    :alt: the top with its four lanes merged
@@ -26,11 +26,11 @@ Outline and pins
    * - item
      - figure
    * - die
-     - 3,820.32 x 2,358.72 um (1.62:1)
+     - 3,612.96 x 2,279.34 um (1.59:1)
    * - core edge inside the die edge
      - 9.60 um west and east, 11.34 um south and north
    * - lanes
-     - 912.48 x 2,071.44 um, R0, south-west corners at x = 39.84, 982.56, 1,925.28 and 2,868.00 um, y = 173.88 um
+     - 860.64 x 1,992.06 um, R0, south-west corners at x = 39.84, 930.72, 1,821.60 and 2,712.48 um, y = 173.88 um
    * - channels between lanes, and from the outer lanes to the core edge
      - 30.24 um
    * - south strip, north strip
@@ -53,36 +53,36 @@ The four control pins (``spec_in_frame``, ``spec_in_walsh[1:0]``, ``spec_out_fra
      - x (um)
    * - slot 0
      - ``spec_in_data[31:0]``, ``spec_out_data[31:0]``
-     - 76.32 to 915.36
+     - 69.12 to 871.68
    * - slot 1
      - ``spec_in_data[63:32]``, ``spec_out_data[63:32]``
-     - 1,019.04 to 1,858.08
+     - 960.00 to 1,762.56
    * - controls
      - ``spec_in_frame``, ``spec_in_walsh[1:0]``, ``spec_out_frame``
-     - 1,902.72 to 1,917.60
+     - 1,799.52 to 1,813.92
    * - slot 2
      - ``spec_in_data[95:64]``, ``spec_out_data[95:64]``
-     - 1,961.76 to 2,800.80
+     - 1,850.88 to 2,653.44
    * - slot 3
      - ``spec_in_data[127:96]``, ``spec_out_data[127:96]``
-     - 2,904.48 to 3,743.52
+     - 2,741.76 to 3,544.32
 
 The pin table of the hand-off (section Hand-off views) gives every pin's position from the final database, and the chip should take the positions from there.
 
-The 139 north pins sit at a pitch of 4.8 um from x = 1,560.00 to 2,222.40 um.
-From west to east they are the AXI write address, write data and write response channels, ``scan_in[9:0]``, ``scan_en``, ``test_mode``, ``rst_axi_n``, ``clk_axi``, ``clk_scan``, ``clk_wide`` (at 1,910.40 um), ``clk_narrow``, ``clk_sel``, ``rst_core_n``, ``scan_out[9:0]`` and the AXI read channels.
+The 139 north pins sit at a pitch of 4.8 um from x = 1,456.32 to 2,118.72 um.
+From west to east they are the AXI write address, write data and write response channels, ``scan_in[9:0]``, ``scan_en``, ``test_mode``, ``rst_axi_n``, ``clk_axi``, ``clk_scan``, ``clk_wide`` (at 1,806.72 um), ``clk_narrow``, ``clk_sel``, ``rst_core_n``, ``scan_out[9:0]`` and the AXI read channels.
 
 Supply
 ------
 
-The supply pins are 78 horizontal TopMetal2 straps, 10 um wide, alternately VSS and VDD at a pitch of 30 um.
-The first, a VSS strap, lies at y = 26.34 to 36.34 um and the last, a VDD strap, at 2,336.34 to 2,346.34 um, 39 of each.
-Each runs from x = 9.60 um to 3,811.60 um (VSS) or 3,810.72 um (VDD), so both its ends lie inside the die edge.
+The supply pins are 75 horizontal TopMetal2 straps, 10 um wide, alternately VSS and VDD at a pitch of 30 um.
+The first, a VSS strap, lies at y = 26.34 to 36.34 um and the last, also a VSS strap, at 2,246.34 to 2,256.34 um, 38 VSS and 37 VDD.
+Each runs from x = 9.60 um to 3,603.36 um, so both its ends lie inside the die edge.
 TopMetal2 is the kit's top metal, so the chip's grid must join our straps on TopMetal2, at their ends or with straps of the same net laid over them.
 A chip strap that runs beside one of ours for over 50 um must keep 5 um from it (the kit's rule TM2.bR), since ours are wider than 5 um.
 
 Under the TopMetal2 straps, the top's vertical TopMetal1 straps (4 um wide, 75.6 um pitch) feed the strips' Metal1 rails.
-A lane's supply pins are vertical TopMetal1 straps, ten full-height pairs over the SRAM width and short ones beside the macros (13 VSS and 16 VDD shapes), which the TopMetal2 straps join through vias.
+A lane's supply pins are vertical TopMetal1 straps, ten full-height pairs over the SRAM width and short ones beside the macros (16 VSS and 16 VDD shapes), which the TopMetal2 straps join through vias.
 The block uses every routing layer over its whole outline, so we plan for no chip wiring across it.
 
 
@@ -118,9 +118,9 @@ The RTL never relies on that phase.
 Every path between clk_axi and clk_core is a crossing of the bridge, bounded by ``set_max_delay -ignore_clock_latency`` at one clk_core period and not checked for hold, so a divider with its own delay changes no timing of ours.
 In narrow mode clk_axi is asynchronous to clk_core.
 
-The pulse check drives clk_wide at exactly 50% duty and finds the shortest clk_core phase at the probe point 3.634 ns at the slow corner, against the limit of 3.6 ns (lanes as routed netlists, clean run of ef152d3).
-Inside the lanes the tree narrows the low phase further, to 3.569 ns at the lane's reference register, which the registers and SRAMs tolerate with a wide margin.
-With our own distortion as measured, the chip may therefore shorten either phase of clk_wide at our pin by at most about 34 ps.
+The pulse check drives clk_wide at exactly 50% duty and finds the shortest clk_core phase at the probe point 3.635 ns at the slow corner, against the limit of 3.6 ns (lanes as routed netlists, clean run of b97ff9a).
+Inside the lanes the tree narrows the low phase further, to 3.576 ns at the lane's reference register, which the registers and SRAMs tolerate with a wide margin.
+With our own distortion as measured, the chip may therefore shorten either phase of clk_wide at our pin by at most about 35 ps.
 Our timing carries 3% of each period as setup uncertainty and 50 ps as hold uncertainty, and jitter beyond that is not covered.
 
 clk_core as built
@@ -136,35 +136,35 @@ clk_core as built
      - limit
      - run
    * - insertion delay, slow corner
-     - 3.831 ns
-     - 3.853 ns
+     - 3.697 ns
+     - 3.721 ns
      - 5.1 ns
-     - ``make check-clock-skew``, clean run of ef152d3
+     - ``make check-clock-skew``, clean run of b97ff9a
    * - insertion delay, fast corner
-     - 1.771 ns
-     - 1.778 ns
+     - 1.737 ns
+     - 1.744 ns
      - 5.1 ns
      - the same
    * - skew over the lanes and the spectral port registers, slow
-     - 0.547 ns
-     - 0.547 ns
+     - 0.544 ns
+     - 0.544 ns
      - 0.6 ns
      - the same
    * - the same, fast
-     - 0.284 ns
-     - 0.284 ns
+     - 0.318 ns
+     - 0.318 ns
      - 0.6 ns
      - the same
    * - shortest clk_core phase at the probe, slow
-     - 3.634 ns
+     - 3.635 ns
      -
      - 3.6 ns
-     - ``make check-pulse``, clean run of ef152d3
+     - ``make check-pulse``, clean run of b97ff9a
    * - duty distortion from the port to the probe, slow and fast
-     - 1.7 to 3.0 ps over both sources
+     - 1.9 to 3.3 ps over both sources
      -
      - 30 ps
-     - ``make top-check-duty``, clean run of ef152d3
+     - ``make top-check-duty``, clean run of b97ff9a
 
 Insertion is the latest arrival at any register or SRAM clock pin, from our clock pin.
 
@@ -259,24 +259,24 @@ Sign-off measures it on our layout and takes the register nearest to it as the r
      - fast
    * - clk_wide
      - wide
-     - 3.351
-     - 2.211
-     - 1.543
+     - 3.238
+     - 2.099
+     - 1.459
    * - clk_narrow
      - narrow
-     - 3.372
-     - 2.223
-     - 1.550
+     - 3.260
+     - 2.112
+     - 1.466
    * - clk_axi
      - wide and narrow
-     - 3.158
-     - 1.976
-     - 1.347
+     - 2.911
+     - 1.818
+     - 1.236
    * - clk_scan
      - shift
-     - 3.121
-     - 2.038
-     - 1.428
+     - 2.976
+     - 1.919
+     - 1.336
 
 For the budgets to hold, the neighbours must meet these conditions:
 
@@ -297,21 +297,21 @@ With these conditions the top's sign-off of record leaves the following slack on
      - narrow
      - path
    * - input setup, slow
-     - +0.785
-     - +1.655
-     - ``spec_in_data[11]`` into its port register
+     - +0.832
+     - +1.703
+     - ``spec_in_data[25]`` into its port register
    * - output setup, slow
-     - +1.424
-     - +2.296
-     - ``spec_out_data[113]``
+     - +1.386
+     - +2.259
+     - ``spec_out_data[125]``
    * - input hold, fast
-     - +0.061
-     - +0.061
-     - ``axi_wdata[9]`` into the bridge's held data
+     - +0.068
+     - +0.068
+     - ``axi_wdata[2]`` into the bridge's held data
    * - output hold, fast
-     - +0.152
-     - +0.152
-     - ``spec_out_data[12]``
+     - +0.157
+     - +0.157
+     - ``spec_out_data[20]``
 
 
 Resets
@@ -368,7 +368,7 @@ The full behaviour of each reset is given in Levice-2SB specification, section R
 Power and IR drop
 =================
 
-The workload run (wide mode, typical corner) draws 399.9 mW, the four lanes' 96.0 mW each included, from the top's sign-off of record.
+The workload run (wide mode, typical corner) draws 343.8 mW, the four lanes' 81.9 mW each included, from the top's sign-off of record.
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
 The static drop limit of 3% per rail is split as 2% inside a lane and 1% in the top.
@@ -383,19 +383,19 @@ The static drop limit of 3% per rail is split as 2% inside a lane and 1% in the 
      - supply held ideal at
    * - lane
      - 2%
-     - 0.40%
-     - 0.15%
-     - its 13 VSS and 16 VDD TopMetal1 pin shapes
+     - 0.12%
+     - 0.10%
+     - its 16 VSS and 16 VDD TopMetal1 pin shapes
    * - top, lanes as blocks
      - 1%
-     - 0.085%
-     - 0.07%
-     - the 39 VSS and 39 VDD TopMetal2 straps
+     - 0.051%
+     - 0.055%
+     - the 38 VSS and 37 VDD TopMetal2 straps
 
-Both figures hold each strap at the ideal supply over its whole length, and the drops of the two levels add to at most 0.49% on VSS.
-The chip's grid must therefore feed every one of the 78 TopMetal2 straps, and its own drop up to and along them comes on top of ours.
+Both figures hold each strap at the ideal supply over its whole length, and the drops of the two levels add to at most 0.17% on VSS.
+The chip's grid must therefore feed every one of the 75 TopMetal2 straps, and its own drop up to and along them comes on top of ours.
 The block's plan gives all of the 3% to the block, so it leaves the chip's grid no share.
-With the measured drops, the chip's grid can take up to 2.5% on either rail before the sum reaches 3%, and the chip team must decide whether it may.
+With the measured drops, the chip's grid can take up to 2.8% on either rail before the sum reaches 3%, and the chip team must decide whether it may.
 
 
 Scan and test
@@ -413,19 +413,19 @@ Ten chains reach the top's ports, and no chain mixes clock domains.
      - domain
    * - ``scan_in[1:0]``, ``scan_out[1:0]``
      - lane 0, two chains
-     - 1,298 each
+     - 1,045 each
      - clk_core
    * - ``scan_in[3:2]``, ``scan_out[3:2]``
      - lane 1, two chains
-     - 1,298 each
+     - 1,045 each
      - clk_core
    * - ``scan_in[5:4]``, ``scan_out[5:4]``
      - lane 2, two chains
-     - 1,298 each
+     - 1,045 each
      - clk_core
    * - ``scan_in[7:6]``, ``scan_out[7:6]``
      - lane 3, two chains
-     - 1,298 each
+     - 1,045 each
      - clk_core
    * - ``scan_in[8]``, ``scan_out[8]``
      - top
@@ -437,7 +437,7 @@ Ten chains reach the top's ports, and no chain mixes clock domains.
      - clk_axi
 
 The 12 flops of the clock selection's synchronizers and of the reset synchronizers are not scanned.
-A load of the longest chain takes 1,298 clk_scan cycles, 51.9 us at 40 ns.
+A load of the longest chain takes 1,045 clk_scan cycles, 41.8 us at 40 ns.
 
 ``test_mode`` is static.
 At 1 it clocks both domains from clk_scan through the test multiplexers, lets both resets bypass their synchronizers so the tester drives them directly, and opens the AND gate in front of each scan output.
@@ -483,9 +483,18 @@ Hand-off views
      - ``sbs_top_spectral_pins.csv``
 
 The chip times against the top's models, which hold the lanes through the same lane views as the top's sign-off.
-The hand-off check reads every view and compares its ports with the netlist, and no check compares the timing models' arcs with sign-off's own timing of the block.
-At the typical and fast corners OpenSTA's timing model of the top left the lanes' internal clock latency out of the clock-tree arcs (0.568 ns in place of 2.00 ns at fast), so ``make handoff`` sets those arcs from the session's own latency report and prints each change.
-The clock-to-output arcs carry the late delay only, so a hold check against them is optimistic by the spread between early and late.
+Each model is written with sign-off's derates in every arc, 0.95 early and 1.05 late, because OpenSTA's model writer sets derates aside.
+The input setup arcs therefore come from the early clock arrival at our registers and the hold arcs from the late one.
+Each clock-to-output arc has an early twin for minimum delay (``min_delay_flag`` with ``sdf_cond : "early"``, which OpenSTA needs to keep both arcs) beside the late arc for maximum delay.
+A chip-level check on the models is then not optimistic at either end.
+A tool that derates the models again counts the derate twice, about 5% of each arc, on the pessimistic side.
+
+The hand-off check reads every view, compares its ports with the netlist and times one arc of each kind in each model (the largest setup and hold arcs, the latest late and the earliest early clock-to-output) against OpenSTA on the same database, parasitics and constraints, within 2 ps.
+OpenSTA's model writer builds the clock-tree arcs from the network latency alone and leaves out a block's internal clock latency, so on the top the late insertion would end at the lane clock pins at every corner.
+``make handoff`` therefore sets those arcs from the session's latency report, without derates, and prints each change.
+
+The lane's LEF abstract carries the antenna areas of its pins, ``ANTENNAGATEAREA`` on each input and ``ANTENNADIFFAREA`` on each output, taken from the cells' antenna models in the lane's database, so an antenna check at the chip counts the nets into the lanes.
+The top's own LEF has no antenna areas.
 
 
 Open items and unchecked areas
@@ -495,16 +504,15 @@ The chip team inherits the following:
 
 - The pulse check simulates the top as its routed netlist with SDF, and in each of its four simulations a corner one lane slot as the routed lane netlist with SDF and the other three as the lane's RTL behind its timing view.
   Every slot runs as a netlist over the whole switch vectors, but never all four at once.
-- The lane's clock tree was not built for matched rise and fall, so the low phase at the lanes' registers is about 65 ps shorter than at the probe at the slow corner.
+- The lane's clock tree is not built for matched rise and fall, so the low phase at the lanes' registers is about 59 ps shorter than at the probe at the slow corner. A tree built for it broke the skew limit and was not kept.
 - Surviving mutants that no test at the ports reaches: in the top, port B's read enable of lane 3's coef_l, one stage of the AXI-ready synchronizer without reset, ``take`` in the bridge's core half, and coef_req of lanes 1 and 2; in the lane, input_valid, the write guard of the read sample, and the coef_rdata and spec_out_frame resets.
   The README gives the reason for each.
 - A stricter reading of the kit's antenna deck marked four gates inside the lane's SRAM macros (two in u_coef_u, two in u_acc2), behind input pins whose nets have no diode joined at Metal1.
   The kit's own deck and sign-off's antenna check pass them, and no project check covers this now.
-- The top's antenna check cannot see the lane inputs, because the lane's abstract carries no antenna areas.
-  A diode was placed beside each lane input pin instead, 380 in all.
+- The top flow still places a diode beside each lane input pin, as it did before the lane's abstract carried antenna areas.
 - Metal density was not checked at either level, and the SRAM macros are black boxes in DRC and LVS.
 - The IR drop was analysed statically with each strap held at the ideal supply.
-  The drop along the 3.8 mm TopMetal2 straps fed from their ends, and dynamic drop, were not analysed.
+  The drop along the 3.6 mm TopMetal2 straps fed from their ends, and dynamic drop, were not analysed.
 - Capture at clk_scan is timed at both levels, but no ATPG patterns were made, so no fault coverage is known, and the scan check only flushes the chains.
 - Icarus applies no timing checks in the pulse check.
   The four-state reset and scan simulations run with zero delay, apart from 100 ps on every flop output.

@@ -318,6 +318,26 @@ Figures at placement use ideal clocks.
      - 0
      - flat skew 0.748 ns against 0.6 ns; the lane tree went back to buf_16, the top's hold margin up to 0.05 ns
      - lane-one-multiplier.rst
+   * - clean make signoff with --record (b97ff9a, release 1.1)
+     - both
+     - 6_final of lane eco1 and top eco2
+     - lane +0.353, top +0.493
+     - 0
+     - lane +0.085, top +0.068, flat +0.068
+     - 0
+     - 0
+     - SIGNOFF PASS at both; lane 397,018 um², 52.01%; block 119,154 cells; flat skew 0.544 ns
+     - signoff-5.rst
+   * - sign-off with --release, both levels (b97ff9a)
+     - both
+     - the clean run's databases
+     - lane +0.353, top +0.493
+     - 0
+     - lane +0.085, top +0.068
+     - 0
+     - 0
+     - SIGNOFF PASS at both (lane 30 checks, top 31)
+     - signoff-5.rst
 
 The own checks were each seen to fail once on a bad input:
 

@@ -2,64 +2,79 @@
 
 Levice-2SB is the continuously calibrated sideband-separating back end of an atmospheric-monitoring radiometer chip, in IHP SG13G2.
 It takes the two IF spectra of the spectrometer, four bins per clock, and returns the upper and lower sideband of every bin with a fixed latency of 9 cycles.
-Each bin has one complex coefficient per sideband, and an in-line LMS step recalibrates them against a Walsh-switched tone at the end of every 16-spectrum Walsh cycle without stalling the stream.
+Each bin has one complex coefficient per sideband, and an in-line LMS step recalibrates them against a Walsh-switched tone at the end of each 16-spectrum Walsh cycle without stalling the stream, the two sidebands in turn.
 Four identical hardened lanes (`sbs_lane`, five two-port SRAMs each) sit in a row above their port slots, and the top (`sbs_top`) holds the port registers, the distribution, the Walsh and update sequencer, the glitch-free clock selection of clk_wide (137.5 MHz) and clk_narrow (100 MHz), the AXI4-Lite register port and the bridge between clk_axi and clk_core.
 
 ![the top with its four lanes merged: standard-cell density (lanes orange, top green), SRAM macros blue, Metal4 pins yellow](runs/top_layout.png)
 
 ## Status
 
-The design is **signed off**.
-A fresh clone of commit ef152d3, with build/ an empty folder, ran `make signoff` in one go with no variable on the command line (runs/signoff-4.rst).
-It rebuilt both levels from RTL to GDS with their post-route rounds, the lane's sign-off and the top's gave SIGNOFF PASS, and every project check passed, the clk_core pulse check among them with the lanes as routed netlists with SDF.
-`signoff run --record` on the databases of that run then rewrote runs/signoff.csv with the same figures as before, and `signoff run --release` passed at both levels.
-
-Two earlier clean runs built databases with the same figures: the one of commit 0563f3d failed the top's sign-off on an unlisted reset crossing and its pulse check on a stale path, and the one of commit 651fd70 passed with the pulse check in its quicker RTL form (runs/signoff-3.rst).
+Release 1.1, with one update multiplier a lane, is **signed off**.
+A fresh clone of commit b97ff9a, with build/ an empty folder, ran `make signoff SIGNOFF_ARGS=--record` in one go (runs/signoff-5.rst).
+It rebuilt both levels from RTL to GDS with their post-route rounds, the lane's sign-off and the top's gave SIGNOFF PASS with the figures written to runs/signoff.csv, and every project check passed, the clk_core pulse check among them with the lanes as routed netlists with SDF.
+`signoff run --release` on the databases of that run, against that runs/signoff.csv, then passed at both levels, and `make handoff` wrote the 33 hand-off views.
+The commits after b97ff9a change only documents, the layout picture and runs/signoff.csv, which the run's `--record` wrote, so a plain `make signoff` of the current commit rebuilds the same databases and compares them with those figures.
+Release 1.0, with two update multipliers, stays buildable from its own commit ef152d3.
 
 ## Targets and measured results
 
-Unless a row says otherwise, the figures come from the `make signoff` of a clean clone of commit ef152d3: its sign-off runs of both levels, the runs with `--record` on its databases, and its project checks (runs/signoff-4.rst).
+Unless a row says otherwise, the figures come from the `make signoff` of a clean clone of commit b97ff9a: its sign-off runs of both levels and its project checks (runs/signoff-5.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | 256 clk_core cycles per spectrum | 256 | bench run `test=workload`, `FIGURE spectrum_cycles` |
 | spectral latency | 9 cycles, fixed | 9 in every run | every bench run compares spec_out 9 cycles after spec_in |
 | bench, coverage, mutants | all runs pass, 90% of lines and branches, mutants 85% and 70% | pass: top 98.3% of lines, 98.0% of branches, mutants 28/30 and 17/20, lane 100%, 100%, 27/30 and 19/20 | sign-off runs of both levels |
-| cells of the block | about 82,000 placed (four lanes of 18,000 and a top of 10,000) | 162,035 placed (four lanes of 39,202 and a top of 5,227), 123,005 logic cells without buffers and ties | sign-off of both levels |
-| lane cells (locked 36,000) | 18,000 planned | 31,720 at synthesis, 39,202 placed | lane sign-off |
+| update multipliers | 1 or 2 accepted, 2 planned | 1 (`UPDATE_MULTIPLIERS`), the sidebands stepped on alternate updates | specification, section Size |
+| cells of the block | about 82,000 placed (four lanes of 18,000 and a top of 10,000) | 119,154 placed (four lanes of 28,507 and a top of 5,126), 95,699 logic cells without buffers and ties (1.0: 162,035 and 123,005) | sign-off of both levels |
+| lane cells (locked 36,000) | 18,000 planned | 24,579 at synthesis, 23,312 without buffers and ties, 28,507 placed (1.0: 31,720 and 39,202) | lane sign-off |
 | SRAMs | 20 two-port 256x32, five a lane | 20 RM_IHPSG13_2P_256x32_c2_bm_bist | lane sign-off (macros) |
-| lane utilization | 52% | 53.87% routed | `make check-outline`, lane sign-off |
-| lane outline, die | lane from the first synthesis, die about 1.6:1, goals 1,945,000 and 9,250,000 um2 | lane 912.48 x 2,071.44 um (1,890,148 um2), die 3,820.32 x 2,358.72 um (9,011,065 um2), 1.62:1 | sign-off goals, `make check-outline` |
+| lane utilization | 52% | 52.01% routed (1.0: 53.87%) | `make check-outline`, lane sign-off |
+| lane outline, die | lane from the first synthesis, die about 1.6:1, goals 1,715,000 and 8,240,000 um2 under the limits' 1,945,000 and 9,250,000 | lane 860.64 x 1,992.06 um (1,714,447 um2), die 3,612.96 x 2,279.34 um (8,235,164 um2), 1.59:1 | sign-off goals, `make check-outline` |
 | top channels | at most 40 um | 30.24 um | `make check-outline` |
-| lane setup and hold, all modes, slow and fast | 0 or better | setup +0.182 ns (wide, slow), hold +0.089 ns (fast) | lane sign-off |
-| top setup and hold, all modes, slow and fast | 0 or better | setup +0.785 ns (wide, slow), hold +0.061 ns (fast) | top sign-off |
-| flat setup and hold across the hierarchy | 0 or better | setup +0.233 ns, hold +0.061 ns (fast), every mode | `make check-flat-timing` |
-| clk_core insertion delay | at most 5.1 ns | 3.831 ns (wide), 3.853 ns (narrow), slow | `make check-clock-skew` |
-| clk_core skew across lanes and port registers | at most 0.6 ns | 0.547 ns slow, 0.284 ns fast, both modes | `make check-clock-skew` |
-| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | 3.634 ns low and 3.638 ns high at slow, 3.635 and 3.637 ns at fast, 17,212 words bit-exact after the switches at both corners, each lane slot as the routed netlist with SDF in one of four simulations a corner | `make check-pulse` |
-| clock-selection duty distortion | at most 30 ps | 1.7 to 3.0 ps | `make top-check-duty` |
-| static IR drop | 2% in a lane, 1% in the top | lane 0.40%, top 0.085% | sign-off of each level |
+| lane setup and hold, all modes, slow and fast | at least +0.05 ns | setup +0.353 ns (wide, slow), hold +0.085 ns (fast) | lane sign-off |
+| top setup and hold, all modes, slow and fast | at least +0.05 ns | setup +0.493 ns (wide, slow), hold +0.068 ns (fast) | top sign-off |
+| flat setup and hold across the hierarchy | at least +0.05 ns | setup +0.405 ns (wide, slow), hold +0.068 ns (fast), every mode | `make check-flat-timing` |
+| clk_core insertion delay | at most 5.1 ns | 3.697 ns (wide), 3.721 ns (narrow), slow | `make check-clock-skew` |
+| clk_core skew across lanes and port registers | at most 0.6 ns (0.547 ns in 1.0) | 0.544 ns slow, 0.318 ns fast, both modes | `make check-clock-skew` |
+| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | 3.635 ns low and 3.637 ns high at slow and at fast, 17,212 words bit-exact after the switches at both corners, each lane slot as the routed netlist with SDF in one of four simulations a corner | `make check-pulse` |
+| clock-selection duty distortion | at most 30 ps | 1.9 to 3.3 ps | `make top-check-duty` |
+| static IR drop | 2% in a lane, 1% in the top | lane 0.12%, top 0.055% | sign-off of each level |
+| power, workload in wide mode, typical corner | no limit | 343.8 mW, the four lanes' 81.9 mW each included (1.0: 399.9 mW) | top sign-off |
 | DRC, LVS, antenna, routing | clean | clean at both levels | sign-off of each level |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, run over 50 um | no violation | `make check-tm2-spacing` |
-| scan | ten chains, flushed | all ten flush (1,298 flops in each lane chain, 772 and 126 in the top's) | `make check-scan-flush` |
+| scan | ten chains, flushed | all ten flush (1,045 flops in each lane chain, 772 and 126 in the top's) | `make check-scan-flush` |
 | four-state reset | no control output unknown after reset | pass on RTL and on the routed netlists, wide and narrow | `make check-reset-x` |
 
 The SRAM timing comes from the kit's Liberty at each corner, and no figure rests on an abstract SRAM model.
-The flow's own timing agrees with sign-off's at the ten worst endpoints of each level (runs/flow-correlation.rst).
+
+## Releases
+
+| release | commit | update multipliers | placed cells | lane, die | setup and hold at sign-off, lane and top | flat skew, slow | shortest clk_core phase at the probe | power |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 | ef152d3 | 2 | 162,035 | 912.48 x 2,071.44 um, 3,820.32 x 2,358.72 um | +0.182 and +0.785, +0.089 and +0.061 ns | 0.547 ns | 3.634 ns | 399.9 mW |
+| 1.1 | b97ff9a | 1 | 119,154 | 860.64 x 1,992.06 um, 3,612.96 x 2,279.34 um | +0.353 and +0.493, +0.085 and +0.068 ns | 0.544 ns | 3.635 ns | 343.8 mW |
+
+Release 1.1 is the pair of databases that the clean `make signoff` of commit b97ff9a built: the lane's first post-route round and the top's second.
+Release 1.0 is the pair that the clean `make signoff` of commit ef152d3 built, with two update multipliers (runs/signoff-4.rst).
+Each release is rebuilt by `make signoff` from a clean checkout of its own commit.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface, design review and integration notes (doc/), reference model and vectors (model/, tests/cases/), testbench (tb/) with twelve runs.
-- RTL of both levels, frozen at commit 4295f68 (specification, section RTL freeze). Coverage and mutants run in CI at both levels.
+- Specification, interface, design review and integration notes (doc/), reference model and vectors (model/, tests/cases/), testbench (tb/) with twelve runs, the bench code unchanged since release 1.0.
+- RTL of both levels, frozen for release 1.1 at commit 0849c8c (specification, section RTL freeze): one update multiplier, the parity that moves only with an update that runs, and the lane's unreachable guard removed. Coverage and mutants run in CI at both levels.
 - Constraints per mode at both levels, with capture at clk_scan timed in shift mode at both, and lane and top flows from synthesis to GDS with scan, clock trunk and balance.
-- Post-route rounds that end by themselves on the lane (`make lane-eco`) and on the top (`make top-eco`), each extracting its database as sign-off does, the top's repairing in one mode and checking every mode in sessions of their own.
-- One `make signoff` of a clean clone of commit ef152d3: SIGNOFF PASS at both levels and every project check passing, the pulse check with the lanes as routed netlists (runs/signoff-4.rst).
-- The hand-off views (`make handoff`) and release 1.0 (below).
+- The lane of 1.1 at 860.64 x 1,992.06 um with 74 um corridors, derived from its first synthesis, and tie cells shared by up to eight pins (runs/lane-one-multiplier.rst).
+- Post-route rounds that end by themselves on the lane (`make lane-eco`) and on the top (`make top-eco`), each extracting its database as sign-off does and holding 0.05 ns of setup and hold.
+- Hand-off views whose timing models bound both ends with sign-off's derates and are checked arc by arc against OpenSTA, and a lane abstract with antenna areas on its pins.
+- One `make signoff` of a clean clone of commit b97ff9a: SIGNOFF PASS at both levels and every project check passing, `--release` passing at both levels on its databases, the hand-off views and the layout picture (runs/signoff-5.rst).
 
 Open:
 
+- Area recovery went only as far as shared tie cells. Downsizing after routing by a script of our own and a separate mapping of the units off the critical paths were not tried, and OpenROAD's own power recovery saves no area on this kit (runs/lane-one-multiplier.rst). The block has 119,154 placed cells against the estimate of about 82,000.
+- The lane's clock tree is the tree builder's sg13g2_buf_16 throughout, as in 1.0. A tree of buf_8 with buf_4 leaves, chosen for matched rise and fall, halved the delay of the fall behind the rise at placement but took the block's skew to 0.748 ns against the 0.6 ns limit, so it was not kept; this is one attempt at the duty inside the lanes.
 - Surviving mutants that no test at the ports reaches, with the reason for each:
   - top, port B's read enable of lane 3's coef_l stuck on: only port B's read data changes, during writes, and coef_rdata loads it two edges after a read.
   - top, the AXI-ready synchronizer stage without reset: after a core reset the bridge ignores it until ready rises after the 256-cycle clear, and it refills in two cycles.
@@ -69,23 +84,22 @@ Open:
   - lane, the read sample's write guard: it adds a coef_done two cycles after a write, when the bridge is idle or decoding.
   - lane, coef_rdata and spec_out_frame without reset: the bridge samples coef_rdata only on the edge that loads it, and the top leaves lane 0's spec_out_frame open.
 
-## Release 1.0
-
-Release 1.0 is the pair of databases that the clean `make signoff` of commit ef152d3 built: the lane's first post-route round and the top's second ECO round.
-On them `signoff run --release` gave SIGNOFF PASS at both levels (lane 30 checks, top 31), and `make handoff` wrote the 33 hand-off views, both at commit ef152d3 (runs/signoff-4.rst).
-The figures of the release are those of the table above.
-
 ## Known weaknesses
 
 - A stricter reading of the kit's antenna deck, which counts a diode only where it is joined at the layer being etched, marked 18 places at four gates inside the lane's SRAM macros (two in u_coef_u, two in u_acc2) on the top of commit b8a134c (runs/signoff-2.rst).
   Those gates sit behind SRAM input pins whose nets have no diode joined at Metal1, so their charge during the etch of Metal2 and Metal3 is not drained until a higher metal joins the driver.
-  The kit's own deck and the sign-off command's antenna check pass them, and no project check covers this concern now.
+  The kit's own deck and the sign-off command's antenna check pass them, the stricter deck was not run on release 1.1, and no project check covers this concern now.
 - Verilator resets an asynchronously reset flop only at a clock edge, so the bench judges the outputs during the first reset only after the clocks start.
-- The top's timing models in the hand-off carry the lanes' clock insertion from the session's latency report at the typical and fast corners, since OpenSTA's timing model left it out there; clock-to-output arcs carry the late delay only.
+- OpenSTA's `write_timing_model` builds the clock-tree arcs from the network latency alone and leaves out a block's internal clock latency (`MakeTimingModel::makeClkTreePaths`), so on the top the late insertion would end at the lane pins at every corner.
+  The hand-off and the top flow set those arcs from the session's latency report, without derates, and print each change.
+- The timing models carry sign-off's derates in every arc and an early twin of each clock-to-output arc, marked with `min_delay_flag` and `sdf_cond : "early"`, since OpenSTA otherwise keeps only one of two like timing groups.
+  A tool that derates the models again counts the derate twice, about 5% of each arc, on the pessimistic side, and no reader other than OpenSTA was tried.
 - No ATPG patterns were made, so no fault coverage is known; the scan check flushes the chains.
-- The lane's clock tree delays its fall 70 ps more than its rise at the slow corner, so the low phase of clk_wide at the lane's reference register is 3.569 ns against 3.634 ns at the probe (pulse check, runs/signoff-4.rst).
-  The 3.6 ns limit is judged at the clock selection's output, as the specification defines it, and the flops' and SRAMs' minimum pulse widths (about 0.2 and 0.4 ns) are far below, but the tree was not built for matched rise and fall.
+- The lane's clock tree delays its fall 66 ps more than its rise at the slow corner, so the low phase of clk_wide at the lane's reference register is 3.576 ns against 3.635 ns at the probe (pulse check, runs/signoff-5.rst).
+  The 3.6 ns limit is judged at the clock selection's output, as the specification defines it, and the flops' and SRAMs' minimum pulse widths (about 0.2 and 0.4 ns) are far below.
+  A tree built for matched rise and fall broke the skew limit and was not kept (section What is closed and what is open).
 - The pulse check simulates one lane slot as the routed netlist in each of its four simulations a corner, and the other three as the lane's RTL, to fit the check into a working day; a simulation of all four netlists at once ran the fast corner in about four and a quarter hours on the databases of commit b8a134c with no phase under the limit and every word bit-exact, but gave no verdict, since its slow corner was stopped at tick 16,000 of 17,324.
+- The top flow still places a diode beside each lane input pin, as it did before the lane's abstract carried antenna areas, although the top's antenna check now counts the nets into the lanes.
 
 ## Use
 

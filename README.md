@@ -13,7 +13,7 @@ Release 1.1, with one update multiplier a lane, is **signed off**.
 A fresh clone of commit b97ff9a, with build/ an empty folder, ran `make signoff SIGNOFF_ARGS=--record` in one go (runs/signoff-5.rst).
 It rebuilt both levels from RTL to GDS with their post-route rounds, the lane's sign-off and the top's gave SIGNOFF PASS with the figures written to runs/signoff.csv, and every project check passed, the clk_core pulse check among them with the lanes as routed netlists with SDF.
 `signoff run --release` on the databases of that run, against that runs/signoff.csv, then passed at both levels, and `make handoff` wrote the 33 hand-off views.
-The commits after b97ff9a change only documents, the layout picture and runs/signoff.csv, which the run's `--record` wrote, so a plain `make signoff` of the current commit rebuilds the same databases and compares them with those figures.
+The commits after b97ff9a change only documents, the layout picture and runs/signoff.csv, which the run's `--record` wrote, so `make signoff` of the current commit runs the same flow and compares its figures with that file; it was not run at the current commit.
 Release 1.0, with two update multipliers, stays buildable from its own commit ef152d3.
 
 ## Targets and measured results
@@ -57,7 +57,7 @@ The SRAM timing comes from the kit's Liberty at each corner, and no figure rests
 
 Release 1.1 is the pair of databases that the clean `make signoff` of commit b97ff9a built: the lane's first post-route round and the top's second.
 Release 1.0 is the pair that the clean `make signoff` of commit ef152d3 built, with two update multipliers (runs/signoff-4.rst).
-Each release is rebuilt by `make signoff` from a clean checkout of its own commit.
+Release 1.0 is rebuilt by `make signoff` from a clean checkout of ef152d3, and release 1.1 from one of b97ff9a with `SIGNOFF_ARGS=--record`, since runs/signoff.csv at that commit still holds the figures of 1.0.
 
 ## What is closed and what is open
 

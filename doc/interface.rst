@@ -645,6 +645,8 @@ Where the order is free, the table says so.
      - A write already issued to the SRAM finishes and one still waiting is dropped. No other address is ever written, and no response is given.
    * - Access in the first cycle after the AXI side leaves reset
      - Accepted. A bridged access waits until the CONTROL bundle with its reset value has gone.
+   * - AXI reset after the frame start of a spectrum 15 whose update runs
+     - The update finishes, because it is decided at that frame start, where PARITY also toggles. The reset bundle reaches ``active`` only at the next spectrum 0, so the next Walsh cycle runs with calibration off unless CONTROL is written again before that frame start.
    * - AXI reset and core reset together
      - Each side behaves as for its own reset. The bundle goes once both sides are ready.
    * - Clock switch while an access is open

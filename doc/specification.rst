@@ -207,6 +207,8 @@ While calibration is disabled the accumulators still run and no coefficient chan
 While the bridge's AXI half is not ready (section Coefficient bridge) the core takes ``pending.enable`` as 0.
 The core keeps taking it as 0 after an AXI reset until the first bundle from the restarted AXI half has arrived.
 The stored ``pending`` is not cleared, so a spectrum 0 in that interval still copies the old bundle into ``active``, and STATUS can then show ENABLE = 1 while no update runs.
+An update still finishes when an AXI reset comes after the frame start of its spectrum 15, because the decision was taken at that frame start.
+The reset bundle reaches ``active`` only at the next spectrum 0.
 
 
 Walsh and update sequencer
@@ -636,7 +638,7 @@ An AXI reset alone:
 - During those 16 cycles, the absorb window, the AXI half copies the synchronized ``ack_toggle`` into its seen copy, which absorbs any stale acknowledge.
 - While the core half sees ``axi_ready`` low, it copies the synchronized ``req_toggle`` into its seen copy, drops a request that is waiting and lets an SRAM write that has already been issued finish.
   A coefficient write is therefore either done in full or not at all, and no other address is ever written.
-- The core takes ``pending.enable`` as 0 while it sees ``axi_ready`` low, so no update runs.
+- The core takes ``pending.enable`` as 0 while it sees ``axi_ready`` low, so no update starts. An update already running finishes (section Control bundle).
 - After ``axi_ready`` rises, the AXI half sends the CONTROL bundle with its reset value as its first request.
 
 The 16 cycles cover the latest stale acknowledge.
@@ -1097,7 +1099,7 @@ It does not override parameters or reach inside the design, and all its runs tog
    * - ``test=reset_core``
      - ``rst_core_n`` alone at its minimum length in mid-traffic and in each cycle of a transfer between clocks, SLVERR for open and new accesses, CONTROL write during the reset and its resend, the clear, the lock of ``spec_out``, an access in the first cycle after the reset ends. STATUS before and after the reset, with the parity bit cleared, and after the first update that follows.
    * - ``test=reset_axi``
-     - ``rst_axi_n`` alone at its minimum length in mid-traffic and in each cycle of a transfer, a coefficient write in flight (done in full or not at all, no other address written), streaming with calibration off, an access in the first cycle after the reset ends, an AXI reset just before a spectrum 15 (no update until a new bundle arrives) and one while a write waits out the update. AXI resets in the middle of two enabled cycles, with CONTROL enabled again before and after spectrum 15, and cu and cl read back to show which cycle updates and which coefficient it steps.
+     - ``rst_axi_n`` alone at its minimum length in mid-traffic and in each cycle of a transfer, a coefficient write in flight (done in full or not at all, no other address written), streaming with calibration off, an access in the first cycle after the reset ends, an AXI reset just before a spectrum 15 (no update until a new bundle arrives) and one while a write waits out the update. AXI resets in the middle of two enabled cycles, with CONTROL enabled again before and after spectrum 15, and cu and cl read back to show which cycle updates and which coefficient it steps. An AXI reset 40 cycles after the frame start of a spectrum 15 whose update runs, with cu and cl read back in bins written before, during and after the reset to show that the update finishes on its own coefficient.
    * - ``test=reset_both``
      - Both resets at their minimum lengths, together and overlapping, from a random start state.
    * - ``test=saturation``

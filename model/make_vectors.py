@@ -1411,6 +1411,7 @@ def reset_axi(um):
     fourth = run.spectra(source, 16)
     resumed, interrupted, following = [run.spectra(source, 16) for _ in range(3)]
     fifth = run.spectra(source, 16)
+    kept = run.spectra(source, 16)
     sixth = run.spectra(source, 16)
     run.spectra(source, 2)
     run.idle(24)
@@ -1474,7 +1475,7 @@ def reset_axi(um):
     run.expect_events("every spectrum 15", 0, sixth[15] + 256, [
         ("update", run.side(0)), ("no update", "pending"), ("no update", "active"), ("update", run.side(1)),
         ("update", run.side(0)), ("no update", "pending"), ("update", run.side(1)), ("no update", "axi"),
-        ("update", run.side(0))])
+        ("update", run.side(0)), ("update", run.side(1))])
     for name, op, parity, enable in (("resumed cycle", status_resumed, 0, 1), ("AXI reset", status_reset, 0, 1),
                                      ("interrupted cycle", status_interrupted, 1, 1),
                                      ("following cycle", status_following, 1, 1), ("cycle after", status_fifth, 0, 1)):
@@ -1491,6 +1492,21 @@ def reset_axi(um):
     run.read(m.ADDR_STATUS, note="no update after the AXI reset")
     registers(run)
     readback(run, 6)
+
+    # AXI reset 40 cycles after the frame start of a spectrum 15 whose update runs. The update finishes, and
+    # lane bins 20, 64 and 240 are written before, during and after the time the core sees axi_ready low.
+    # The reset bundle reaches active only at the next spectrum 0, so CONTROL is enabled again before it to
+    # keep the update of the cycle after.
+    bins = (4 * 20 + 1, 4 * 64 + 2, 4 * 240 + 3)
+    before_kept = pair_reads(run, bins, "before the update", tick=kept[10] + 30)
+    settle = run.reset_axi_at(kept[15] + 40)
+    run.write(m.ADDR_CONTROL, control_word(1, 2), tick=settle + 8, note="enable for the next cycle")
+    status_kept = run.read(m.ADDR_STATUS, tick=sixth[1] + 30, note="update counted")
+    registers(run)
+    after_kept = pair_reads(run, bins, "update kept through the AXI reset")
+    run.expect_events("AXI reset after spectrum 15 starts", kept[15], sixth[0], [("update", run.side(0))])
+    run.expect_status("STATUS after the kept update", status_kept, 1, 1)
+    run.expect_steps("update kept through the AXI reset", before_kept, after_kept, run.side(0))
 
     # AXI reset while a coefficient write waits out the update in the lane
     address = coef_address("l", 4 * 200 + 1)

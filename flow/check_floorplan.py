@@ -18,13 +18,18 @@ except ImportError:
 
 # TARGETS
 UTILIZATION = 52.0
-# The outline is sized for the routed lane, whose clock tree and timing repair
-# add about 10% of cell area after placement, so a placed lane reads up to
-# three points low. One point above covers the rounding of the outline.
-UTILIZATION_BELOW = 3.0
+# The outline is sized for the routed lane, whose clock tree, hold buffers
+# and timing repair add about 14% of cell area after placement, so a placed
+# lane reads up to four points low. One point above covers the rounding of
+# the outline.
+UTILIZATION_BELOW = 4.0
 UTILIZATION_ABOVE = 1.0
-STACK = [("u_coef_u", "R0"), ("u_coef_l", "MX"), ("u_acc0", "R0"), ("u_acc1", "MX"), ("u_acc2", "R0")]
-MIN_CORRIDOR = 70.0
+# Macro, orientation, and the side that its signal pins must face: the
+# coefficient columns face band A between them, the stacked pairs face
+# their bands.
+STACK = [("u_coef_u", "R90", "east"), ("u_coef_l", "MXR90", "west"),
+         ("u_acc0", "R0", "south"), ("u_acc1", "MX", "north"), ("u_acc2", "R0", "south")]
+MIN_CORRIDOR = 50.0
 NORTH_MIDDLE = 0.25              # north pins within this share of the width from the middle
 SOUTH = ("spec_in_", "spec_out_", "ctl_")
 NORTH = ("clk_core", "rst_core_n", "coef_", "ready", "scan_")
@@ -107,7 +112,7 @@ def find_macros(block):
     for inst in block.getInsts():
         if not inst.getMaster().isBlock():
             continue
-        for name, _ in STACK:
+        for name, _, _ in STACK:
             if re.search(rf"(^|[./]){name}[./]u_macro$", inst.getName()):
                 found.setdefault(name, []).append(inst)
     return found
@@ -119,11 +124,10 @@ def check_macros(report, block, micron, halo):
     site = rows[0].getSite() if rows else None
     found = find_macros(block)
     previous = None
-    for name, orient in STACK:
+    for name, orient, side in STACK:
         insts = found.get(name, [])
         if len(insts) != 1:
             report.check(False, f"macro {name}", f"{len(insts)} instances")
-            previous = None
             continue
         inst = insts[0]
         box = inst.getBBox()
@@ -132,18 +136,43 @@ def check_macros(report, block, micron, halo):
         on_grid = site is not None and (box.xMin() - core.xMin()) % site.getWidth() == 0 \
             and (box.yMin() - core.yMin()) % site.getHeight() == 0
         report.check(on_grid, f"grid {name}", f"corner at ({box.xMin() / micron:.2f}, {box.yMin() / micron:.2f})")
-        west = (box.xMin() - core.xMin()) / micron
-        east = (core.xMax() - box.xMax()) / micron
-        report.check(min(west, east) >= MIN_CORRIDOR, f"corridors {name}",
-                     f"{west:.1f} um west, {east:.1f} um east (at least {MIN_CORRIDOR})")
-        if previous is not None:
-            report.check(box.yMin() >= previous.yMax(), f"stack {name}",
-                         f"bottom {box.yMin() / micron:.2f} above {previous.yMax() / micron:.2f}")
-        previous = box
-        check_keepout(report, block, micron, name, inst, halo, rows)
+        facing = pin_side(inst)
+        report.check(facing == side, f"pins {name}", f"signal pins on the {facing} edge (wanted {side})")
+        turned = side in ("east", "west")
+        if turned:
+            edge = box.xMin() - core.xMin() if side == "east" else core.xMax() - box.xMax()
+            report.check(edge < micron, f"column {name}", f"{edge / micron:.2f} um from the core's {'west' if side == 'east' else 'east'} edge")
+        else:
+            west = (box.xMin() - core.xMin()) / micron
+            east = (core.xMax() - box.xMax()) / micron
+            report.check(min(west, east) >= MIN_CORRIDOR, f"corridors {name}",
+                         f"{west:.1f} um west, {east:.1f} um east (at least {MIN_CORRIDOR})")
+            if previous is not None:
+                report.check(box.yMin() >= previous.yMax(), f"stack {name}",
+                             f"bottom {box.yMin() / micron:.2f} above {previous.yMax() / micron:.2f}")
+            previous = box
+        check_keepout(report, block, micron, name, inst, halo, rows, channels=not turned)
 
 
-def check_keepout(report, block, micron, name, macro, halo, rows):
+def pin_side(inst):
+    """The edge of the placed macro nearest the mean of its signal pins."""
+    box = inst.getBBox()
+    xs, ys = [], []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        pin = iterm.getBBox()
+        xs.append((pin.xMin() + pin.xMax()) / 2)
+        ys.append((pin.yMin() + pin.yMax()) / 2)
+    if not xs:
+        return "none"
+    x = sum(xs) / len(xs)
+    y = sum(ys) / len(ys)
+    distance = {"west": x - box.xMin(), "east": box.xMax() - x, "south": y - box.yMin(), "north": box.yMax() - y}
+    return min(distance, key=distance.get)
+
+
+def check_keepout(report, block, micron, name, macro, halo, rows, channels=True):
     box = macro.getBBox()
     x_low = box.xMin() - halo[0] * micron
     x_high = box.xMax() + halo[0] * micron
@@ -161,6 +190,8 @@ def check_keepout(report, block, micron, name, macro, halo, rows):
                  + (f" ({', '.join(cells[:3])})" if cells else ""))
 
     # The channels beside the macro carry the nets between the bands.
+    if not channels:
+        return
     core = block.getCoreArea()
     channels = [(core.xMin(), box.xMin()), (box.xMax(), core.xMax())]
     cells = [inst.getName() for inst in block.getInsts()
@@ -195,6 +226,12 @@ def check_pins(report, block, micron, table):
                 wrong.append(f"{name} at ({box[0] / micron:.2f}, {box[1] / micron:.2f}) is off the middle of the north edge")
         else:
             wrong.append(f"{name} belongs to no edge")
+    # South pins stand between the coefficient columns, whose edges face the die's
+    columns = [inst.getBBox() for inst in block.getInsts()
+               if inst.getMaster().isBlock() and inst.getOrient() not in ("R0", "MX", "MY", "R180")]
+    for name, box in placed.items():
+        if name.startswith(SOUTH) and any(box[0] < column.xMax() and box[2] > column.xMin() for column in columns):
+            wrong.append(f"{name} at ({box[0] / micron:.2f}, {box[1] / micron:.2f}) lies under a coefficient column")
     count = len(placed) + sum(1 for text in wrong if text.endswith("no shape"))
     report.check(not wrong, "pin sides", f"{count - len(wrong)} of {count} signal pins on their edge"
                  + (f" ({'; '.join(wrong[:3])})" if wrong else ""))

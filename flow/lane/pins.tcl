@@ -1,6 +1,6 @@
 # PIN TABLE
 # Each row gives an edge and a port, scalar or with its bits, in order from
-# west to east. South pins spread over the core width; north pins sit at a
+# west to east. South pins spread over band A; north pins sit at a
 # fixed pitch around clk_core, which lands on the middle of the edge.
 set table [open $::env(LANE_PIN_TABLE)]
 gets $table
@@ -53,8 +53,11 @@ set pin_size {0.24 0.96}
 
 set centre [expr {round(($core_west + $core_east) / 2 / $track) * $track}]
 
+# South pins spread between the coefficient columns
+source $::env(LANE_STACK_TCL)
+lassign $lane_south_span south_west south_east
 set south [dict get $order south]
-set span [expr {$core_east - $core_west - 40.0}]
+set span [expr {$south_east - $south_west - 40.0}]
 set pitch [expr {floor($span / ([llength $south] - 1) / $track) * $track}]
 set x [expr {$centre - (([llength $south] - 1) / 2) * $pitch}]
 foreach name $south {

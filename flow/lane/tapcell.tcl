@@ -1,13 +1,15 @@
 # ROUTING CORRIDORS
 # The channels beside the SRAMs carry every net between the bands, and cells
 # placed there took the vertical tracks that those nets need. Each channel is
-# kept free of cells over the height of its SRAM and halo.
+# kept free of cells over the height of its SRAM and halo. The turned
+# coefficient macros stand at the core's edge and have no channel.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set margin [expr {round($halo_y * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  if {[$inst getOrient] ni {R0 MX MY R180}} continue
   set box [$inst getBBox]
   set low [expr {[$box yMin] - $margin}]
   set high [expr {[$box yMax] + $margin}]

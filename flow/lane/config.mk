@@ -41,12 +41,19 @@ export TYP_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
-# The area script maps for delay with map -B, and the stock speed script gave
-# slower logic. -noabc drops the generic ABC pass ahead of the library mapping.
+# The stock speed script gave slower logic than the flow's area script.
+# -noabc drops the generic ABC pass ahead of the library mapping.
 # Booth encoding of the eight products took 3.6% off the standard cell area.
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export SYNTH_ARGS = -noabc -booth
+# Every unit is mapped for area except the LMS step and its multiplier.
+# Mapped for area, the multiplier's operand select missed setup at global
+# routing by 0.8 ns, and by 0.29 ns with only the multiplier mapped for
+# delay (runs record Lane area and clock tree).
+export SYNTH_SCRIPT = $(LANE_FLOW)/synth.tcl
+export LANE_ABC_SCRIPT = $(LANE_FLOW)/abc_area.script
+export LANE_DELAY_MAPPED = lms_step* complex_multiplier?sbs_lane.u_update.*
 
 # FLOORPLAN
 # The outline comes from flow/floorplan.py, run on the synthesized area.
@@ -80,14 +87,10 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 25
 
 # CLOCK TREE
-export CTS_CLUSTER_SIZE = 8
-# The tree builder's own choice is sg13g2_buf_16 throughout. A tree of
-# buf_8 with buf_4 leaves halved the delay of the fall behind the rise at
-# the registers (87 to 42 ps at placement), but spread the routed lane's
-# clock arrivals over 0.70 ns against 0.54 ns, and the block's skew reached
-# 0.748 ns against its limit of 0.6 ns (runs record Lane with one update
-# multiplier).
-export CTS_BUF_DISTANCE = 100
+# A trunk of inverter pairs reaches a tap for each group of registers and
+# each SRAM at one depth, and the tree builder builds below the taps alone
+# with the settings that clock_tree.tcl passes in CTS_ARGS.
+export PRE_CTS_TCL = $(LANE_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

@@ -8,21 +8,36 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REGISTERS ON TRUNK NETS
-# The tree builder hangs a few registers straight on trunk nets, some of
-# which cross the SRAM rows, and their clock slew reached 320 ps at the
-# typical corner. Each such register gets a buffer of its own beside it,
-# as its neighbours have at the leaves.
+# The tree builder can hang a few registers straight on a long net that also
+# drives clock buffers, some of which cross the SRAM rows, and their clock
+# slew reached 320 ps at the typical corner. Each such register gets a
+# buffer of its own beside it, as its neighbours have at the leaves. Below
+# the planned trunk's taps such nets stay within a group of registers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set long_net [expr {200 * $dbu}]
 set count 0
 foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]] || [string match clknet_leaf_* [$net getName]]} continue
+  if {![string match clknet_* [$net getName]]} continue
   set registers {}
+  set buffers 0
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential]} {
       lappend registers $iterm
+    } elseif {![$master isBlock]} {
+      incr buffers
     }
   }
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {$buffers == 0 || $span < $long_net} continue
   foreach iterm $registers {
     set inst [$iterm getInst]
     set box [$inst getBBox]
@@ -43,19 +58,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# CLOCK DUTY AT THE REGISTERS
-# The fall of clk_core reaches a register half a clk_wide period after its
-# rise at the pin. Any delay beyond that is lost from the low phase.
-set half_period [expr {[get_property [get_clocks clk_core] period] / 2.0}]
-set lost {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set rise [get_property $pin arrival_max_rise]
-  set fall [get_property $pin arrival_max_fall]
-  if {$rise eq "" || $fall eq ""} continue
-  lappend lost [expr {$fall - $rise - $half_period}]
-}
-set lost [lsort -real $lost]
-set total 0.0
-foreach value $lost { set total [expr {$total + $value}] }
-puts [format "clock duty: fall later than rise by %.4f to %.4f ns, mean %.4f ns, at %d register clock pins" \
-  [lindex $lost 0] [lindex $lost end] [expr {$total / [llength $lost]}] [llength $lost]]
+# CLOCK ARRIVALS AND DUTY
+# The slow corner sets the arrivals that the session reports.
+source [file join [file dirname [info script]] clock_tree_report.tcl]

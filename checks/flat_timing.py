@@ -384,6 +384,7 @@ def command_skew(arguments):
     results = load_results(arguments, CLOCKED_MODES)
     failures = []
     rows = []
+    phases = []
     roots = set()
     for (mode, corner), result in results.items():
         failures += annotation_failures(arguments, mode, corner, result)
@@ -401,10 +402,22 @@ def command_skew(arguments):
         sinks = []
         for line in path.read_text().splitlines():
             words = line.split("\t")
-            if len(words) != 5:
+            if len(words) != 6:
                 fail(f"{path}: unparsed line {line!r}")
-            name, group, edge, early, late = words
-            sinks.append((name, group, float(early), float(late)))
+            name, group, edge, early, late, other = words
+            sinks.append((name, group, float(early), float(late), float(other)))
+        periods = [float(record[0]) for record in records_of(result, "clock_period")]
+        if len(periods) != 1:
+            fail(f"{mode} {corner}: {len(periods)} clock periods recorded")
+        # The shortest phase at a pin is the half period less the difference
+        # between its two edges' delays from the clock port.
+        shortest = min(((periods[0] / 2 - abs(sink[4] - sink[3]), sink) for sink in sinks),
+                       key=lambda item: item[0], default=None)
+        if shortest is not None:
+            phases.append((mode, corner, periods[0], shortest, sinks))
+            if shortest[0] < arguments.phase_limit:
+                failures.append(f"{mode} {corner}: clk_core phase {shortest[0]:.3f} ns at {shortest[1][0]}, "
+                                f"under {arguments.phase_limit} ns")
         groups = {}
         for sink in sinks:
             groups.setdefault(sink[1], []).append(sink)
@@ -452,14 +465,28 @@ def command_skew(arguments):
             print(f"    {sink[3]:7.3f} ns  {sink[0]}")
         print(f"  latest of all: {latest[3]:.3f} ns  {latest[0]}")
 
+    print("\nclk_core phase: half period less the difference of the late rise and fall delays from the port, "
+          "at every sink")
+    for mode, corner, period, shortest, sinks in phases:
+        print(f"\n{mode} {corner}, half period {period / 2:.3f} ns:")
+        groups = {}
+        for sink in sinks:
+            groups.setdefault(sink[1], []).append(sink[4] - sink[3])
+        for group in sorted(groups):
+            lags = groups[group]
+            print(f"  {group:<9}fall after rise {min(lags) * 1000:6.1f} to {max(lags) * 1000:6.1f} ps, "
+                  f"shortest phase {period / 2 - max(abs(lag) for lag in lags):.3f} ns")
+        print(f"  shortest of all: {shortest[0]:.3f} ns  {shortest[1][0]}")
+
     print()
     for failure in failures:
         print(f"  {failure}")
     if failures:
-        print(f"FAIL clk_core insertion and skew: {len(failures)} misses")
+        print(f"FAIL clk_core insertion, skew and phase: {len(failures)} misses")
         sys.exit(1)
-    print(f"PASS clk_core insertion within {arguments.insertion_limit} ns and skew within "
-          f"{arguments.skew_limit} ns in wide and narrow mode at both corners")
+    print(f"PASS clk_core insertion within {arguments.insertion_limit} ns, skew within "
+          f"{arguments.skew_limit} ns and phase at least {arguments.phase_limit} ns at every sink, "
+          f"in wide and narrow mode at both corners")
 
 
 def main():
@@ -479,6 +506,7 @@ def main():
     parser.add_argument("--unannotated-limit", type=int, default=0)
     parser.add_argument("--insertion-limit", type=float, default=5.1)
     parser.add_argument("--skew-limit", type=float, default=0.6)
+    parser.add_argument("--phase-limit", type=float, default=3.6)
     arguments = parser.parse_args()
     arguments.out = arguments.out.resolve()
     arguments.constraints = arguments.constraints.resolve()

@@ -259,6 +259,7 @@ if {$::env(FLAT_SKEW)} {
   set root [get_pins -of_objects [get_nets clk_core] -filter "direction == output"]
   if {[llength $root] != 1} { error "net clk_core has [llength $root] drivers" }
   record clock_root [get_full_name $root]
+  record clock_period [ns [$clock period]]
 
   set registers {}
   foreach pin [all_registers -clock_pins] { dict set registers $pin 1 }
@@ -302,12 +303,23 @@ if {$::env(FLAT_SKEW)} {
       }
       lappend times $time
     }
+    # The other edge, late, for the clock's phase at the pin
+    set other [expr {$edge eq "rise" ? "fall" : "rise"}]
+    set other_time ""
+    foreach path [all_of [$vertex path_iterator $other max]] {
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name_in_tag mark]} continue
+      if {$name_in_tag ne $clock_name} continue
+      set source [expr {$mark eq "^" ? "rise" : "fall"}]
+      set latency [expr {[$path arrival] - [$clock time $source]}]
+      set other_time [expr {$other_time eq "" ? $latency : max($other_time, $latency)}]
+    }
+    lappend times $other_time
     if {"" in $times} {
       incr unreached
       record unreached $name
       continue
     }
-    puts $file [join [list $name $group $edge [ns [lindex $times 0]] [ns [lindex $times 1]]] \t]
+    puts $file [join [list $name $group $edge [ns [lindex $times 0]] [ns [lindex $times 1]] [ns [lindex $times 2]]] \t]
   }
   close $file
   record sinks [llength $sinks] unreached $unreached

@@ -18,7 +18,7 @@ LANE_ABSTRACT_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/fl
                      WORK_HOME=$(LANE_ABSTRACT_WORK) FLOW_VARIANT=base NUM_CORES=$(TOP_CORES) \
                      ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
 
-.PHONY: top-finish top-lane-views top-synth top-floorplan top-place top-cts top-global-route top-route top-check-floorplan \
+.PHONY: top-finish top-clock-phase top-lane-views top-synth top-floorplan top-place top-cts top-global-route top-route top-check-floorplan \
         top-check-duty top-check-clock
 
 # The views are written from an SDC without driving cells, since the timing
@@ -112,6 +112,17 @@ TOP_CHECK = TOP_FLOW=$(CURDIR)/flow/top TOP_CONSTRAINTS=$(CURDIR)/constraints LA
 top-check-duty:
 	TOP_FLOW=$(CURDIR)/flow/top TOP_CONSTRAINTS=$(CURDIR)/constraints LANE_VIEWS=$(TOP_LANE_VIEWS) \
 	TOP_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/top/check_duty.tcl
+
+# The top tree's share of the clk_core phase budget, reported at both corners
+# on sign-off's extraction. The phase at every sink, lanes included, is
+# judged by check-clock-skew.
+top-clock-phase:
+	status=0; for corner in slow fast; do \
+	    spef=$$(ls $(CURDIR)/build/signoff/top/parasitics/$${corner}_*.spef); \
+	    CORNER=$$corner TOP_SPEF=$$spef TOP_FLOW=$(CURDIR)/flow/top TOP_CONSTRAINTS=$(CURDIR)/constraints \
+	    LANE_VIEWS=$(TOP_LANE_VIEWS) TOP_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
+	    openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/top/clock_phase_report.tcl || status=1; \
+	done; exit $$status
 
 top-check-clock:
 	status=0; for mode in wide narrow; do MODE=$$mode $(TOP_CHECK) flow/top/check_clock.tcl || status=1; done; exit $$status

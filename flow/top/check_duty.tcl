@@ -1,15 +1,15 @@
 # CLOCK DUTY DISTORTION
-# A clk_wide pulse lasts 3.636 ns against the 3.6 ns limit at clk_core, so the
-# clock selection may stretch or shrink a pulse by at most DUTY_LIMIT_PS from
-# the clock port to the probe point (u_core_test_mux output) at the slow and
-# fast corners. Distortion is the fall delay less the rise delay over that
+# A clk_wide pulse lasts 3.636 ns against the 3.6 ns limit at every clk_core
+# sink. Of those 36 ps, the clock selection takes at most DUTY_LIMIT_PS (6 ps)
+# from the clock port to the probe point (u_core_test_mux output) at the slow
+# and fast corners, the top's tree 10 ps and the lane's tree 20 ps. Distortion is the fall delay less the rise delay over that
 # stretch, with the port driven by the chip's clock buffer and the probe
 # loaded by the tree.
 #
 # TOP_ODB is a database of the top, read by flow/top/load_top.tcl.
 # DUTY_NETLIST with DUTY_DESIGN checks a synthesized clock selection alone,
 # with nominal wire loads.
-set limit_ps [expr {[info exists ::env(DUTY_LIMIT_PS)] ? $::env(DUTY_LIMIT_PS) : 30.0}]
+set limit_ps [expr {[info exists ::env(DUTY_LIMIT_PS)] ? $::env(DUTY_LIMIT_PS) : 6.0}]
 
 # DESIGN AND PARASITICS
 if {[info exists ::env(DUTY_NETLIST)]} {

@@ -8,8 +8,8 @@ source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::balance_corners {slow fast}
-set delay_master sg13g2_buf_2
-set delay_width [[[ord::get_db] findMaster $delay_master] getWidth]
+set ::delay_master sg13g2_inv_2
+set delay_width [expr {2 * [[[ord::get_db] findMaster $::delay_master] getWidth]}]
 
 # clk_core_wide in the flow's constraints, clk_wide in those of the wide mode
 set ::core_clock clk_core_wide

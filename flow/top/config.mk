@@ -85,10 +85,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/check_clock_chain.tcl
 # The trunk from the probe point to the lanes and the strips' taps is built by
 # flow/top/clock_trunk.tcl, so the tree builder works only on the taps and on
 # clk_axi_int. CTS_ARGS replaces the cluster and distance settings, which are
-# repeated here for the kit's fanout limit of 8.
+# repeated here for the kit's fanout limit of 8. Each level of sg13g2_buf_16
+# delays a fall 3 to 8 ps more than a rise, and sg13g2_buf_8 about 4 ps.
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_start.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
-                  -sink_clustering_size 8 \
+                  -sink_clustering_size 8 -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 \
                   -clk_nets {clk_core_north_tap clk_core_south_tap0 clk_core_south_tap1 \
                              clk_core_south_tap2 clk_core_south_tap3 clk_axi_int}
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -105,6 +106,5 @@ export MAX_ROUTING_LAYER = TopMetal1
 # (270 hold buffers and a clock 0.9 ns late in the south strip), so timing is
 # repaired after the tree and judged on extraction after detailed routing.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/lane_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/check_clock_chain.tcl

@@ -70,7 +70,7 @@ set joined {}
 foreach name $::rebalance_buffers {
   set buffer [[ord::get_db_block] findInst $name]
   set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm X] getNet]
+  set output [[$buffer getFirstOutput] getNet]
   if {[llength [$output getBTerms]]} {
     error "clock balance: $name drives a port"
   }

@@ -1,9 +1,10 @@
 # POST-ROUTE ROUNDS ON THE LANE
-# Each round extracts the routed lane as sign-off does, ends if it already
-# meets the margins, and otherwise repairs it into a flow variant of its own
-# (eco1, eco2 and so on), whose 6_1_fill.odb the flow's final steps report
-# and stream. The rounds stop at the first result that meets the margins, or
-# fail after LANE_ECO_ROUNDS. record links to the lane of record.
+# The routed lane is first downsized into the variant down. Each round then
+# extracts the lane as sign-off does, ends if it already meets the margins,
+# and otherwise repairs it into a flow variant of its own (eco1, eco2 and so
+# on), whose 6_1_fill.odb the flow's final steps report and stream. The
+# rounds stop at the first result that meets the margins, or fail after
+# LANE_ECO_ROUNDS. record links to the lane of record.
 LANE_VARIANT_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/sbs_lane
 LANE_ECO_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
                 WORK_HOME=$(LANE_WORK) NUM_CORES=$(LANE_CORES)
@@ -11,8 +12,34 @@ LANE_ECO_ROUNDS ?= 4
 LANE_ECO_SETUP_MARGIN ?= 0.05
 LANE_ECO_HOLD_MARGIN ?= 0.05
 LANE_RECORD_LINK = $(LANE_VARIANT_RESULTS)/record
+LANE_DOWN_RESULTS = $(LANE_VARIANT_RESULTS)/down
+# Cells with this much setup slack at both corners are tried one drive lower,
+# in up to LANE_DOWNSIZE_PASSES steps, and are kept where every endpoint stays
+# LANE_DOWNSIZE_GUARD clear of the margins before rerouting.
+LANE_DOWNSIZE_SLACK ?= 0.5
+LANE_DOWNSIZE_PASSES ?= 2
+LANE_DOWNSIZE_GUARD ?= 0.1
 
-.PHONY: lane-eco lane-eco-round
+.PHONY: lane-eco lane-eco-round lane-downsize
+
+# DOWNSIZING
+# Cells with setup slack to spare go down to a smaller twin, so long as every
+# endpoint keeps the margins and no slew or load limit is broken.
+lane-downsize:
+	test -f $(LANE_VARIANT_RESULTS)/base/6_final.odb
+	rm -rf $(LANE_DOWN_RESULTS)
+	mkdir -p $(LANE_DOWN_RESULTS)
+	cp $(LANE_VARIANT_RESULTS)/base/6_final.sdc $(LANE_DOWN_RESULTS)/6_1_fill.sdc
+	cp $(LANE_VARIANT_RESULTS)/base/6_final.sdc $(LANE_DOWN_RESULTS)/6_final.sdc
+	$(LANE_ECO_ORFS) FLOW_VARIANT=down run RUN_SCRIPT=$(CURDIR)/flow/common/extract_db.tcl RUN_LOG_NAME_STEM=6_0_extract \
+	    ECO_ODB=$(LANE_VARIANT_RESULTS)/base/6_final.odb EXTRACT_BASE=$(LANE_DOWN_RESULTS)/6_0_down_input
+	$(LANE_ECO_ORFS) FLOW_VARIANT=down run RUN_SCRIPT=$(CURDIR)/flow/lane/downsize.tcl RUN_LOG_NAME_STEM=6_0_downsize \
+	    ECO_ODB=$(LANE_VARIANT_RESULTS)/base/6_final.odb \
+	    ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
+	    DOWNSIZE_SLACK=$(LANE_DOWNSIZE_SLACK) DOWNSIZE_PASSES=$(LANE_DOWNSIZE_PASSES) \
+	    DOWNSIZE_GUARD=$(LANE_DOWNSIZE_GUARD)
+	cat $(LANE_DOWN_RESULTS)/down_status.txt
+	$(LANE_ECO_ORFS) FLOW_VARIANT=down do-6_report do-gds
 
 # One round: ROUND=N FROM=VARIANT
 lane-eco-round:
@@ -33,7 +60,8 @@ lane-eco-round:
 
 lane-eco: lane-finish
 	rm -f $(LANE_RECORD_LINK)
-	source=base; record=; \
+	$(MAKE) lane-downsize
+	source=down; record=; \
 	for round in $$(seq 1 $(LANE_ECO_ROUNDS)); do \
 	    $(MAKE) lane-eco-round ROUND=$$round FROM=$$source || exit 1; \
 	    status=$(LANE_VARIANT_RESULTS)/eco$$round/eco_status.txt; \

@@ -6,7 +6,7 @@ LANE_FLOORPLAN = $(LANE_WORK)/floorplan
 LANE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
             WORK_HOME=$(LANE_WORK) FLOW_VARIANT=base NUM_CORES=$(LANE_CORES)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-finish lane-check-floorplan
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-finish lane-check-floorplan lane-clock-report
 
 lane-synth:
 	$(LANE_ORFS) synth
@@ -41,3 +41,14 @@ lane-finish: lane-route
 lane-check-floorplan:
 	python3 flow/check_floorplan.py --odb $(LANE_RESULTS)/3_place.odb \
 	    --config flow/lane/config.mk --work $(LANE_WORK)
+
+# The clock tree's spread and duty on the lane of record, with sign-off's
+# extraction, at the slow and fast corners
+LANE_SIGNOFF_SPEF_DIR ?= $(CURDIR)/build/signoff/lane/parasitics
+lane-clock-report:
+	status=0; for corner in slow fast; do \
+	    CORNER=$$corner LANE_ODB=$(LANE_WORK)/results/ihp-sg13g2/sbs_lane/record/6_final.odb \
+	    LANE_SPEF=$$(ls $(LANE_SIGNOFF_SPEF_DIR)/$${corner}_*.spef) LANE_SDC=$(CURDIR)/constraints/lane_wide.sdc \
+	    SRAM_LIB_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib \
+	    openroad -no_init -no_splash -exit -threads 1 flow/lane/clock_report_routed.tcl || status=1; \
+	done; exit $$status

@@ -99,7 +99,21 @@ foreach iterm [$axi_net getITerms] {
 if {[llength $axi_loads] != 1} {
   error "clock balance: clk_axi_int drives [llength $axi_loads] cells, not the one root of its tree"
 }
-set ::axi_pins [tree_registers [[[lindex $axi_loads 0] findITerm X] getNet]]
+# On a balanced tree the root stands behind its pairs of delay inverters
+set axi_root [lindex $axi_loads 0]
+while {[string match *_delay* [$axi_root getName]]} {
+  set next {}
+  foreach iterm [[[$axi_root getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend next [$iterm getInst]
+    }
+  }
+  if {[llength $next] != 1} {
+    error "clock balance: delay inverter [$axi_root getName] drives [llength $next] cells"
+  }
+  set axi_root [lindex $next 0]
+}
+set ::axi_pins [tree_registers [[$axi_root getFirstOutput] getNet]]
 set ::lane_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sbs_lane"} {
@@ -109,7 +123,7 @@ foreach inst [$block getInsts] {
 set groups [list \
   north clk_core_north_tap_buffer ::north_pins lanes \
   south clk_core_channel_buffer ::south_pins lanes \
-  axi [[lindex $axi_loads 0] getName] ::axi_pins core]
+  axi [$axi_root getName] ::axi_pins core]
 
 # Window of the group's reference and the group's own range in each corner,
 # as {window_early window_late early mean late}

@@ -199,23 +199,21 @@ proc electrical_culprits {name} {
 # Every resized cell on an offending path, and every resized load of a net on
 # it, goes back. A smaller load speeds up the driver ahead of it, which is
 # how a hold check that no resized cell lies on gets worse.
-# A path through a port has points that belong to no cell.
+# A path through a port has points that belong to no leaf cell, and
+# sta_to_db_inst refuses them.
 proc path_culprits {path} {
   set culprits {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell ne ""} {
-      set name [db_name $cell]
-      if {[dict exists $::resized $name]} { dict set culprits $name 1 }
+    if {![catch {db_name [get_cells -quiet -of_objects $pin]} name] && [dict exists $::resized $name]} {
+      dict set culprits $name 1
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -quiet -of_objects $load]
-      if {$cell eq ""} continue
-      set name [db_name $cell]
-      if {[dict exists $::resized $name]} { dict set culprits $name 1 }
+      if {![catch {db_name [get_cells -quiet -of_objects $load]} name] && [dict exists $::resized $name]} {
+        dict set culprits $name 1
+      }
     }
   }
   dict keys $culprits

@@ -74,6 +74,8 @@ foreach name $::rebalance_buffers {
   if {[llength [$output getBTerms]]} {
     error "clock balance: $name drives a port"
   }
+  # The second inverter of a pair takes out the net that the first one joined
+  set joined [lsearch -all -inline -not -exact $joined $output]
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] eq $buffer} continue
     $iterm disconnect
@@ -84,7 +86,7 @@ foreach name $::rebalance_buffers {
   if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
   lappend joined $input
 }
-puts "clock balance: [llength $::rebalance_buffers] delay buffers taken out"
+puts "clock balance: [llength $::rebalance_buffers] delay inverters taken out"
 
 global_route -start_incremental
 foreach net $joined {

@@ -4,7 +4,7 @@ Levice-2SB design review
 
 The plan was reviewed once before design work, by reviews that had only the requirements and the plan and worked concrete cases through it.
 Five rows after those were found afterwards, while the specification and the lane were written from the plan.
-The last four rows come from the review of release 1.1, one update multiplier and a narrower lane, which was read against the requirements and the whole plan in the same way.
+Four rows after those come from the review of release 1.1, one update multiplier and a narrower lane, and the last five from the review of release 1.2, area, power and the lane's clock tree, each read against the requirements and the whole plan in the same way.
 Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the bench run, sign-off run or script that covers it.
 
 .. list-table:: Findings
@@ -107,3 +107,23 @@ Each row gives the failing case, its severity, the fix now in the specification 
      - minor
      - The models of the lane and the top are written with sign-off's derates in every arc, so input setup arcs use the early clock arrival and hold arcs the late one, and each clock-to-output arc has an early twin for minimum delay.
      - ``make handoff``, whose view check times one arc of each kind in every model against OpenSTA on the same database within 2 ps, and the lane views that the top flow and the top's sign-off read
+   * - The plan gave the path from the probe to a lane register the whole 36 ps between the 3.636 ns half period and 3.6 ns, while the clock selection's own check allowed 30 ps up to the probe, so 66 ps were allowed against 36. The top's registers and the fast corner were left out.
+     - serious
+     - One budget of 36 ps from the clock ports to every clk_core sink, top and lanes, at slow and fast: 6 ps to the probe (the duty check's limit comes down from 30 to 6 ps), 10 ps for the top's tree and 20 ps for the lane's. The phase is read at every sink after the last post-route stage.
+     - ``make check-clock-skew``, which fails any clk_core sink of the block under 3.6 ns at either corner; ``make top-check-duty`` at 6 ps; ``make top-clock-phase`` for the top tree's share
+   * - A frame start exactly d cycles after the previous one makes port A read an address that port B writes in the same cycle, in the accumulators and in the coefficient pair.
+     - minor
+     - No change. An accumulator's port A is disabled in a restart spectrum, whose read data is unused, and a coefficient port A read that meets the update write of its bin is not enabled while the lane forwards the written word.
+     - ``test=resync``, with early frame starts 9, 10 and 11 cycles into spectrum 15, bit-exact after them
+   * - The SRAM's supply pins are vertical Metal4 bars. Turned R90 they run east to west, parallel to the lane's horizontal Metal5 straps, so no via would form and the coefficient macros could be left without supply.
+     - serious
+     - The floorplan script reads the bars from the macro's LEF and places the fewest TopMetal1 straps that cross every one of them over each turned column (two VDD and one VSS, since VDD! and VDDARRAY! cover different parts of the macro), and a macro grid for the turned orientations drops a stacked via through Metal5 at each crossing.
+     - the unconnected-supply check of the flow through placement in CI; sign-off's power-grid and IR drop checks at the lane level, which passed on the lane of the full run with 0.006% (VDD) and 0.015% (VSS) of drop at the turned macros against 2% (run record Lane area and clock tree)
+   * - With R90 on both columns one macro's pin edge faces the lane's boundary.
+     - minor
+     - The west column is R90 and the east column MXR90, so both pin edges face band A. The macro placer sizes R270 as if it were not turned, so the macros are set through the database.
+     - ``make lane-check-floorplan``, which names each macro's orientation and the edge its pins face
+   * - With an AXI reset after the update has written part of spectrum 15, the plan could be read as stopping the update at once or as letting it finish.
+     - minor
+     - The update is decided at the frame start of spectrum 15 and completes. The core takes the reset bundle at a later first frame start. The specification states it.
+     - ``test=reset_axi``, an AXI reset 40 cycles into a spectrum 15 whose update runs, with cu and cl read back in bins written before, during and after it

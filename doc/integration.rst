@@ -9,6 +9,7 @@ The ports and registers are given in Levice-2SB interface, and the arithmetic, s
 
 These notes go with release 1.1, one update multiplier a lane (README, section Releases).
 Unless stated otherwise, figures come from the ``make signoff`` of a clean checkout of commit b97ff9a, its sign-off runs of both levels and the project checks of that run, as given in the run record Clean sign-off of release 1.1.
+The flow after that commit builds release 1.2, which is not signed off, and section Release 1.2 at the end gives what it would change for the chip.
 
 .. figure:: ../runs/top_layout.png
    :alt: the top with its four lanes merged
@@ -517,3 +518,17 @@ The chip team inherits the following:
 - Icarus applies no timing checks in the pulse check.
   The four-state reset and scan simulations run with zero delay, apart from 100 ps on every flop output.
 - The clock switch was simulated with our own bench as the spectrometer, never with the spectrometer's clock selection.
+
+
+Release 1.2
+===========
+
+Release 1.2 changes no function, port, clock, mode or budget, and these notes hold for it except where this section says otherwise.
+Its figures come from the full run of the README's section Status, which is not a clean run.
+
+- The die is 3,605.28 x 2,249.10 um (1.60:1) and each lane 858.72 x 1,961.82 um, with the same channels and strips.
+  The spectral pins keep their order and slots, each under its lane's band A between the lane's coefficient columns.
+- A lane's supply pins are vertical TopMetal1 straps: nine VDD and VSS pairs at a pitch of 65.76 um between the coefficient columns, and over each column two VDD straps and one VSS strap, placed to cross every supply bar of the turned SRAMs.
+- clk_core is distributed by trunks of inverter pairs in the lanes and by inverter pairs in the top's balance, and the phase is judged at every clk_core sink, 3.6 ns at least against 3.636 ns at the port.
+  With it, the chip may shorten either phase of clk_wide at our pin by at most the margin that ``make check-clock-skew`` reports.
+- The top no longer places a diode beside every lane input.

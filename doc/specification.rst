@@ -690,28 +690,29 @@ The top (``sbs_top``) holds two strips:
 Lane
 ----
 
-The lane's SRAMs are stacked with their pin edges facing logic bands.
+The coefficient pair stands in two columns at the sides of band A, and the accumulator SRAMs are stacked above it.
+Every SRAM's pin edge faces a logic band.
 From south to north:
 
-.. list-table:: Lane stack
+.. list-table:: Lane floorplan
    :header-rows: 1
    :widths: 28 72
 
    * - from south
      - contents
-   * - band A, 521.64 um
-     - spectral ports, input and output registers, sideband multipliers, the coefficient clear
-   * - coef_u, R0
-     - pins face band A
-   * - coef_l, MX
-     - back to back with coef_u, pins face band B
-   * - band B, 601.02 um
-     - LMS step, coef_l read registers, accumulator logic of acc_0
+   * - band A, 714.42 um, between the coefficient columns
+     - spectral ports, input and output registers, sideband multipliers, the coefficient wrappers, the coefficient clear
+   * - coef_u, R90, at the west edge of band A
+     - pins face east into band A
+   * - coef_l, MXR90, at the east edge of band A
+     - pins face west into band A
+   * - band B, 536.76 um, full width
+     - LMS step, accumulator logic of acc_0
    * - acc_0, R0
      - pins face band B
    * - acc_1, MX
-     - pins face band C
-   * - band C, 162.54 um
+     - back to back with acc_0, pins face band C
+   * - band C, 211.68 um
      - accumulator logic of acc_1 and acc_2, the coefficient port
    * - acc_2, R0
      - pins face band C
@@ -719,10 +720,11 @@ From south to north:
      - the remaining height, with the coefficient port's access registers under the north pins
 
 The bands are sized by the cell area of the modules that each one holds, and the heights above are those that the floorplan script derived from the synthesis of the lane of record.
-The LMS step sits in band B because it reads the accumulator records and writes coef_l, and in band A it stretched across the coefficient pair and overflowed the corridors.
-Corridors of 100 um beside the macros carry the signals between the bands and are kept free of cells by placement blockages.
-With 70 um, about 350 nets crossing the coefficient pair overflowed global routing.
-With 80 um the lane routed, but came out 2,166 um tall and made the die 1.49:1, so the corridors were widened to 100 um, which makes the lane shorter and the die about 1.6:1.
+Band A reaches band B through open rows, so only the accumulator pair keeps side channels, 73 um wide, which carry the signals between bands B and C and are kept free of cells by placement blockages.
+In releases 1.0 and 1.1 the coefficient pair was stacked too, and about 350 nets crossed it in channels of 100 and 74 um.
+The LMS step sits in band B because it reads the accumulator records and writes the coefficients, whose port B pins now face band A just below it.
+The macro's signal pins lie on Metal2 along one long edge, so the two columns take opposite turns (R90 and the mirrored MXR90) and both pin edges face band A.
+The spectral pins sit between the columns.
 The lane has the spectral slot and the shared controls on its south edge, and ``clk_core``, ``rst_core_n``, the coefficient port, ``ready`` and the scan ports at the middle of its north edge.
 
 Size
@@ -733,78 +735,126 @@ The limits lock twice each estimate (36,000 and 20,000), because synthesis setti
 In release 1.0, with two multipliers, the lane had 31,720 cells at synthesis and 39,202 placed, and the top 2,718 at synthesis and 5,227 placed.
 In release 1.1, with one, the lane has 24,579 cells at synthesis and 28,507 placed, and the top 2,659 at synthesis and 5,126 placed, so the block places 119,154 cells against the plan's estimate of about 125,000 for one multiplier and the requirements' 82,000.
 Sign-off's size check counts the cells without buffers and ties, 23,312 in the lane and 2,451 in the top, against its bars of 54,000 and 30,000 for the locked 36,000 and 20,000.
-The lane's count stands far above the estimate because the flow's area script maps for delay.
+The lane's count stood far above the estimate because the flow's area script maps for delay.
+In release 1.2, mapped for area where the timing allows, the lane has 20,145 cells at synthesis (19,666 without buffers and ties) and 25,735 placed, and the block about 107,500 with a top of about 4,570 (full run, README).
+The planned size of the block is therefore about 107,000 placed cells with one multiplier: the lane's clock tree, hold buffers, ties and repair add about 5,600 cells to its 20,145.
 In the first trial a stand-alone Yosys mapping without the flow's area script counted 18,744 cells with two multipliers and 14,116 with one (run record Lane: first synthesis to first GDS), and the estimate compares with those.
 
 The tables give each unit at synthesis, from Yosys ``stat`` on the synthesized netlists of the lane and the top of record, with areas from the kit's typical Liberty.
 
-.. list-table:: Lane units at synthesis, release 1.1 (one update multiplier) beside release 1.0 (two)
+.. list-table:: Lane units at synthesis, release 1.2 beside release 1.1
    :header-rows: 1
-   :widths: 44 14 14 14 14
+   :widths: 40 12 12 12 12 12
 
    * - unit
+     - mapping, 1.2
+     - cells, 1.2
+     - area (um²), 1.2
      - cells, 1.1
      - area (um²), 1.1
-     - cells, 1.0
-     - area (um²), 1.0
    * - sideband former, two complex multipliers (``u_former.u_upper_product``, ``u_lower_product``)
+     - area
+     - 9,104
+     - 105,118
      - 12,766
      - 134,351
-     - 12,768
-     - 134,159
    * - sideband former without its multipliers (``u_former``)
+     - area
+     - 529
+     - 5,949
      - 674
      - 7,296
-     - 646
-     - 7,043
-   * - LMS step, complex multipliers (``u_update.g_path[*].u_product``), one in 1.1 and two in 1.0
+   * - LMS step, complex multiplier (``u_update.g_path[0].u_product``)
+     - delay
      - 5,717
      - 61,669
-     - 11,410
-     - 123,798
-   * - LMS step without its multipliers (``u_update``: old coefficient delay line, shift, subtract)
+     - 5,717
+     - 61,669
+   * - LMS step without its multiplier (``u_update``: old coefficient delay line, shift, subtract)
+     - delay
      - 1,812
      - 31,049
-     - 3,286
-     - 56,706
+     - 1,812
+     - 31,049
    * - accumulator update (``u_accumulate``)
-     - 1,944
-     - 32,465
+     - area
+     - 1,444
+     - 28,361
      - 1,944
      - 32,465
    * - lane level (input register, bin counter, delay lines, write forwarding)
-     - 573
-     - 22,744
+     - area
+     - 553
+     - 22,667
      - 573
      - 22,744
    * - SRAM wrappers, five (read data registers and ties)
+     - area
+     - 335
+     - 15,776
      - 335
      - 15,786
-     - 335
-     - 15,785
    * - coefficient port (``u_coefficient_port``)
-     - 712
-     - 9,419
+     - area
+     - 620
+     - 8,619
      - 712
      - 9,419
    * - coefficient clear (``u_clear``)
-     - 46
-     - 757
+     - area
+     - 31
+     - 664
      - 46
      - 757
    * - standard cells
+     -
+     - 20,145
+     - 279,873
      - 24,579
      - 315,535
-     - 31,720
-     - 402,875
    * - SRAM macros
+     -
      - 5
      - 481,333
      - 5
      - 481,333
 
-With one update multiplier the lane loses 7,141 cells and 87,340 um² at synthesis (22%), the multiplier itself and its path's old-coefficient delay line, shift, round and subtract.
-The three complex multipliers take 18,483 cells (75%) and 196,020 um² (62%) of the lane's standard cells.
+Release 1.1 mapped every unit with the flow's area script, whose delay-biased cover and sizing chase the least delay they can reach, since the script holds no target for the clock period.
+Release 1.2 maps every unit with ABC's area mapping (``map -a``) except the LMS step and its multiplier: mapped for area, the multiplier's operand select missed setup at global routing by 0.8 ns (run record Lane area and clock tree).
+A mapping of every unit for area would give 18,397 cells and 266,435 um², and ABC's ``amap`` 17,069 cells and 247,278 um², against the estimate of 18,000.
+With two multipliers in release 1.0 the lane had 31,720 cells and 402,875 um² at synthesis.
+The three complex multipliers take 14,821 cells (74%) and 166,787 um² (60%) of the lane's standard cells in 1.2.
+
+.. list-table:: Lane standard cells at synthesis by kind (cells / um²)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - kind
+     - release 1.1, flow's area script
+     - release 1.2, as built
+     - every unit with ``amap``
+   * - flops
+     - 2,242 / 109,833
+     - 2,242 / 109,833
+     - 2,242 / 109,833
+   * - buffers and inverters
+     - 4,050 / 29,814
+     - 3,427 / 20,975
+     - 3,127 / 17,206
+   * - logic at a larger drive than the library's smallest
+     - 821 / 9,455
+     - 402 / 5,770
+     - 0 / 0
+   * - other logic
+     - 17,448 / 166,302
+     - 14,056 / 143,166
+     - 11,682 / 120,108
+   * - ties
+     - 18 / 131
+     - 18 / 131
+     - 18 / 131
+
+The flow's script spends the difference in its delay-biased cover (about 5,800 more small NAND covers than ``amap``) and in sizing, and the Booth encoders and flops are the same in every mapping (run record Lane area and clock tree).
 
 .. list-table:: Top units at synthesis, lanes not counted
    :header-rows: 1
@@ -866,7 +916,7 @@ Outline
 -------
 
 Utilization is the area of standard cells and macros over the core area, as OpenROAD reports it, and the lane is planned at 52%.
-The lane width is set by the macro (702.83 um) and a corridor on each side, planned at 70 um (about 850 um), built at 100 um (912.48 um) in release 1.0 and at 74 um (860.64 um) in release 1.1.
+The lane width is set by the accumulator macros (702.83 um) and a channel on each side, planned at 70 um (about 850 um), built at 100 um (912.48 um) in release 1.0, at 74 um (860.64 um) in release 1.1 and at 73 um (858.72 um) in release 1.2.
 The height follows from the area::
 
     A_lane = (A_cells + 5 x 96,267 um²) / 0.52
@@ -883,13 +933,18 @@ Of the core height the three bands take 1,205.82 um, the five macros 684.85 um a
 With the 1.0 netlist, 70 um corridors overflowed at global routing and 80 um routed, and at 74 um the lane of 1.1 routed globally with no overflow (run record Lane with one update multiplier).
 In release 1.0 the same script gave 0.487 mm² of standard cells and a lane of 912.48 x 2,071.44 um with 100 um corridors.
 
+In release 1.2 the script chooses the width itself, as the narrowest on the site grid at which the top's die (four lanes in a row, flow/top/outline.py) reaches 1.6:1, and the channels follow from it.
+It takes the 279,873 um² of standard cells at synthesis, adds 32,543 um² for the scan twins and multiplies by 1.22, the growth that the lane of 1.2 showed at global routing with its clock tree and hold buffers.
+That gives 0.381 mm² of standard cells and a core of 1,658,617 um², 849.12 x 1,954.26 um, and a lane of 858.72 x 1,961.82 um with 73 um channels.
+The plan had expected about 0.30 mm² and a lane of about 810 um with 53 um channels, and the larger cell area keeps the lane near its 1.1 width at 1.6:1.
+
 The die follows from the lanes and the strips::
 
     W_die = 4 x W_lane + 3 x W_channel + 2 x W_end + 2 x 9.60 um
     H_die = H_lane + H_south + H_north + 2 x 11.34 um
 
 The plan took 30 um channels and 110 um across and 40 um up and down for the end gaps and the edge margins, which gives 3,600 x 2,250 um (about 1.6:1) with the estimate.
-As built, the channels and end gaps are 30.24 um, the strips 162.54 um and 102.06 um, and the core sits 9.60 um inside the die edge across and 11.34 um up and down, so the die is 3,612.96 x 2,279.34 um (1.59:1) in release 1.1 and was 3,820.32 x 2,358.72 um (1.62:1) in release 1.0.
+As built, the channels and end gaps are 30.24 um, the strips 162.54 um and 102.06 um, and the core sits 9.60 um inside the die edge across and 11.34 um up and down, so the die is 3,605.28 x 2,249.10 um (1.60:1) in release 1.2, and was 3,612.96 x 2,279.34 um (1.59:1) in release 1.1 and 3,820.32 x 2,358.72 um (1.62:1) in release 1.0.
 A lane only 12% larger (1.86 mm²) would no longer fit this die, so the floorplan script derives both outlines from the measured area, and the locked cell setting stays at twice the estimate.
 
 .. list-table:: Lane and die outline
@@ -954,15 +1009,27 @@ The clock selection sits at the middle of the north strip.
 clk_core runs along the north strip to the four lane clock pins on their north edges, and down the middle channel to the south strip.
 A lane's tree reaches band A after about 2 mm, about the same route as the port registers' branch, so the two arrive close together.
 A lane clock pin on the south edge would send the clock down the die and back up, about 5.5 mm, and break the insertion limit.
-After the tree, delay buffers in front of the north tap and the channel driver bring the top's registers into the window in which the lane's registers see the clock, as the lane's timing views give it.
-The routed south branch came out slower than that estimate, so the ECO on the routed top extracts it as sign-off does and takes delay buffers out again where that widens the margin to the window (one of eight in the south branch of the layout of commit b8a134c).
+After the tree, pairs of identical inverters in front of the north tap and the channel driver bring the top's registers into the window in which the lane's registers see the clock, as the lane's timing views give it.
+The routed south branch came out slower than that estimate, so the ECO on the routed top extracts it as sign-off does and takes delay pairs out again where that widens the margin to the window.
+
+Inside the lane a trunk of sg13g2_inv_16 runs from the north clock pin to one tap for each group of about 40 registers, grouped by band, and one for each SRAM.
+It is a balanced binary tree, so every tap is reached through the same number of inverters, and the tree builder builds only below the taps.
+Branches that detour round the SRAMs reach their taps late, so pairs of identical sg13g2_inv_2 are put in front of the early taps until every tap lies within one pair of the latest.
+
+A clk_wide phase lasts 3.636 ns at the port and must last at least 3.6 ns at every clk_core sink, top and lanes, at the slow and fast corners.
+The 36 ps between them are shared out as 6 ps from the clock ports to the probe at the clock selection's output, 10 ps for the top's tree to a lane clock pin or a top register, and 20 ps for the lane's tree.
+Buffers spend this budget: at the slow corner a buf_16 or buf_8 delays a fall 4 to 8 ps more than a rise at the tree's light loads, and a buf_2 about 5 ps, while a buf_4 delays the rise 22 to 50 ps more.
+Identical inverters in pairs at matched loads delay both edges alike, so the trunks and the delay elements are inverter pairs, and the subtrees below the top's taps use buf_8.
 
 
 Power
 =====
 
-A lane has Metal1 rails, horizontal Metal5 straps that cross its SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps, which are its supply pins.
+A lane has Metal1 rails, horizontal Metal5 straps that cross the accumulator SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps, which are its supply pins.
 Lane signals route up to Metal5.
+
+The turned coefficient SRAMs' Metal4 supply pins run east to west, along the Metal5 straps, so TopMetal1 straps over each column reach them through stacked vias.
+VDD! covers only the 47 um of the macro next to its pins on some bars and VDDARRAY! the 84 um away from them, so the floorplan script reads the bars from the macro's LEF and places two VDD straps and one VSS strap over each column, clear of the side channels, which together cross every bar.
 
 The top adds horizontal TopMetal2 straps over the whole die, joined to the lanes' TopMetal1 straps and to the strips' own grid, and routes its signals up to TopMetal1.
 TopMetal2 lines, straps and rings included, keep 5 um apart where one of them is wider than 5 um and they run side by side for over 50 um (the kit's rule TM2.bR).
@@ -1119,6 +1186,7 @@ No other function changed.
 The RTL of release 1.1 is frozen at commit 0849c8c.
 From there on a change to rtl/ needs a reason from a report, a review finding or a failing test, which its commit message names, and coverage runs in CI at both levels.
 Changes that the layout needs without changing the function, such as the scan stitching and the scan output gates, are made by the flow and are not RTL changes.
+Release 1.2 changes no RTL: the mapping, outline, clock trees and downsizing are the flow's, and the vectors gained one case of the AXI reset without changing the function.
 
 Sign-off
 --------

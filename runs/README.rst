@@ -338,6 +338,86 @@ Figures at placement use ideal clocks.
      - 0
      - SIGNOFF PASS at both (lane 30 checks, top 31)
      - signoff-5.rst
+   * - 1.2, every unit mapped for area (map -a), coefficient columns, 63 um channels, stock tree
+     - lane
+     - 5_1_grt (stopped)
+     - -0.909 (flow, repair not converging)
+     - -42.2
+     - -0.06 after the tree
+     - 0
+     - not routed
+     - 266,435 at synthesis, 18,402 cells
+     - lane-area-clock.rst
+   * - 1.2, every unit mapped for area, planned tree without balance
+     - lane
+     - 5_1_grt
+     - -0.800 (flow)
+     - -7.8
+     - +0.05 after the tree
+     - 0
+     - not routed
+     - 266,435 at synthesis
+     - lane-area-clock.rst
+   * - 1.2, the LMS multiplier mapped for delay
+     - lane
+     - 5_1_grt (stopped)
+     - -0.289 (flow, repair not converging)
+     - -8.7
+     - +0.05 after the tree
+     - 0
+     - not routed
+     - 19,835 cells at synthesis
+     - lane-area-clock.rst
+   * - 1.2, the LMS step and its multiplier mapped for delay
+     - lane
+     - 5_1_grt
+     - +0.043 (flow)
+     - 0
+     - +0.05 after the tree
+     - 0
+     - not routed
+     - 279,873 at synthesis, 20,150 cells
+     - lane-area-clock.rst
+   * - 1.2 netlist, planned tree without balance
+     - lane
+     - 5_1_grt
+     - +0.139 (flow)
+     - 0
+     - +0.05 after the tree
+     - 0
+     - not routed
+     - 380,267, 53%; tree spread 0.324 ns at placement
+     - lane-area-clock.rst
+   * - downsizing on the routed lane of 1.1 (copy of its record)
+     - lane
+     - 6_final of down, then two rounds
+     - +0.042 after down, +0.179 after the rounds (sign-off)
+     -
+     - +0.0065 after down, +0.083 after the rounds
+     - 0
+     - not run
+     - 870,429 with SRAMs (878,351 before); 81.296 mW (81.947)
+     - lane-area-clock.rst
+   * - top tree with inverter pairs and buf_8 subtrees, on the placed top of 1.1
+     - top
+     - 4_cts
+     - +0.30 (flow)
+     -
+     - +0.05 (flow)
+     - not routed
+     - not run
+     - top registers' fall after rise +0.3 to +17.9 ps at slow (+96 before)
+     - top-clock-phase.rst
+   * - full run of release 1.2 (fresh clone of 2c227d4, moved to cbac28d and 56add4c)
+     - both
+     - lane 6_final of eco2; top 6_final of eco3
+     - lane +0.191 (sign-off); top +0.085 (round); flat -0.057 at one boundary path
+     - flat -0.057
+     - lane +0.080; top -0.121 in shift mode (removal at the AXI reset synchronizer)
+     - 0
+     - lane DRC 0; lane antenna 1 net
+     - lane SIGNOFF FAIL (antenna); top rounds not met; lane 374,414 um², 51.57%; skew 0.345 ns; phase 3.616 ns at every sink
+     - signoff-6.rst
 
 The own checks were each seen to fail once on a bad input:
 
@@ -353,3 +433,6 @@ The own checks were each seen to fail once on a bad input:
 - ``checks/tm2_spacing.py``: a copy of the top's GDS with a 10 x 100 um TopMetal2 rectangle 3 um from a strap (one violation; a 40 um control run not counted), the lane's GDS given as the top (no TopMetal2) and a missing file.
 - ``checks/outline.py``: a top with lane 3 moved 19.76 um east (a 50 um channel), a lane with a sixth SRAM placed (57.8% utilization), the lane database given as the top (no lane instance) and a missing database.
 - ``checks/antenna_markers.py`` with the strict deck (removed later, since it judged the same nets as the sign-off command's antenna and DRC checks): the routed top before the lane pin diodes, 340 markers (84 places counted once for each of Metal4 to TopMetal2, and 4 on Metal3), at gates behind the lanes' north inputs.
+- ``flow/check_floorplan.py`` (lane, release 1.2): a copy of the placed lane with u_coef_l turned R90 (3 failures: orientation, pin edge facing east, cells inside the keep-out).
+- ``checks/flat_timing.py`` phase at every clk_core sink: the databases of release 1.1, 3.519 ns at u_lane3/u_acc0/u_macro/A_CLK at the slow corner and 3.580 ns at the fast one.
+- ``flow/top/clock_phase_report.tcl``: the placed top of release 1.1, up to +96 ps in the top's tree at slow against its 10 ps share.

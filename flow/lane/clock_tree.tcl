@@ -85,7 +85,7 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
-# GEOMETRY HELPERS
+# GEOMETRY
 proc centroid {points} {
   set x 0.0
   set y 0.0

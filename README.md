@@ -9,16 +9,21 @@ Four identical hardened lanes (`sbs_lane`, five two-port SRAMs each) sit in a ro
 
 ## Status
 
-Release 1.1, with one update multiplier a lane, is **signed off**.
-A fresh clone of commit b97ff9a, with build/ an empty folder, ran `make signoff SIGNOFF_ARGS=--record` in one go (runs/signoff-5.rst).
-It rebuilt both levels from RTL to GDS with their post-route rounds, the lane's sign-off and the top's gave SIGNOFF PASS with the figures written to runs/signoff.csv, and every project check passed, the clk_core pulse check among them with the lanes as routed netlists with SDF.
-`signoff run --release` on the databases of that run, against that runs/signoff.csv, then passed at both levels, and `make handoff` wrote the 33 hand-off views.
-The commits after b97ff9a change only documents, the layout picture and runs/signoff.csv, which the run's `--record` wrote, so `make signoff` of the current commit runs the same flow and compares its figures with that file; it was not run at the current commit.
-Release 1.0, with two update multipliers, stays buildable from its own commit ef152d3.
+Release 1.1, with one update multiplier a lane, is the **signed-off release**.
+A fresh clone of commit b97ff9a, with build/ an empty folder, ran `make signoff SIGNOFF_ARGS=--record` in one go (runs/signoff-5.rst): SIGNOFF PASS at both levels, every project check passing, and `signoff run --release` passing at both levels on its databases.
+
+Release 1.2 (area and power recovery, the coefficient pair turned into two columns, a lane clock tree built to a plan, a top clock tree of inverter pairs) is in the flow at the current commit and is **not signed off**.
+Its figures below come from one full run that is not a clean run of one commit: a fresh clone of commit 2c227d4 built the lane to its base GDS and stopped in the new downsizing stage, and the same clone, moved to commit cbac28d, whose changes after 2c227d4 are in flow/lane/downsize.tcl alone, ran `make signoff SIGNOFF_ARGS=--record` on from there (runs/signoff-6.rst).
+The lane's sign-off failed on one check: a net on Metal3 into an SRAM address pin breaks the antenna rule (ratio 323.83 against 200) after the post-route rounds, and every other check of the lane passed (28 of 34, the rest not applicable).
+The top's post-route rounds did not meet their margins in three rounds: shift-mode removal at the AXI reset synchronizer stayed at -0.121 ns, and four clock buffers below the south taps drive 16 loads against the Liberty's 8, so the top's sign-off was not run.
+On that top and the lane of record, flat timing and the clock checks ran: the clk_core phase is at least 3.616 ns at every sink, the block's skew 0.345 ns, and only the top's misses fail flat timing.
+The misses stand in signoff/pending.
+runs/signoff.csv still holds the figures of release 1.1, written by the clean run of b97ff9a.
 
 ## Targets and measured results
 
-Unless a row says otherwise, the figures come from the `make signoff` of a clean clone of commit b97ff9a: its sign-off runs of both levels and its project checks (runs/signoff-5.rst).
+The first table is release 1.1's, the signed-off release.
+Unless a row says otherwise, its figures come from the `make signoff` of a clean clone of commit b97ff9a: its sign-off runs of both levels and its project checks (runs/signoff-5.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -48,14 +53,37 @@ Unless a row says otherwise, the figures come from the `make signoff` of a clean
 
 The SRAM timing comes from the kit's Liberty at each corner, and no figure rests on an abstract SRAM model.
 
+The second table gives release 1.2 against the targets of its plan, from the full run of runs/signoff-6.rst (lane of record eco2, the top of its third round), which is not a clean run.
+
+| target | plan of release 1.2 | release 1.1 (b97ff9a) | release 1.2, full run | source |
+|---|---|---|---|---|
+| lane cells at synthesis | as near 18,000 as placed timing allows | 24,579 (315,535 um2) | 20,145 standard cells (279,873 um2), the LMS step and its multiplier mapped for delay | lane sign-off (size), specification section Size |
+| placed cells of the block | reported against 82,000 | 119,154 | about 107,500 (four lanes of 25,735 and a top of about 4,570) | lane sign-off; top's database of its third round |
+| lane outline, die | die about 1.6:1, routed lane at 52% | 860.64 x 1,992.06 um, 3,612.96 x 2,279.34 um (1.59:1), 52.01% | 858.72 x 1,961.82 um, 3,605.28 x 2,249.10 um (1.60:1), 51.57% | lane sign-off, specification section Outline |
+| lane clock arrivals, registers and SRAM clock pins, slow, sign-off's extraction | spread at most 0.25 ns | 0.479 ns | 0.296 ns (missed) | `make lane-clock-report`'s script, runs/lane-area-clock.rst |
+| block clk_core skew, slow and fast, both modes | at most 0.45 ns (limit 0.6 ns) | 0.544 ns slow, 0.318 ns fast | 0.345 ns slow, 0.285 ns fast | `make check-clock-skew` on the top of the third round |
+| clk_core insertion | at most 5.1 ns | 3.721 ns | 3.648 ns (narrow), 3.630 ns (wide) | `make check-clock-skew` |
+| shortest clk_core phase at every sink, top and lanes, slow and fast | at least 3.6 ns | 3.519 ns at a lane SRAM clock pin, slow (3.580 ns fast) | 3.616 ns slow, 3.621 ns fast | `make check-clock-skew` |
+| phase budget: ports to probe, top tree, lane tree | 6, 10 and 20 ps | 1.9 to 3.3 ps at the probe, up to 100 ps in the top tree, 77 to 113 ps in the lane | probe 1.6 to 3.2 ps (working top), top tree up to +29.8 ps (missed), lane tree -12.5 to +18.6 ps | `make top-check-duty`, `flow/top/clock_phase_report.tcl`, runs/lane-area-clock.rst |
+| hold buffers in the lane | counted before and after | 785 | 521 | cells named hold* in the routed lane |
+| workload power, typical corner (clock tree) | lower | lane 81.9 mW (16.0 mW) | lane 82.7 mW (19.0 mW) after downsizing, 83.2 mW before (missed) | lane sign-off (power), runs/signoff-6.rst |
+| lane setup and hold, all modes, slow and fast | at least +0.05 ns | +0.353 ns, +0.085 ns | +0.191 ns, +0.080 ns | lane sign-off |
+| top setup and hold, all modes, slow and fast | at least +0.05 ns | +0.493 ns, +0.068 ns | setup +0.085 ns, hold -0.121 ns in shift mode (missed) | the top's third round |
+| flat setup and hold | at least +0.05 ns | +0.405 ns, +0.068 ns | setup -0.057 ns at one boundary path, hold -0.121 ns in shift mode (missed) | `make check-flat-timing` |
+| static IR drop in the lane, and at the turned SRAMs | 2% | 0.12% | 0.108%; 0.006% (VDD) and 0.015% (VSS) at the turned SRAMs | lane sign-off (ir) |
+| lane antenna, DRC, LVS, routing | clean | clean | antenna: one net at ratio 323.83 (missed); DRC, LVS and routing clean | lane sign-off |
+| lane bench, coverage, mutants | pass | pass: 100%, 100%, 27/30 and 19/20 | pass: 100%, 100%, 27/30 and 19/20 | lane sign-off |
+
 ## Releases
 
 | release | commit | update multipliers | placed cells | lane, die | setup and hold at sign-off, lane and top | flat skew, slow | shortest clk_core phase at the probe | power |
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | ef152d3 | 2 | 162,035 | 912.48 x 2,071.44 um, 3,820.32 x 2,358.72 um | +0.182 and +0.785, +0.089 and +0.061 ns | 0.547 ns | 3.634 ns | 399.9 mW |
 | 1.1 | b97ff9a | 1 | 119,154 | 860.64 x 1,992.06 um, 3,612.96 x 2,279.34 um | +0.353 and +0.493, +0.085 and +0.068 ns | 0.544 ns | 3.635 ns | 343.8 mW |
+| 1.2, not signed off | full run ending at cbac28d, top rounds at 56add4c | 1 | about 107,500 | 858.72 x 1,961.82 um, 3,605.28 x 2,249.10 um | lane +0.191 and +0.080 ns; top's rounds not met (shift hold -0.121 ns) | 0.345 ns | 3.616 ns at every sink | lane 82.7 mW; top not measured |
 
-Release 1.1 is the pair of databases that the clean `make signoff` of commit b97ff9a built: the lane's first post-route round and the top's second.
+Release 1.1 is the pair of databases that the clean `make signoff` of commit b97ff9a built: the lane's first post-route round and the top's second, and it remains the release.
+Release 1.2's row comes from the full run of runs/signoff-6.rst, which is no clean run of one commit: its top's rounds were run again at commit 56add4c after they had stopped on a removal bug, and they then missed their margins.
 Release 1.0 is the pair that the clean `make signoff` of commit ef152d3 built, with two update multipliers (runs/signoff-4.rst).
 Release 1.0 is rebuilt by `make signoff` from a clean checkout of ef152d3, and release 1.1 from one of b97ff9a with `SIGNOFF_ARGS=--record`, since runs/signoff.csv at that commit still holds the figures of 1.0.
 
@@ -63,18 +91,28 @@ Release 1.0 is rebuilt by `make signoff` from a clean checkout of ef152d3, and r
 
 Closed:
 
-- Specification, interface, design review and integration notes (doc/), reference model and vectors (model/, tests/cases/), testbench (tb/) with twelve runs, the bench code unchanged since release 1.0.
-- RTL of both levels, frozen for release 1.1 at commit 0849c8c (specification, section RTL freeze): one update multiplier, the parity that moves only with an update that runs, and the lane's unreachable guard removed. Coverage and mutants run in CI at both levels.
+- Specification, interface, design review and integration notes (doc/), reference model and vectors (model/, tests/cases/), testbench (tb/) with twelve runs, the bench code unchanged since release 1.0. The reset_axi vectors now also hold an AXI reset 40 cycles into a spectrum 15 whose update runs, which the update outlasts.
+- RTL of both levels, frozen for release 1.1 at commit 0849c8c (specification, section RTL freeze); release 1.2 changes no RTL. Coverage and mutants run in CI at both levels.
 - Constraints per mode at both levels, with capture at clk_scan timed in shift mode at both, and lane and top flows from synthesis to GDS with scan, clock trunk and balance.
-- The lane of 1.1 at 860.64 x 1,992.06 um with 74 um corridors, derived from its first synthesis, and tie cells shared by up to eight pins (runs/lane-one-multiplier.rst).
+- Release 1.1: one `make signoff` of a clean clone of commit b97ff9a, SIGNOFF PASS at both levels with every project check passing, `--release` passing at both levels, the hand-off views and the layout picture (runs/signoff-5.rst).
+- Release 1.2 in the flow (runs/lane-area-clock.rst, runs/top-clock-phase.rst):
+  - where the lane's cells went, unit by unit, against ABC's area mappings, in the run record and the specification's section Size;
+  - every lane unit mapped for area except the LMS step and its multiplier, 20,150 cells and 279,873 um² at synthesis (1.1: 24,579 and 315,535);
+  - the coefficient pair in two turned columns (R90 and MXR90) facing band A, the lane's width derived for a 1.6:1 die (858.72 x 1,961.82 um, die 3,605.28 x 2,249.10 um), TopMetal1 straps chosen to cross every turned supply bar, and global routing without overflow;
+  - a lane clock tree of inverter pairs from the north pin to taps at one depth, balanced by pairs of delay inverters, which took the lane's own share of the clk_core phase from +77 to +113 ps to -12.5 to +18.6 ps and its hold buffers from 785 to 521;
+  - a post-route stage that resizes down the cells with setup slack to spare, ahead of the lane's rounds;
+  - pairs of identical inverters for the top's balance and buf_8 below its taps, a duty limit of 6 ps from the ports to the probe, and the phase judged at every clk_core sink by `make check-clock-skew`;
+  - no diode beside every lane input at the top; the antenna repair places them where the check asks.
 - Post-route rounds that end by themselves on the lane (`make lane-eco`) and on the top (`make top-eco`), each extracting its database as sign-off does and holding 0.05 ns of setup and hold.
 - Hand-off views whose timing models bound both ends with sign-off's derates and are checked arc by arc against OpenSTA, and a lane abstract with antenna areas on its pins.
-- One `make signoff` of a clean clone of commit b97ff9a: SIGNOFF PASS at both levels and every project check passing, `--release` passing at both levels on its databases, the hand-off views and the layout picture (runs/signoff-5.rst).
 
 Open:
 
-- Area recovery went only as far as shared tie cells. Downsizing after routing by a script of our own and a separate mapping of the units off the critical paths were not tried, and OpenROAD's own power recovery saves no area on this kit (runs/lane-one-multiplier.rst). The block has 119,154 placed cells against the estimate of about 82,000.
-- The lane's clock tree is the tree builder's sg13g2_buf_16 throughout, as in 1.0. A tree of buf_8 with buf_4 leaves, chosen for matched rise and fall, halved the delay of the fall behind the rise at placement but took the block's skew to 0.748 ns against the 0.6 ns limit, so it was not kept; this is one attempt at the duty inside the lanes.
+- Release 1.2 is not signed off. No `make signoff` ran from a clean clone of one commit to its end, `signoff run --release`, `make handoff` and `make picture` were not run on it, and the layout picture is release 1.1's. The lane fails its antenna check on one net, the top's rounds leave shift-mode removal at the AXI reset synchronizer at -0.121 ns and four clock buffers over their fanout limit, and the pulse, scan, reset and layout checks were not run on 1.2.
+- The lane's clock arrivals spread over 0.296 ns at slow with sign-off's extraction, against the 1.2 target of 0.25 ns (1.1: 0.479 ns). The taps were balanced to 0.081 ns with the flow's wire estimate and spread over 0.225 ns once routed.
+- The top tree's share of the clk_core phase reaches +29.8 ps at its registers at slow on a routed top with extraction, against its 10 ps (runs/top-clock-phase.rst), and a trim of the lane feeds with buf_2 made the lanes' share worse (-72 ps), so it was not kept.
+- The lane's workload power went up: 83.2 mW at the typical corner before the downsizing against 81.9 mW in 1.1, because the planned tree draws 19.0 mW against 16.0 mW, while the logic fell from 15.2 to 13.7 mW. After the downsizing (1,063 cells) the lane draws 82.7 mW.
+- The lane has 20,150 cells at synthesis against the estimate of 18,000, since the LMS step and its multiplier keep the flow's mapping; mapped for area they missed setup at global routing by 0.8 ns.
 - Surviving mutants that no test at the ports reaches, with the reason for each:
   - top, port B's read enable of lane 3's coef_l stuck on: only port B's read data changes, during writes, and coef_rdata loads it two edges after a read.
   - top, the AXI-ready synchronizer stage without reset: after a core reset the bridge ignores it until ready rises after the 256-cycle clear, and it refills in two cycles.
@@ -95,11 +133,11 @@ Open:
 - The timing models carry sign-off's derates in every arc and an early twin of each clock-to-output arc, marked with `min_delay_flag` and `sdf_cond : "early"`, since OpenSTA otherwise keeps only one of two like timing groups.
   A tool that derates the models again counts the derate twice, about 5% of each arc, on the pessimistic side, and no reader other than OpenSTA was tried.
 - No ATPG patterns were made, so no fault coverage is known; the scan check flushes the chains.
-- The lane's clock tree delays its fall 66 ps more than its rise at the slow corner, so the low phase of clk_wide at the lane's reference register is 3.576 ns against 3.635 ns at the probe (pulse check, runs/signoff-5.rst).
-  The 3.6 ns limit is judged at the clock selection's output, as the specification defines it, and the flops' and SRAMs' minimum pulse widths (about 0.2 and 0.4 ns) are far below.
-  A tree built for matched rise and fall broke the skew limit and was not kept (section What is closed and what is open).
+- In release 1.1 the lane's clock tree delays its fall 66 ps more than its rise at the slow corner, so the low phase of clk_wide at the lane's reference register is 3.576 ns against 3.635 ns at the probe (pulse check, runs/signoff-5.rst).
+  The 3.6 ns limit is judged at the clock selection's output there, as release 1.1's specification defined it, and the flops' and SRAMs' minimum pulse widths (about 0.2 and 0.4 ns) are far below.
+  Release 1.2's flow judges the phase at every sink and builds both trees for matched rise and fall.
 - The pulse check simulates one lane slot as the routed netlist in each of its four simulations a corner, and the other three as the lane's RTL, to fit the check into a working day; a simulation of all four netlists at once ran the fast corner in about four and a quarter hours on the databases of commit b8a134c with no phase under the limit and every word bit-exact, but gave no verdict, since its slow corner was stopped at tick 16,000 of 17,324.
-- The top flow still places a diode beside each lane input pin, as it did before the lane's abstract carried antenna areas, although the top's antenna check now counts the nets into the lanes.
+- Release 1.1's top has a diode beside each lane input pin, placed before the lane's abstract carried antenna areas. The flow of 1.2 places diodes only where the antenna repair asks for them.
 
 ## Use
 
@@ -112,17 +150,19 @@ Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD
 | `make vectors` | regenerates tests/cases/ from the model |
 | `make model-test` | the model's own tests |
 | `make lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-finish` | the lane flow, each stage saved under build/lane |
-| `make lane-eco` | the lane flow and its post-route rounds, each extracting the routed lane as sign-off does; the rounds stop at the first result with 0.05 ns of setup and hold and no electrical violation (at most four), which build/lane/.../record links to |
+| `make lane-eco` | the lane flow, the downsizing stage (`make lane-downsize`, the variant down) and the post-route rounds, each extracting the routed lane as sign-off does; the rounds stop at the first result with 0.05 ns of setup and hold and no electrical violation (at most four), which build/lane/.../record links to |
+| `make lane-clock-report` | the lane tree's spread of clock arrivals and fall-minus-rise at every sink, on the lane of record with sign-off's extraction, at slow and fast |
 | `make top-lane-views`, `top-place`, `top-finish` | the lane's timing views, one corner a session, and the top flow |
 | `make top-eco` | the clock balance, hold, slew and load rounds on the routed top, each repairing in one mode and checking every mode at both corners in sessions of their own (at most three), the result linked as build/top_eco/.../record |
 | `make signoff` | rebuilds both levels to GDS with their rounds and ECO, runs the sign-off command at each level (the lane's beside the top's build) and every check below, and fails unless all pass (hours, so outside CI); `SIGNOFF_ARGS=--record` records the figures |
 | `make handoff` | the hand-off views of both levels into build/handoff/ from the databases of record: GDS (the top with its lanes merged), LEF, Liberty at slow, typical and fast for wide and narrow, netlists with and without supply pins, SPEF at each corner, the SDC of each mode, the spectral pin table and a manifest; it fails on any view missing or incomplete |
 | `make picture` | draws runs/top_layout.png from the GDS of record |
-| `make check-flat-timing`, `check-clock-skew` | flat timing of the routed top and lanes in every mode and corner, and clk_core insertion delay and skew |
+| `make check-flat-timing`, `check-clock-skew` | flat timing of the routed top and lanes in every mode and corner, and clk_core insertion delay, skew and the phase at every sink |
 | `make check-pulse` | the clk_core pulse check, a netlist switch simulation of the routed top with SDF at slow and fast, four simulations a corner side by side, each with one lane slot as the routed lane netlist with SDF |
 | `make check-scan-flush`, `check-reset-x` | the scan flush through all ten chains and the four-state reset simulation |
 | `make check-tm2-spacing`, `check-outline` | TopMetal2 spacing, lane utilization and top channels |
-| `make top-check-clock`, `top-check-duty` | clk_core insertion and skew on the top with lane views, and the clock-selection duty distortion |
+| `make top-check-clock`, `top-check-duty` | clk_core insertion and skew on the top with lane views, and the clock-selection duty distortion (6 ps) |
+| `make top-clock-phase` | the top tree's share of the clk_core phase at every top register and lane pin, at slow and fast with sign-off's extraction, against its 10 ps |
 | `make lane-check-floorplan`, `top-check-floorplan` | the floorplan and scan target checks |
 
 build/ is a plain folder in a fresh checkout, and every result is rebuilt from committed files.

@@ -39,16 +39,19 @@ report_lane
 
 # The round ends where the lane already meets the margins. Hold is held 50 ps
 # clear, since flat timing across the top reads a few ps worse inside a lane.
+# Antenna nets count too: a round's own routing can leave one over its
+# ratio, which sign-off then finds.
 proc lane_figures {} {
-  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [electrical_violations]
+  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [electrical_violations] \
+    [check_antennas]
 }
 proc lane_meets {figures} {
-  lassign $figures setup hold electrical
-  expr {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $electrical == 0}
+  lassign $figures setup hold electrical antennas
+  expr {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $electrical == 0 && $antennas == 0}
 }
 proc write_status {verdict figures} {
   set status [open $::env(RESULTS_DIR)/eco_status.txt w]
-  puts $status "$verdict setup [lindex $figures 0] hold [lindex $figures 1] electrical [lindex $figures 2]"
+  puts $status "$verdict setup [lindex $figures 0] hold [lindex $figures 1] electrical [lindex $figures 2] antennas [lindex $figures 3]"
   close $status
   puts "ECO status: $verdict $figures"
 }
@@ -139,8 +142,11 @@ detailed_route {*}$route_args
 
 # ANTENNAS
 # Rerouted long nets can break the antenna rules again, so diodes go in after
-# detailed routing and their nets are routed once more.
-if {[repair_antennas -iterations 5]} {
+# detailed routing and their nets are routed once more. The routing of the
+# diodes' nets can itself leave a net over its ratio, so the repair runs
+# until the check is clean, three times at most.
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+  repair_antennas -iterations 5
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log

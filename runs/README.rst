@@ -418,6 +418,16 @@ Figures at placement use ideal clocks.
      - lane DRC 0; lane antenna 1 net
      - lane SIGNOFF FAIL (antenna); top rounds not met; lane 374,414 um², 51.57%; skew 0.345 ns; phase 3.616 ns at every sink
      - signoff-6.rst
+   * - third lane round with the antenna count and repeated repair (0d65419), on the full run's lane
+     - lane
+     - 6_final of eco3
+     - +0.189 (round's extraction)
+     -
+     - +0.080
+     - 0
+     - antenna 1 net left after three repair passes
+     - status short; the round now stops on antennas
+     - signoff-6.rst
 
 The own checks were each seen to fail once on a bad input:
 

@@ -53,7 +53,21 @@ Lane
             fail nets: 1 nets break an antenna rule: net11375 on Metal3 at u_acc0/u_macro/A_ADDR[3] (ratio 323.83, at most 200.00)
     SIGNOFF FAIL lane (not signed off): 28 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults, record
 
-The post-route rounds repair antennas once after their detailed routing, and their status counts setup, hold and slew, not antennas, so the net that the second round's routing left over its ratio went unnoticed until sign-off.
+The post-route rounds repaired antennas once after their detailed routing, and their status counted setup, hold and slew, not antennas, so the net that the second round's routing left over its ratio went unnoticed until sign-off.
+Commit 0d65419 counts antenna nets in the rounds' status and repairs until the check is clean, three times at most.
+A third round with it on the lane of record (``make lane-eco-round ROUND=3 FROM=eco2`` in the same clone) ran the repair three times and still left the same net:
+
+.. code-block:: text
+
+    [INFO ANT-0002] Found 2 net violations.
+    [INFO ANT-0002] Found 1 net violations.
+    [INFO ANT-0002] Found 1 net violations.
+    [INFO ANT-0002] Found 1 net violations.
+    short setup 0.18947954852557383 hold 0.08033984815923352 electrical 0 antennas 1
+
+The pin lies on the SRAM's pin edge inside the 15 um keep-out that the macro's halo leaves free of cells, and no diode placed outside it mended the Metal3 run.
+The next step is a diode allowed inside the halo next to the pin, or a layer change near the pin; neither was tried.
+With the new status ``make lane-eco`` stops at this lane, where before it went on and sign-off failed.
 
 .. list-table:: Lane at sign-off, release 1.1 against the full run of 1.2
    :header-rows: 1

@@ -108,7 +108,7 @@ Closed:
 
 Open:
 
-- Release 1.2 is not signed off. No `make signoff` ran from a clean clone of one commit to its end, `signoff run --release`, `make handoff` and `make picture` were not run on it, and the layout picture is release 1.1's. The lane fails its antenna check on one net, the top's rounds leave shift-mode removal at the AXI reset synchronizer at -0.121 ns and four clock buffers over their fanout limit, and the pulse, scan, reset and layout checks were not run on 1.2.
+- Release 1.2 is not signed off. No `make signoff` ran from a clean clone of one commit to its end, `signoff run --release`, `make handoff` and `make picture` were not run on it, and the layout picture is release 1.1's. The lane fails its antenna check on one net, into an SRAM address pin inside the macro's keep-out, which three passes of the antenna repair did not mend, so `make lane-eco` now stops there; the top's rounds leave shift-mode removal at the AXI reset synchronizer at -0.121 ns and four clock buffers over their fanout limit, and the pulse, scan, reset and layout checks were not run on 1.2.
 - The lane's clock arrivals spread over 0.296 ns at slow with sign-off's extraction, against the 1.2 target of 0.25 ns (1.1: 0.479 ns). The taps were balanced to 0.081 ns with the flow's wire estimate and spread over 0.225 ns once routed.
 - The top tree's share of the clk_core phase reaches +29.8 ps at its registers at slow on a routed top with extraction, against its 10 ps (runs/top-clock-phase.rst), and a trim of the lane feeds with buf_2 made the lanes' share worse (-72 ps), so it was not kept.
 - The lane's workload power went up: 83.2 mW at the typical corner before the downsizing against 81.9 mW in 1.1, because the planned tree draws 19.0 mW against 16.0 mW, while the logic fell from 15.2 to 13.7 mW. After the downsizing (1,063 cells) the lane draws 82.7 mW.

@@ -15,9 +15,11 @@ A fresh clone of commit b97ff9a, with build/ an empty folder, ran `make signoff 
 Release 1.2 (area and power recovery, the coefficient pair turned into two columns, a lane clock tree built to a plan, a top clock tree of inverter pairs) is in the flow at the current commit and is **not signed off**.
 Its figures below come from one full run that is not a clean run of one commit: a fresh clone of commit 2c227d4 built the lane to its base GDS and stopped in the new downsizing stage, and the same clone, moved to commit cbac28d, whose changes after 2c227d4 are in flow/lane/downsize.tcl alone, ran `make signoff SIGNOFF_ARGS=--record` on from there (runs/signoff-6.rst).
 The lane's sign-off failed on one check: a net on Metal3 into an SRAM address pin breaks the antenna rule (ratio 323.83 against 200) after the post-route rounds, and every other check of the lane passed (28 of 34, the rest not applicable).
-The top's post-route rounds did not meet their margins in three rounds: shift-mode removal at the AXI reset synchronizer stayed at -0.121 ns, and four clock buffers below the south taps drive 16 loads against the Liberty's 8, so the top's sign-off was not run.
+The top's rounds first stopped on a bug in taking out a pair of delay inverters, and were run again in the same clone at commit 56add4c, which changes only flow/top/eco.tcl.
+They did not meet their margins in three rounds: shift-mode removal at the AXI reset synchronizer stayed at -0.121 ns, and four clock buffers below the south taps drive 16 loads against the Liberty's 8, so the top's sign-off was not run.
 On that top and the lane of record, flat timing and the clock checks ran: the clk_core phase is at least 3.616 ns at every sink, the block's skew 0.345 ns, and only the top's misses fail flat timing.
 The misses stand in signoff/pending.
+At the current commit the lane's rounds also count antenna nets, and three passes of the repair did not mend that net, so `make lane-eco`, and with it `make signoff`, now stops at the lane.
 runs/signoff.csv still holds the figures of release 1.1, written by the clean run of b97ff9a.
 
 ## Targets and measured results

@@ -142,13 +142,12 @@ detailed_route {*}$route_args
 
 # ANTENNAS
 # Rerouted long nets can break the antenna rules again, so diodes go in after
-# detailed routing and their nets are routed once more. The routing of the
-# diodes' nets can itself leave a net over its ratio, so the repair runs
-# until the check is clean, three times at most.
-for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
-  repair_antennas -iterations 5
-  detailed_route {*}$route_args
-}
+# detailed routing and their nets are routed once more (macro_pin_diodes.tcl):
+# at an SRAM pin a diode goes on the row in front of the pin, and a cell
+# whose input stays over its ratio after a repair gets a larger gate. Up to
+# four passes run.
+source $::env(COMMON_FLOW_DIR)/macro_pin_diodes.tcl
+repair_antennas_routed $route_args $::env(REPORTS_DIR)/6_0_eco_antenna_pass.log 4
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
 # FILL AND SUPPLIES

@@ -118,11 +118,54 @@ foreach inst [sta::network_leaf_instances] {
   dict set sta_cell [db_name $inst] $inst
 }
 
+# The logic between the lane's ports and its first or last registers is
+# timed alone against a port budget and a driving cell; at the top the real
+# driver and load differ. In one run the stage took the scan_in port buffer
+# from buf_2 to buf_1 and the wire buffer after it from buf_8 to buf_2, and
+# flat timing of the block then missed setup by 0.057 ns on that path, which
+# the lane alone met. Cells on such port paths keep their size.
+proc port_path_cells {} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    lappend nets [list $net [$bterm getIoType]]
+  }
+  while {[llength $nets]} {
+    set next {}
+    foreach entry $nets {
+      lassign $entry net direction
+      foreach iterm [$net getITerms] {
+        # Forward from inputs through loads, backward from outputs through drivers
+        if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || [dict exists $found [$inst getName]]} continue
+        dict set found [$inst getName] 1
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} continue
+          if {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend next [list $other_net $direction]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+set port_cells [port_path_cells]
+puts "port paths: [dict size $port_cells] cells keep their size"
+
 proc candidates {} {
   set found {}
   foreach inst [sta::network_leaf_instances] {
     set db_inst [sta::sta_to_db_inst $inst]
     if {[$db_inst isDoNotTouch] || [dict exists $::frozen [$db_inst getName]]} continue
+    if {[dict exists $::port_cells [$db_inst getName]]} continue
     set twin [smaller_twin [$db_inst getMaster]]
     if {$twin eq "" || [on_clock $inst]} continue
     if {[worst_setup $inst] <= $::candidate_slack} continue

@@ -1,3 +1,6 @@
+# CLOCK BUFFERS OVER THE FANOUT LIMIT (clock_fanout.tcl)
+source $::env(TOP_FLOW)/clock_fanout.tcl
+
 # CLK_CORE BALANCE
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -43,7 +43,7 @@ top-eco-check:
 	    cat $(TOP_ECO_VARIANTS)/$(VARIANT)/check/$${mode}_$${corner}.txt || exit 1; \
 	done; done
 
-# One repair round: ROUND=N FROM=DATABASE MODE=flow|wide|narrow|shift [REBALANCE=LIST]
+# One repair round: ROUND=N FROM=DATABASE MODE=flow|wide|narrow|shift [REBALANCE=LIST] [HOLDS=LIST]
 top-eco-round:
 	rm -rf $(TOP_ECO_VARIANTS)/eco$(ROUND)
 	mkdir -p $(TOP_ECO_VARIANTS)/eco$(ROUND)
@@ -52,7 +52,7 @@ top-eco-round:
 	$(TOP_ECO_ORFS) FLOW_VARIANT=eco$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_db.tcl RUN_LOG_NAME_STEM=6_0_extract \
 	    ECO_ODB=$(FROM) EXTRACT_BASE=$(TOP_ECO_VARIANTS)/eco$(ROUND)/6_0_eco_input
 	$(TOP_ECO_ORFS) FLOW_VARIANT=eco$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_ODB=$(FROM) ECO_MODE=$(MODE) REBALANCE_LIST=$(REBALANCE)
+	    ECO_ODB=$(FROM) ECO_MODE=$(MODE) REBALANCE_LIST=$(REBALANCE) HOLD_LIST=$(HOLDS)
 	test -f $(TOP_ECO_VARIANTS)/eco$(ROUND)/6_1_fill.odb
 	$(TOP_ECO_ORFS) FLOW_VARIANT=eco$(ROUND) do-6_report do-gds
 	$(MAKE) top-eco-check VARIANT=eco$(ROUND) ECO_ODB=$(TOP_ECO_VARIANTS)/eco$(ROUND)/6_final.odb
@@ -60,17 +60,19 @@ top-eco-round:
 # ROUNDS
 # The first round takes out the planned clock buffers and repairs in the
 # flow's own constraints. Each later round repairs in the mode whose check
-# missed by most. The rounds stop at the first result that every mode meets
+# missed by most, and mends the hold endpoints that the last checks listed
+# at any mode and corner. The rounds stop at the first result that every mode meets
 # at both corners, or fail after TOP_ECO_ROUNDS. record links to the top of
 # record.
 top-eco: top-eco-plan
 	rm -f $(TOP_RECORD_LINK)
-	from=$(TOP_ECO_SOURCE)/6_final.odb; mode=flow; rebalance=$(TOP_ECO_VARIANTS)/plan/clock_balance.txt; record=; \
+	from=$(TOP_ECO_SOURCE)/6_final.odb; mode=flow; rebalance=$(TOP_ECO_VARIANTS)/plan/clock_balance.txt; holds=; record=; \
 	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
-	    $(MAKE) top-eco-round ROUND=$$round FROM=$$from MODE=$$mode REBALANCE=$$rebalance || exit 1; \
+	    $(MAKE) top-eco-round ROUND=$$round FROM=$$from MODE=$$mode REBALANCE=$$rebalance HOLDS=$$holds || exit 1; \
 	    checks=$(TOP_ECO_VARIANTS)/eco$$round/check; \
 	    if ! cat $$checks/*.txt | grep -qv '^met'; then record=eco$$round; break; fi; \
 	    mode=$$(python3 flow/top/eco_binding.py $$checks $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)) || exit 1; \
+	    cat $$checks/*.hold > $$checks/hold_list.txt || exit 1; holds=$$checks/hold_list.txt; \
 	    from=$(TOP_ECO_VARIANTS)/eco$$round/6_final.odb; rebalance=; \
 	done; \
 	test -n "$$record" || { echo "top rounds: margins not met after $(TOP_ECO_ROUNDS) rounds"; exit 1; }; \

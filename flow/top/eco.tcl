@@ -121,6 +121,55 @@ mend_electrical
 
 repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) + 0.02}] -setup_margin 0.0
 
+# HOLD ENDPOINTS OF THE LAST CHECKS
+# The checks time each mode at one corner, as sign-off does, and list the
+# endpoints below the hold margin (eco_check.tcl). This session holds both
+# corners, where an input's port budget counts from another reference
+# register and the same endpoint can read as met. Each listed endpoint gets
+# sg13g2_dlygate4sd1_1 cells in front of it, beside it, until its hold slack
+# here has risen by what the checks missed plus 0.02 ns, six at most. An
+# endpoint with less than 1 ns of setup slack is left to the next round.
+proc mend_hold_list {list_file} {
+  set worst {}
+  set file [open $list_file]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] != 2} continue
+    lassign $line pin slack
+    if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} { dict set worst $pin $slack }
+  }
+  close $file
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set index 0
+  dict for {name slack} $worst {
+    set need [expr {$::env(ECO_HOLD_MARGIN) + 0.02 - $slack}]
+    if {$need <= 0.0} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "hold list: no pin $name" }
+    set setup [get_property $pin slack_max]
+    if {$setup < 1.0} {
+      puts "hold list: $name left, setup slack $setup ns"
+      continue
+    }
+    set start [get_property $pin slack_min]
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    set location [list [expr {[lindex $location 0] / double($micron)}] [expr {[lindex $location 1] / double($micron)}]]
+    set cells 0
+    while {[get_property $pin slack_min] - $start < $need && $cells < 6} {
+      set net [get_nets -of_objects $pin]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name $net] -load_pins [list $pin] \
+        -buffer_name hold_list_$index -net_name hold_list_net_$index -location $location
+      incr index
+      incr cells
+    }
+    puts [format "hold list: %s missed by %.3f ns, %d delay cells, hold slack here %.3f to %.3f ns" \
+      $name [expr {-$slack}] $cells $start [get_property $pin slack_min]]
+  }
+}
+if {[info exists ::env(HOLD_LIST)] && $::env(HOLD_LIST) ne ""} {
+  mend_hold_list $::env(HOLD_LIST)
+}
+
 # LEGALIZATION
 # Cells that kept their master are locked, so only new and resized cells move.
 foreach inst [[ord::get_db_block] getInsts] {
@@ -174,10 +223,10 @@ detailed_route {*}$route_args
 
 # ANTENNAS
 # A hold buffer placed at its load can be fed by a long Metal2 wire (a ratio
-# of 236 in one run), so antennas are repaired after detailed routing.
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
-}
+# of 236 in one run), so antennas are repaired after detailed routing, with
+# diodes in front of the lanes' pins where a net into a lane breaks the rule.
+source $::env(COMMON_FLOW_DIR)/macro_pin_diodes.tcl
+repair_antennas_routed $route_args $::env(REPORTS_DIR)/6_0_eco_antenna_pass.log 3
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
 # FILL AND SUPPLIES

@@ -30,6 +30,20 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 source $::env(COMMON_FLOW_DIR)/eco_electrical.tcl
 set electrical [electrical_violations]
 set met [expr {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $electrical == 0}]
+# HOLD ENDPOINTS
+# The round's own session holds both corners, and there the port budgets'
+# reference register differs from the one that a session of one corner
+# takes: in one run an AXI reset input into its synchronizer read -0.121 ns
+# here at the slow corner in shift mode, while the round saw no hold
+# violation. Every endpoint below the hold margin is listed with its slack
+# for the next round (eco.tcl, HOLD_LIST).
+set hold_list [open $::env(CHECK_DIR)/${mode}_$corner.hold w]
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $::env(ECO_HOLD_MARGIN)] {
+  puts $hold_list "[get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]"
+}
+close $hold_list
+
 set figures [open $::env(CHECK_DIR)/${mode}_$corner.txt w]
 puts $figures "[expr {$met ? "met" : "short"}] $mode $corner setup $setup hold $hold electrical $electrical"
 close $figures

@@ -54,7 +54,16 @@ while {[llength $frontier]} {
 puts [format "clock tree: %d buffers and inverters, %.1f um2" $tree_cells $tree_area]
 
 # TRUNK TAPS
-set tap_rises [lmap pin [get_pins -quiet -hierarchical clock_tap_*/A] {get_property $pin arrival_max_rise}]
+# Taps that the tree put inside a unit carry its path, which get_pins
+# -hierarchical with a bare pattern does not match, so the names come from
+# the database.
+set tap_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clock_tap_* [lindex [split [$inst getName] /] end]]} {
+    lappend tap_pins [get_pins [$inst getName]/A]
+  }
+}
+set tap_rises [lmap pin $tap_pins {get_property $pin arrival_max_rise}]
 if {[llength $tap_rises]} {
   lassign [summary $tap_rises] earliest mean latest
   puts [format "clock taps: %.4f to %.4f ns at %d tap inputs" $earliest $latest [llength $tap_rises]]

@@ -3,12 +3,14 @@
 # extracts the lane as sign-off does, ends if it already meets the margins,
 # and otherwise repairs it into a flow variant of its own (eco1, eco2 and so
 # on), whose 6_1_fill.odb the flow's final steps report and stream. The
-# rounds stop at the first result that meets the margins, or fail after
-# LANE_ECO_ROUNDS. record links to the lane of record.
+# first result that meets the margins has its clock taps balanced again
+# (lane-rebalance), and the rounds go on from there to the next result that
+# meets them, or fail after LANE_ECO_ROUNDS. record links to the lane of
+# record.
 LANE_VARIANT_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/sbs_lane
 LANE_ECO_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
                 WORK_HOME=$(LANE_WORK) NUM_CORES=$(LANE_CORES)
-LANE_ECO_ROUNDS ?= 4
+LANE_ECO_ROUNDS ?= 5
 LANE_ECO_SETUP_MARGIN ?= 0.05
 LANE_ECO_HOLD_MARGIN ?= 0.05
 LANE_RECORD_LINK = $(LANE_VARIANT_RESULTS)/record
@@ -20,7 +22,7 @@ LANE_DOWNSIZE_SLACK ?= 0.5
 LANE_DOWNSIZE_PASSES ?= 2
 LANE_DOWNSIZE_GUARD ?= 0.1
 
-.PHONY: lane-eco lane-eco-round lane-downsize
+.PHONY: lane-eco lane-eco-round lane-downsize lane-rebalance
 
 # DOWNSIZING
 # Cells with setup slack to spare go down to a smaller twin, so long as every
@@ -40,6 +42,30 @@ lane-downsize:
 	    DOWNSIZE_GUARD=$(LANE_DOWNSIZE_GUARD)
 	cat $(LANE_DOWN_RESULTS)/down_status.txt
 	$(LANE_ECO_ORFS) FLOW_VARIANT=down do-6_report do-gds
+
+# CLOCK REBALANCE: FROM=VARIANT
+# The taps of a lane that meets the margins are moved by pairs of delay
+# inverters on its extraction into the variant rebalance. A move that would
+# leave a path under the margins below is held back by the stage's estimate,
+# and the round after it judges the result.
+LANE_REBALANCE_RESULTS = $(LANE_VARIANT_RESULTS)/rebalance
+LANE_REBALANCE_SETUP_MARGIN ?= 0.10
+LANE_REBALANCE_HOLD_MARGIN ?= 0.05
+
+lane-rebalance:
+	test -f $(LANE_VARIANT_RESULTS)/$(FROM)/6_final.odb
+	rm -rf $(LANE_REBALANCE_RESULTS)
+	mkdir -p $(LANE_REBALANCE_RESULTS)
+	cp $(LANE_VARIANT_RESULTS)/$(FROM)/6_final.sdc $(LANE_REBALANCE_RESULTS)/6_1_fill.sdc
+	cp $(LANE_VARIANT_RESULTS)/$(FROM)/6_final.sdc $(LANE_REBALANCE_RESULTS)/6_final.sdc
+	$(LANE_ECO_ORFS) FLOW_VARIANT=rebalance run RUN_SCRIPT=$(CURDIR)/flow/common/extract_db.tcl RUN_LOG_NAME_STEM=6_0_extract \
+	    ECO_ODB=$(LANE_VARIANT_RESULTS)/$(FROM)/6_final.odb EXTRACT_BASE=$(LANE_REBALANCE_RESULTS)/6_0_rebalance_input
+	$(LANE_ECO_ORFS) FLOW_VARIANT=rebalance run RUN_SCRIPT=$(CURDIR)/flow/lane/clock_rebalance_routed.tcl \
+	    RUN_LOG_NAME_STEM=6_0_rebalance ECO_ODB=$(LANE_VARIANT_RESULTS)/$(FROM)/6_final.odb \
+	    REBALANCE_SPEF_BASE=$(LANE_REBALANCE_RESULTS)/6_0_rebalance_input \
+	    REBALANCE_SETUP_MARGIN=$(LANE_REBALANCE_SETUP_MARGIN) REBALANCE_HOLD_MARGIN=$(LANE_REBALANCE_HOLD_MARGIN)
+	test -f $(LANE_REBALANCE_RESULTS)/6_1_fill.odb
+	$(LANE_ECO_ORFS) FLOW_VARIANT=rebalance do-6_report do-gds
 
 # One round: ROUND=N FROM=VARIANT
 lane-eco-round:
@@ -61,14 +87,18 @@ lane-eco-round:
 lane-eco: lane-finish
 	rm -f $(LANE_RECORD_LINK)
 	$(MAKE) lane-downsize
-	source=down; record=; \
+	source=down; record=; rebalanced=; \
 	for round in $$(seq 1 $(LANE_ECO_ROUNDS)); do \
 	    $(MAKE) lane-eco-round ROUND=$$round FROM=$$source || exit 1; \
 	    status=$(LANE_VARIANT_RESULTS)/eco$$round/eco_status.txt; \
 	    cat $$status; \
-	    if grep -q '^input' $$status; then record=$$source; break; fi; \
-	    source=eco$$round; \
-	    if grep -q '^met' $$status; then record=$$source; break; fi; \
+	    met=; \
+	    if grep -q '^input' $$status; then met=$$source; \
+	    else source=eco$$round; if grep -q '^met' $$status; then met=$$source; fi; fi; \
+	    if [ -z "$$met" ]; then continue; fi; \
+	    if [ -n "$$rebalanced" ]; then record=$$met; break; fi; \
+	    $(MAKE) lane-rebalance FROM=$$met || exit 1; \
+	    rebalanced=$$met; source=rebalance; \
 	done; \
 	test -n "$$record" || { echo "lane rounds: margins not met after $(LANE_ECO_ROUNDS) rounds"; exit 1; }; \
 	ln -sfn $$record $(LANE_RECORD_LINK); \

@@ -21,3 +21,5 @@ read_sdc $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
 puts "lane of record at the $corner corner, sign-off's extraction"
 source [file join [file dirname [info script]] clock_tree_report.tcl]
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4

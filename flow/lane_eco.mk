@@ -5,8 +5,8 @@
 # on), whose 6_1_fill.odb the flow's final steps report and stream. The
 # first result that meets the margins has its clock taps balanced again
 # (lane-rebalance), and the rounds go on from there to the next result that
-# meets them, or fail after LANE_ECO_ROUNDS. record links to the lane of
-# record.
+# meets them, or fail after LANE_ECO_ROUNDS. If the rebalance itself fails,
+# the result before it is taken. record links to the lane of record.
 LANE_VARIANT_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/sbs_lane
 LANE_ECO_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
                 WORK_HOME=$(LANE_WORK) NUM_CORES=$(LANE_CORES)
@@ -97,7 +97,8 @@ lane-eco: lane-finish
 	    else source=eco$$round; if grep -q '^met' $$status; then met=$$source; fi; fi; \
 	    if [ -z "$$met" ]; then continue; fi; \
 	    if [ -n "$$rebalanced" ]; then record=$$met; break; fi; \
-	    $(MAKE) lane-rebalance FROM=$$met || exit 1; \
+	    if ! $(MAKE) lane-rebalance FROM=$$met; then \
+	        echo "lane rounds: the clock rebalance failed, $$met stays the lane of record"; record=$$met; break; fi; \
 	    rebalanced=$$met; source=rebalance; \
 	done; \
 	test -n "$$record" || { echo "lane rounds: margins not met after $(LANE_ECO_ROUNDS) rounds"; exit 1; }; \

@@ -61,7 +61,8 @@ top-eco-round:
 # The first round takes out the planned clock buffers and repairs in the
 # flow's own constraints. Each later round repairs in the mode whose check
 # missed by most, and mends the hold endpoints that the last checks listed
-# at any mode and corner. The rounds stop at the first result that every mode meets
+# at any mode and corner. A round whose routing left a violation is not the
+# top of record, however its checks came out. The rounds stop at the first result that every mode meets
 # at both corners, or fail after TOP_ECO_ROUNDS. record links to the top of
 # record.
 top-eco: top-eco-plan
@@ -70,8 +71,11 @@ top-eco: top-eco-plan
 	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
 	    $(MAKE) top-eco-round ROUND=$$round FROM=$$from MODE=$$mode REBALANCE=$$rebalance HOLDS=$$holds || exit 1; \
 	    checks=$(TOP_ECO_VARIANTS)/eco$$round/check; \
-	    if ! cat $$checks/*.txt | grep -qv '^met'; then record=eco$$round; break; fi; \
-	    mode=$$(python3 flow/top/eco_binding.py $$checks $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)) || exit 1; \
+	    routed=$$(cat $(TOP_ECO_VARIANTS)/eco$$round/eco_route.txt) || exit 1; echo "$$routed"; \
+	    if cat $$checks/*.txt | grep -qv '^met'; then \
+	        mode=$$(python3 flow/top/eco_binding.py $$checks $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)) || exit 1; \
+	    elif [ "$$routed" = "router violations 0" ]; then record=eco$$round; break; \
+	    else mode=wide; fi; \
 	    cat $$checks/*.hold > $$checks/hold_list.txt || exit 1; holds=$$checks/hold_list.txt; \
 	    from=$(TOP_ECO_VARIANTS)/eco$$round/6_final.odb; rebalance=; \
 	done; \

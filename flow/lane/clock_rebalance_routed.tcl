@@ -469,6 +469,12 @@ source $::env(COMMON_FLOW_DIR)/macro_pin_diodes.tcl
 repair_antennas_routed $route_args $::env(REPORTS_DIR)/6_0_rebalance_antenna_pass.log 4
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_rebalance_antennas.log
 
+# ROUTER VIOLATIONS
+source $::env(COMMON_FLOW_DIR)/route_drc.tcl
+if {[route_until_clean $route_args $::env(REPORTS_DIR)/6_0_rebalance_drc.rpt 1]} {
+  error "clock rebalance: the routing left violations"
+}
+
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 check_placement

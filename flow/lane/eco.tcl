@@ -41,17 +41,21 @@ report_lane
 # clear, since flat timing across the top reads a few ps worse inside a lane.
 # Antenna nets count too: a round's own routing can leave one over its
 # ratio, which sign-off then finds.
+# Router violations that a round's routing leaves count too. The lane as it
+# comes in has none: its routing passed the router or sign-off's check.
+set ::router_left 0
 proc lane_figures {} {
   list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [electrical_violations] \
-    [check_antennas]
+    [check_antennas] $::router_left
 }
 proc lane_meets {figures} {
-  lassign $figures setup hold electrical antennas
-  expr {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $electrical == 0 && $antennas == 0}
+  lassign $figures setup hold electrical antennas router
+  expr {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $electrical == 0 && $antennas == 0 \
+    && $router == 0}
 }
 proc write_status {verdict figures} {
   set status [open $::env(RESULTS_DIR)/eco_status.txt w]
-  puts $status "$verdict setup [lindex $figures 0] hold [lindex $figures 1] electrical [lindex $figures 2] antennas [lindex $figures 3]"
+  puts $status "$verdict setup [lindex $figures 0] hold [lindex $figures 1] electrical [lindex $figures 2] antennas [lindex $figures 3] router [lindex $figures 4]"
   close $status
   puts "ECO status: $verdict $figures"
 }
@@ -149,6 +153,10 @@ detailed_route {*}$route_args
 source $::env(COMMON_FLOW_DIR)/macro_pin_diodes.tcl
 repair_antennas_routed $route_args $::env(REPORTS_DIR)/6_0_eco_antenna_pass.log 4
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# ROUTER VIOLATIONS
+source $::env(COMMON_FLOW_DIR)/route_drc.tcl
+set ::router_left [route_until_clean $route_args $::env(REPORTS_DIR)/6_0_eco_drc.rpt 1]
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

@@ -229,6 +229,13 @@ source $::env(COMMON_FLOW_DIR)/macro_pin_diodes.tcl
 repair_antennas_routed $route_args $::env(REPORTS_DIR)/6_0_eco_antenna_pass.log 3
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
+# ROUTER VIOLATIONS
+source $::env(COMMON_FLOW_DIR)/route_drc.tcl
+set router_left [route_until_clean $route_args $::env(REPORTS_DIR)/6_0_eco_drc.rpt 1]
+set route_status [open $::env(RESULTS_DIR)/eco_route.txt w]
+puts $route_status "router violations $router_left"
+close $route_status
+
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 check_placement

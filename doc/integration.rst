@@ -524,7 +524,7 @@ Release 1.2
 ===========
 
 Release 1.2 changes no function, port, clock, mode or budget, and these notes hold for it except where this section says otherwise.
-Its figures come from the full run of the README's section Status, which is not a clean run.
+Its figures come from the clean run of the README's section Status, whose top did not sign off.
 
 - The die is 3,605.28 x 2,249.10 um (1.60:1) and each lane 858.72 x 1,961.82 um, with the same channels and strips.
   The spectral pins keep their order and slots, each under its lane's band A between the lane's coefficient columns.
@@ -532,3 +532,6 @@ Its figures come from the full run of the README's section Status, which is not 
 - clk_core is distributed by trunks of inverter pairs in the lanes and by inverter pairs in the top's balance, and the phase is judged at every clk_core sink, 3.6 ns at least against 3.636 ns at the port.
   With it, the chip may shorten either phase of clk_wide at our pin by at most the margin that ``make check-clock-skew`` reports.
 - The top no longer places a diode beside every lane input.
+- The post-route rounds of both levels put an antenna diode on the row in front of any macro pin (an SRAM pin in a lane, a lane pin at the top) whose net the antenna check names, and they swap a cell for its drive-8 twin where a repair has left the cell's input over its ratio.
+- Under the top's south taps 0 and 3, four level-1 clock buffers each have a copy on the same input (``clkbuf_1_*_0_clk_core_south_tap*_split1``), so that no clock buffer drives more than eight loads.
+- rst_axi_n reaches each stage of the AXI reset synchronizer through four sg13g2_dlygate4sd1_1 cells (``hold_list_*``), which the top's rounds put in for removal against clk_scan in shift mode, where its port budget counts from clk_scan's mean arrival and the AXI tree arrives later. They delay the reset's assertion in every mode, and sign-off's recovery and removal checks passed in every mode with them.

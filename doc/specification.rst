@@ -736,8 +736,8 @@ In release 1.0, with two multipliers, the lane had 31,720 cells at synthesis and
 In release 1.1, with one, the lane has 24,579 cells at synthesis and 28,507 placed, and the top 2,659 at synthesis and 5,126 placed, so the block places 119,154 cells against the plan's estimate of about 125,000 for one multiplier and the requirements' 82,000.
 Sign-off's size check counts the cells without buffers and ties, 23,312 in the lane and 2,451 in the top, against its bars of 54,000 and 30,000 for the locked 36,000 and 20,000.
 The lane's count stood far above the estimate because the flow's area script maps for delay.
-In release 1.2, mapped for area where the timing allows, the lane has 20,145 cells at synthesis (19,666 without buffers and ties) and 25,735 placed, and the block about 107,500 with a top of about 4,570 (full run, README).
-The planned size of the block is therefore about 107,000 placed cells with one multiplier: the lane's clock tree, hold buffers, ties and repair add about 5,600 cells to its 20,145.
+In release 1.2, mapped for area where the timing allows, the lane has 20,145 cells at synthesis (19,666 without buffers and ties) and 25,727 placed, and the block 107,524 with a top of 4,616 (clean run of commit bde85cb, README).
+The planned size of the block is therefore about 107,500 placed cells with one multiplier: the lane's clock tree, hold buffers, ties and repair add about 5,600 cells to its 20,145.
 In the first trial a stand-alone Yosys mapping without the flow's area script counted 18,744 cells with two multipliers and 14,116 with one (run record Lane: first synthesis to first GDS), and the estimate compares with those.
 
 The tables give each unit at synthesis, from Yosys ``stat`` on the synthesized netlists of the lane and the top of record, with areas from the kit's typical Liberty.
@@ -1015,6 +1015,8 @@ The routed south branch came out slower than that estimate, so the ECO on the ro
 Inside the lane a trunk of sg13g2_inv_16 runs from the north clock pin to one tap for each group of about 40 registers, grouped by band, and one for each SRAM.
 It is a balanced binary tree, so every tap is reached through the same number of inverters, and the tree builder builds only below the taps.
 Branches that detour round the SRAMs reach their taps late, so pairs of identical sg13g2_inv_2 are put in front of the early taps until every tap lies within one pair of the latest.
+That balance is judged on the placement's wire estimate, and routing moves the taps apart again, so once the routed lane meets its margins the pairs are moved once more on its extraction.
+Each tap then gains or loses whole pairs so that the middle of its registers' arrivals comes near one target, which keeps the lane's mean arrival within 20 ps, and a move that would take a path under the tap below 0.10 ns of setup or 0.05 ns of hold is held back.
 
 A clk_wide phase lasts 3.636 ns at the port and must last at least 3.6 ns at every clk_core sink, top and lanes, at the slow and fast corners.
 The 36 ps between them are shared out as 6 ps from the clock ports to the probe at the clock selection's output, 10 ps for the top's tree to a lane clock pin or a top register, and 20 ps for the lane's tree.

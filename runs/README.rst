@@ -428,6 +428,76 @@ Figures at placement use ideal clocks.
      - antenna 1 net left after three repair passes
      - status short; the round now stops on antennas
      - signoff-6.rst
+   * - antenna repair with diodes at macro pins and larger gates, on the full run's lane (eco2), two sessions
+     - lane
+     - routed, not reported
+     - not read
+     -
+     - not read
+     - 0
+     - antenna 0 nets after a diode at u_acc0's A_ADDR[3] and wire13005 swapped to buf_8
+     - 3 detailed routes in each session
+     - closure-1.2.rst
+   * - fourth top round with hold lists, on the full run's third round
+     - top
+     - 6_final of eco4
+     - +0.084 (round's check)
+     -
+     - shift +0.233 slow, +0.071 fast (-0.121 and -0.069 before)
+     - 0
+     - not run
+     - fanout still 16 at four buffers (database from before the tree fix)
+     - closure-1.2.rst
+   * - sign-off of the full run's top (third round), scratch output
+     - top
+     - 6_final of eco3
+     - +0.085 (sign-off)
+     -
+     - -0.121 (shift removal)
+     - 0
+     - DRC, LVS and antenna pass
+     - SIGNOFF FAIL on slack, electrical (fanout), levels and record
+     - closure-1.2.rst
+   * - routed balance of the lane's taps, two passes that only add pairs, on the full run's lane
+     - lane
+     - 6_1 of a scratch variant
+     - +0.0601 after the second pass (wide, slow)
+     -
+     - +0.0834 fast
+     - 0
+     - router 0
+     - sink spread 0.2962 to 0.1650 ns at slow; mean arrival +0.13 ns
+     - lane-area-clock.rst
+   * - routed balance, pairs in and out with a guard on every path, on the full run's lane
+     - lane
+     - 6_1 of a scratch variant
+     - +0.1759 (wide, slow)
+     -
+     - +0.0867 fast
+     - 0
+     - router 0
+     - sink spread 0.2439 ns at slow
+     - lane-area-clock.rst
+   * - first clean run of release 1.2 (fresh clone of bde85cb)
+     - both
+     - lane 6_final of eco2; top 6_final of eco2
+     - lane +0.206, top +0.566 (sign-off); flat +0.206
+     - 0
+     - lane +0.081, top +0.058, flat +0.059
+     - 0
+     - lane clean; top one TopMetal1 spacing violation (routing, DRC)
+     - lane SIGNOFF PASS; top SIGNOFF FAIL (routing, drc); 107,524 placed cells; skew 0.332 ns; phase 3.615 ns at every sink
+     - signoff-7.rst
+   * - routed balance of the taps as in the flow of a47334e, on the clean run's lane of record, scratch variant
+     - lane
+     - 6_1 of a scratch variant
+     - +0.1502 (wide, slow)
+     -
+     - +0.0899 fast
+     - 0
+     - router 0 after one antenna pass
+     - sink spread 0.2877 to 0.1311 ns at slow, 0.1790 to 0.0931 ns at fast
+     - lane-area-clock.rst
 
 The own checks were each seen to fail once on a bad input:
 

@@ -389,8 +389,131 @@ So the lane's own share stays within its 20 ps, and the block's phase is judged 
 
 The spread misses its 0.25 ns.
 The taps, balanced to 0.081 ns with the flow's wire estimate, spread over 0.225 ns with extraction, since the balance was judged before routing.
-A balance repeated on the routed lane, or trunk wires of matched length, were not tried.
 Cells are counted by name: the tree's own cells (``clock_*``, ``clkbuf_*``, ``clkload*`` and in 1.1 ``trunk_sink_buffer_*``) and the hold buffers that the repairs name ``hold*``.
+
+Balance on the routed lane
+--------------------------
+
+A second balance was tried on the lane of record of the full run, as a scratch post-route stage that is not in the flow.
+It read each tap's arrival from the routed lane with sign-off's extraction and moved every tap toward one target arrival by whole pairs of ``sg13g2_inv_2`` placed beside the tap.
+Only the new inverters were legalized and routed.
+A pair delays by 0.070 to 0.106 ns once routed, against the 0.095 ns that the stage expected, so the stage was run a second time on its own result, with the measured delays and a guard that leaves a tap alone where the register paths that it launches or captures would fall under 0.05 ns.
+
+.. list-table:: Routed balance of the taps, lane of the full run, wide mode, sign-off's extraction
+   :header-rows: 1
+
+   * - figure
+     - lane of record
+     - first pass
+     - second pass
+   * - tap inputs, 58 taps, spread slow / fast
+     - 0.2307 / 0.1559 ns
+     - 0.1234 / 0.1044 ns
+     - 0.0870 / 0.0799 ns
+   * - clock sinks, 2,100 pins, spread slow / fast
+     - 0.2962 / 0.1787 ns
+     - 0.2112 / 0.1306 ns
+     - 0.1650 / 0.1027 ns
+   * - mean sink arrival, slow
+     - 2.1709 ns
+     - 2.2712 ns
+     - 2.3026 ns
+   * - worst setup / hold, slow
+     - 0.1914 / 0.3002 ns
+     - 0.0916 / 0.2953 ns
+     - 0.0601 / 0.3279 ns
+   * - worst setup / hold, fast
+     - 2.1993 / 0.0803 ns
+     - 2.1546 / 0.0663 ns
+     - 2.1406 / 0.0834 ns
+   * - inverters added
+     - 
+     - 130
+     - 42
+   * - detailed routing violations
+     - 
+     - 0
+     - 0
+
+A third version started again from the lane of record.
+It aims each tap at one target for the middle of its sinks, chosen so that the mean sink arrival moves by 20 ps at most, and takes pairs out of late taps as well as adding them to early ones.
+Its guard reads, for every tap, the worst setup and hold of the paths that start or end under it, port paths included, and holds back any move that would leave less than 0.10 ns of setup or 0.05 ns of hold by its estimate.
+
+.. list-table:: Third version, lane of record of the full run, wide mode, sign-off's extraction
+   :header-rows: 1
+
+   * - figure
+     - lane of record
+     - third version
+   * - tap inputs, 58 taps, spread slow / fast
+     - 0.2307 / 0.1559 ns
+     - 0.2226 / 0.1506 ns
+   * - clock sinks, 2,100 pins, spread slow / fast
+     - 0.2962 / 0.1787 ns
+     - 0.2439 / 0.1661 ns
+   * - mean sink arrival, slow
+     - 2.1709 ns
+     - 2.1830 ns
+   * - worst setup / hold, slow
+     - 0.1914 / 0.3002 ns
+     - 0.1759 / 0.3093 ns
+   * - worst setup / hold, fast
+     - 2.1993 / 0.0803 ns
+     - 2.1938 / 0.0867 ns
+   * - inverters added / taken out
+     -
+     - 40 / 18
+   * - detailed routing violations
+     -
+     - 0
+
+It met the 0.25 ns target with 0.176 ns of setup left.
+The latest tap, ``u_coefficient_port/clock_tap_4411932``, captures the ``coef_req`` port path and could not lose a pair, so it fixes the top of the spread at about 2.332 ns.
+The pair delays that the plan assumed were off by up to 30 ps a tap, which left the spread 27 ps above the plan's 0.217 ns.
+Only wide mode was timed, and the sign-off command, the other modes and the typical corner were not run on the result.
+The stage came after the clean run of commit bde85cb had started, so it is not in that run's flow, and that run's lane misses the target (0.2877 ns).
+
+Commit a47334e puts this version into the lane's rounds (``make lane-rebalance``), timed in the flow's constraints, which bound every sign-off mode.
+It runs once a round meets the margins, and the next round judges its result.
+Run in the same way on the lane of record of the clean run of bde85cb, in a scratch folder, it planned a target of 2.1544 ns and took 32 delay inverters out and put 18 in:
+
+.. list-table:: Routed balance as in commit a47334e, lane of record of the clean run of bde85cb, sign-off's extraction
+   :header-rows: 1
+
+   * - figure
+     - lane of record
+     - balanced
+   * - clock sinks, 2,100 pins, spread slow / fast
+     - 0.2877 / 0.1790 ns
+     - 0.1311 / 0.0931 ns
+   * - tap inputs, 58 taps, slow
+     - 1.6876 to 1.9110 ns
+     - 1.6916 to 1.8793 ns
+   * - mean sink arrival, slow
+     - 2.1737 ns
+     - 2.1579 ns
+   * - fall after rise at the sinks, slow
+     - -0.0291 to +0.0014 ns
+     - -0.0285 to +0.0011 ns
+   * - worst setup / hold in wide mode, slow
+     - 0.2059 / 0.2995 ns
+     - 0.1502 / 0.3159 ns
+   * - worst hold in wide mode, fast
+     - 0.0810 ns
+     - 0.0899 ns
+   * - cells changed, nets routed again, router violations
+     -
+     - 41, 41, 0
+
+No clean run of the whole flow has been made with it.
+
+The balance meets the 0.25 ns target with room, but it only ever adds delay, so the lane's mean clock arrival rose by 0.13 ns.
+The lane's port budgets count from that mean arrival, and the worst path became ``coef_req`` into ``u_coefficient_port/access_mask[24]`` at +0.060 ns of setup, under the latest tap, which did not move.
+The guard covered register paths only.
+With the taps within one pair, the rest of the spread lies below them: a register tap's own tree takes 0.39 to 0.48 ns, and the SRAM taps' about 0.32 ns.
+Other modes, the typical corner, the top's balance against the later lane latency and the sign-off command were not run on the result.
+The tap line of the flow's own clock report reads 48 taps, because ``get_pins -hierarchical clock_tap_*/A`` misses the ten taps inside submodules.
+Its spread over all 2,100 sinks is not affected.
 
 Supply of the turned macros
 ---------------------------

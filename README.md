@@ -12,15 +12,13 @@ Four identical hardened lanes (`sbs_lane`, five two-port SRAMs each) sit in a ro
 Release 1.1, with one update multiplier a lane, is the **signed-off release**.
 A fresh clone of commit b97ff9a, with build/ an empty folder, ran `make signoff SIGNOFF_ARGS=--record` in one go (runs/signoff-5.rst): SIGNOFF PASS at both levels, every project check passing, and `signoff run --release` passing at both levels on its databases.
 
-Release 1.2 (area and power recovery, the coefficient pair turned into two columns, a lane clock tree built to a plan, a top clock tree of inverter pairs) is in the flow at the current commit and is **not signed off**.
-Its figures below come from one full run that is not a clean run of one commit: a fresh clone of commit 2c227d4 built the lane to its base GDS and stopped in the new downsizing stage, and the same clone, moved to commit cbac28d, whose changes after 2c227d4 are in flow/lane/downsize.tcl alone, ran `make signoff SIGNOFF_ARGS=--record` on from there (runs/signoff-6.rst).
-The lane's sign-off failed on one check: a net on Metal3 into an SRAM address pin breaks the antenna rule (ratio 323.83 against 200) after the post-route rounds, and every other check of the lane passed (28 of 34, the rest not applicable).
-The top's rounds first stopped on a bug in taking out a pair of delay inverters, and were run again in the same clone at commit 56add4c, which changes only flow/top/eco.tcl.
-They did not meet their margins in three rounds: shift-mode removal at the AXI reset synchronizer stayed at -0.121 ns, and four clock buffers below the south taps drive 16 loads against the Liberty's 8, so the top's sign-off was not run.
-On that top and the lane of record, flat timing and the clock checks ran: the clk_core phase is at least 3.616 ns at every sink, the block's skew 0.345 ns, and only the top's misses fail flat timing.
-The misses stand in signoff/pending.
-At the current commit the lane's rounds also count antenna nets, and three passes of the repair did not mend that net, so `make lane-eco`, and with it `make signoff`, now stops at the lane.
-runs/signoff.csv still holds the figures of release 1.1, written by the clean run of b97ff9a.
+Release 1.2 (area and power recovery, the coefficient pair turned into two columns, a lane clock tree built to a plan, a top clock tree of inverter pairs) is **not signed off**.
+A fresh clone of commit bde85cb, with build/ an empty folder, ran `make signoff SIGNOFF_ARGS=--record` (runs/signoff-7.rst).
+The lane signed off (SIGNOFF PASS, 29 passed), and the flat timing and clock checks passed.
+The top failed sign-off's routing and DRC checks on one TopMetal1 spacing violation, which the detailed route of the top's second post-route round gave up on and which the round did not count, and it passed its 28 other checks.
+The misses of the earlier full run (runs/signoff-6.rst) are mended at that commit (runs/closure-1.2.rst).
+Later commits add a balance of the lane's clock taps on the routed lane (a47334e) and make the rounds count the router's violations (32edadc); no clean run has been made of them.
+runs/signoff.csv still holds the figures of release 1.1.
 
 ## Targets and measured results
 
@@ -55,26 +53,26 @@ Unless a row says otherwise, its figures come from the `make signoff` of a clean
 
 The SRAM timing comes from the kit's Liberty at each corner, and no figure rests on an abstract SRAM model.
 
-The second table gives release 1.2 against the targets of its plan, from the full run of runs/signoff-6.rst (lane of record eco2, the top of its third round), which is not a clean run.
+The second table gives release 1.2 against the targets of its plan, from the clean run of commit bde85cb (runs/signoff-7.rst), whose top failed sign-off on one router violation.
 
-| target | plan of release 1.2 | release 1.1 (b97ff9a) | release 1.2, full run | source |
+| target | plan of release 1.2 | release 1.1 (b97ff9a) | release 1.2, clean run of bde85cb | source |
 |---|---|---|---|---|
 | lane cells at synthesis | as near 18,000 as placed timing allows | 24,579 (315,535 um2) | 20,145 standard cells (279,873 um2), the LMS step and its multiplier mapped for delay | lane sign-off (size), specification section Size |
-| placed cells of the block | reported against 82,000 | 119,154 | about 107,500 (four lanes of 25,735 and a top of about 4,570) | lane sign-off; top's database of its third round |
-| lane outline, die | die about 1.6:1, routed lane at 52% | 860.64 x 1,992.06 um, 3,612.96 x 2,279.34 um (1.59:1), 52.01% | 858.72 x 1,961.82 um, 3,605.28 x 2,249.10 um (1.60:1), 51.57% | lane sign-off, specification section Outline |
-| lane clock arrivals, registers and SRAM clock pins, slow, sign-off's extraction | spread at most 0.25 ns | 0.479 ns | 0.296 ns (missed) | `make lane-clock-report`'s script, runs/lane-area-clock.rst |
-| block clk_core skew, slow and fast, both modes | at most 0.45 ns (limit 0.6 ns) | 0.544 ns slow, 0.318 ns fast | 0.345 ns slow, 0.285 ns fast | `make check-clock-skew` on the top of the third round |
-| clk_core insertion | at most 5.1 ns | 3.721 ns | 3.648 ns (narrow), 3.630 ns (wide) | `make check-clock-skew` |
-| shortest clk_core phase at every sink, top and lanes, slow and fast | at least 3.6 ns | 3.519 ns at a lane SRAM clock pin, slow (3.580 ns fast) | 3.616 ns slow, 3.621 ns fast | `make check-clock-skew` |
-| phase budget: ports to probe, top tree, lane tree | 6, 10 and 20 ps | 1.9 to 3.3 ps at the probe, up to 100 ps in the top tree, 77 to 113 ps in the lane | probe 1.6 to 3.2 ps (working top), top tree up to +29.8 ps (missed), lane tree -12.5 to +18.6 ps | `make top-check-duty`, `flow/top/clock_phase_report.tcl`, runs/lane-area-clock.rst |
-| hold buffers in the lane | counted before and after | 785 | 521 | cells named hold* in the routed lane |
-| workload power, typical corner (clock tree) | lower | lane 81.9 mW (16.0 mW) | lane 82.7 mW (19.0 mW) after downsizing, 83.2 mW before (missed) | lane sign-off (power), runs/signoff-6.rst |
-| lane setup and hold, all modes, slow and fast | at least +0.05 ns | +0.353 ns, +0.085 ns | +0.191 ns, +0.080 ns | lane sign-off |
-| top setup and hold, all modes, slow and fast | at least +0.05 ns | +0.493 ns, +0.068 ns | setup +0.085 ns, hold -0.121 ns in shift mode (missed) | the top's third round |
-| flat setup and hold | at least +0.05 ns | +0.405 ns, +0.068 ns | setup -0.057 ns at one boundary path, hold -0.121 ns in shift mode (missed) | `make check-flat-timing` |
-| static IR drop in the lane, and at the turned SRAMs | 2% | 0.12% | 0.108%; 0.006% (VDD) and 0.015% (VSS) at the turned SRAMs | lane sign-off (ir) |
-| lane antenna, DRC, LVS, routing | clean | clean | antenna: one net at ratio 323.83 (missed); DRC, LVS and routing clean | lane sign-off |
-| lane bench, coverage, mutants | pass | pass: 100%, 100%, 27/30 and 19/20 | pass: 100%, 100%, 27/30 and 19/20 | lane sign-off |
+| placed cells of the block | reported against 82,000 | 119,154 | 107,524 (four lanes of 25,727 and a top of 4,616) | sign-off of both levels |
+| lane outline, die | die about 1.6:1, routed lane at 52% | 860.64 x 1,992.06 um, 3,612.96 x 2,279.34 um (1.59:1), 52.01% | 858.72 x 1,961.82 um, 3,605.28 x 2,249.10 um (1.60:1), 51.61% | lane sign-off, specification section Outline |
+| lane clock arrivals, registers and SRAM clock pins, slow, sign-off's extraction | spread at most 0.25 ns | 0.479 ns | 0.2877 ns (missed); 0.1311 ns with the routed balance of a47334e on the same lane, outside the run | `make lane-clock-report`, runs/lane-area-clock.rst |
+| block clk_core skew, slow and fast, both modes | at most 0.45 ns (limit 0.6 ns) | 0.544 ns slow, 0.318 ns fast | 0.332 ns slow, 0.218 ns fast | `make check-clock-skew` |
+| clk_core insertion | at most 5.1 ns | 3.721 ns | 3.687 ns (narrow), 3.652 ns (wide) | `make check-clock-skew` |
+| shortest clk_core phase at every sink, top and lanes, slow and fast | at least 3.6 ns | 3.519 ns at a lane SRAM clock pin, slow (3.580 ns fast) | 3.615 ns slow, 3.623 ns fast | `make check-clock-skew` |
+| phase budget: ports to probe, top tree, lane tree | 6, 10 and 20 ps | 1.9 to 3.3 ps at the probe, up to 100 ps in the top tree, 77 to 113 ps in the lane | top tree up to +29.8 ps on the full run's top (missed), lane tree -12.5 to +18.6 ps | `flow/top/clock_phase_report.tcl`, runs/top-clock-phase.rst, runs/lane-area-clock.rst |
+| hold buffers in the lane | counted before and after | 785 | 521 on the full run's lane | cells named hold* in the routed lane |
+| workload power, typical corner (clock tree) | lower | lane 81.9 mW (16.0 mW), block 343.8 mW | lane 82.69 mW (18.99 mW), block 343.39 mW (lane missed) | sign-off of both levels (power) |
+| lane setup and hold, all modes, slow and fast | at least +0.05 ns | +0.353 ns, +0.085 ns | +0.206 ns, +0.081 ns | lane sign-off |
+| top setup and hold, all modes, slow and fast | at least +0.05 ns | +0.493 ns, +0.068 ns | +0.566 ns, +0.058 ns | top sign-off (slack) |
+| flat setup and hold | at least +0.05 ns | +0.405 ns, +0.068 ns | +0.206 ns, +0.059 ns | `make check-flat-timing` |
+| static IR drop in the lane, and at the turned SRAMs | 2% | 0.12% | 0.108%; 0.006% (VDD) and 0.015% (VSS) at the turned SRAMs of the full run's lane | sign-off of the lane (ir), runs/lane-area-clock.rst |
+| antenna, DRC, LVS, routing | clean | clean | lane clean; top antenna and LVS clean, one TopMetal1 spacing violation in routing and DRC (missed) | sign-off of both levels |
+| bench, coverage, mutants | pass | pass | pass at both levels | sign-off of both levels |
 
 ## Releases
 
@@ -82,10 +80,10 @@ The second table gives release 1.2 against the targets of its plan, from the ful
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | ef152d3 | 2 | 162,035 | 912.48 x 2,071.44 um, 3,820.32 x 2,358.72 um | +0.182 and +0.785, +0.089 and +0.061 ns | 0.547 ns | 3.634 ns | 399.9 mW |
 | 1.1 | b97ff9a | 1 | 119,154 | 860.64 x 1,992.06 um, 3,612.96 x 2,279.34 um | +0.353 and +0.493, +0.085 and +0.068 ns | 0.544 ns | 3.635 ns | 343.8 mW |
-| 1.2, not signed off | full run ending at cbac28d, top rounds at 56add4c | 1 | about 107,500 | 858.72 x 1,961.82 um, 3,605.28 x 2,249.10 um | lane +0.191 and +0.080 ns; top's rounds not met (shift hold -0.121 ns) | 0.345 ns | 3.616 ns at every sink | lane 82.7 mW; top not measured |
+| 1.2, not signed off | clean run of bde85cb | 1 | 107,524 | 858.72 x 1,961.82 um, 3,605.28 x 2,249.10 um | +0.206 and +0.566, +0.081 and +0.058 ns; top fails routing and DRC on one violation | 0.332 ns | 3.615 ns at every sink | 343.39 mW |
 
 Release 1.1 is the pair of databases that the clean `make signoff` of commit b97ff9a built: the lane's first post-route round and the top's second, and it remains the release.
-Release 1.2's row comes from the full run of runs/signoff-6.rst, which is no clean run of one commit: its top's rounds were run again at commit 56add4c after they had stopped on a removal bug, and they then missed their margins.
+Release 1.2's row comes from the clean run of commit bde85cb (runs/signoff-7.rst), whose top failed sign-off on one router violation.
 Release 1.0 is the pair that the clean `make signoff` of commit ef152d3 built, with two update multipliers (runs/signoff-4.rst).
 Release 1.0 is rebuilt by `make signoff` from a clean checkout of ef152d3, and release 1.1 from one of b97ff9a with `SIGNOFF_ARGS=--record`, since runs/signoff.csv at that commit still holds the figures of 1.0.
 
@@ -97,24 +95,26 @@ Closed:
 - RTL of both levels, frozen for release 1.1 at commit 0849c8c (specification, section RTL freeze); release 1.2 changes no RTL. Coverage and mutants run in CI at both levels.
 - Constraints per mode at both levels, with capture at clk_scan timed in shift mode at both, and lane and top flows from synthesis to GDS with scan, clock trunk and balance.
 - Release 1.1: one `make signoff` of a clean clone of commit b97ff9a, SIGNOFF PASS at both levels with every project check passing, `--release` passing at both levels, the hand-off views and the layout picture (runs/signoff-5.rst).
-- Release 1.2 in the flow (runs/lane-area-clock.rst, runs/top-clock-phase.rst):
+- Release 1.2 in the flow (runs/lane-area-clock.rst, runs/top-clock-phase.rst, runs/closure-1.2.rst):
   - where the lane's cells went, unit by unit, against ABC's area mappings, in the run record and the specification's section Size;
-  - every lane unit mapped for area except the LMS step and its multiplier, 20,150 cells and 279,873 um² at synthesis (1.1: 24,579 and 315,535);
+  - every lane unit mapped for area except the LMS step and its multiplier, 20,145 cells and 279,873 um² at synthesis (1.1: 24,579 and 315,535);
   - the coefficient pair in two turned columns (R90 and MXR90) facing band A, the lane's width derived for a 1.6:1 die (858.72 x 1,961.82 um, die 3,605.28 x 2,249.10 um), TopMetal1 straps chosen to cross every turned supply bar, and global routing without overflow;
   - a lane clock tree of inverter pairs from the north pin to taps at one depth, balanced by pairs of delay inverters, which took the lane's own share of the clk_core phase from +77 to +113 ps to -12.5 to +18.6 ps and its hold buffers from 785 to 521;
-  - a post-route stage that resizes down the cells with setup slack to spare, ahead of the lane's rounds;
-  - pairs of identical inverters for the top's balance and buf_8 below its taps, a duty limit of 6 ps from the ports to the probe, and the phase judged at every clk_core sink by `make check-clock-skew`;
-  - no diode beside every lane input at the top; the antenna repair places them where the check asks.
+  - a post-route stage that resizes down the cells with setup slack to spare, ahead of the lane's rounds, and leaves the cells on the lane's port paths at their size;
+  - pairs of identical inverters for the top's balance and buf_8 below its taps, with no clock buffer over the fanout limit, a duty limit of 6 ps from the ports to the probe, and the phase judged at every clk_core sink by `make check-clock-skew`;
+  - antenna repair in the rounds of both levels with diodes in front of macro pins and larger gates where a repair fell short, and no diode beside every lane input at the top;
+  - top rounds that mend the hold endpoints that the checks of one corner list.
+- The lane of release 1.2 signed off in the clean run of bde85cb, with the flat timing and clock checks passing on its block (runs/signoff-7.rst).
 - Post-route rounds that end by themselves on the lane (`make lane-eco`) and on the top (`make top-eco`), each extracting its database as sign-off does and holding 0.05 ns of setup and hold.
 - Hand-off views whose timing models bound both ends with sign-off's derates and are checked arc by arc against OpenSTA, and a lane abstract with antenna areas on its pins.
 
 Open:
 
-- Release 1.2 is not signed off. No `make signoff` ran from a clean clone of one commit to its end, `signoff run --release`, `make handoff` and `make picture` were not run on it, and the layout picture is release 1.1's. The lane fails its antenna check on one net, into an SRAM address pin inside the macro's keep-out, which three passes of the antenna repair did not mend, so `make lane-eco` now stops there; the top's rounds leave shift-mode removal at the AXI reset synchronizer at -0.121 ns and four clock buffers over their fanout limit, and the pulse, scan, reset and layout checks were not run on 1.2.
-- The lane's clock arrivals spread over 0.296 ns at slow with sign-off's extraction, against the 1.2 target of 0.25 ns (1.1: 0.479 ns). The taps were balanced to 0.081 ns with the flow's wire estimate and spread over 0.225 ns once routed.
-- The top tree's share of the clk_core phase reaches +29.8 ps at its registers at slow on a routed top with extraction, against its 10 ps (runs/top-clock-phase.rst), and a trim of the lane feeds with buf_2 made the lanes' share worse (-72 ps), so it was not kept.
-- The lane's workload power went up: 83.2 mW at the typical corner before the downsizing against 81.9 mW in 1.1, because the planned tree draws 19.0 mW against 16.0 mW, while the logic fell from 15.2 to 13.7 mW. After the downsizing (1,063 cells) the lane draws 82.7 mW.
-- The lane has 20,150 cells at synthesis against the estimate of 18,000, since the LMS step and its multiplier keep the flow's mapping; mapped for area they missed setup at global routing by 0.8 ns.
+- Release 1.2 is not signed off. In the clean run of bde85cb the top's second round left one TopMetal1 spacing violation where a rerouted net drops to Metal5 beside the top's VSS strap, which overlaps u_lane2's right edge by 2.9 um, and the top failed sign-off's routing and DRC checks on it (signoff/pending). `signoff run --release`, `make handoff` and `make picture` were not run on 1.2, and the layout picture is release 1.1's. Commit 32edadc makes the rounds count the router's violations, so that such a round is not taken; a reroute of the net did not mend it, and the strap's place was not changed.
+- The lane's clock arrivals spread over 0.2877 ns at slow with sign-off's extraction in the clean run, against the 1.2 target of 0.25 ns (1.1: 0.479 ns). The balance of the taps on the routed lane that commit a47334e adds took that lane to 0.1311 ns at slow and 0.0931 ns at fast, with +0.150 ns of setup and +0.090 ns of hold in wide mode, in a session outside the run; no clean run has been made with it (runs/lane-area-clock.rst).
+- The top tree's share of the clk_core phase reaches +29.8 ps at its registers at slow on the full run's top with extraction, against its 10 ps (runs/top-clock-phase.rst), and a trim of the lane feeds with buf_2 made the lanes' share worse (-72 ps), so it was not kept.
+- The lane's workload power went up: 82.69 mW at the typical corner in the clean run against 81.9 mW in 1.1, because the planned tree draws 18.99 mW against 16.0 mW, while the logic fell. In the full run of runs/signoff-6.rst the downsizing saved 0.54 mW.
+- The lane has 20,145 cells at synthesis against the estimate of 18,000, since the LMS step and its multiplier keep the flow's mapping; mapped for area they missed setup at global routing by 0.8 ns.
 - Surviving mutants that no test at the ports reaches, with the reason for each:
   - top, port B's read enable of lane 3's coef_l stuck on: only port B's read data changes, during writes, and coef_rdata loads it two edges after a read.
   - top, the AXI-ready synchronizer stage without reset: after a core reset the bridge ignores it until ready rises after the 256-cycle clear, and it refills in two cycles.
@@ -152,10 +152,10 @@ Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD
 | `make vectors` | regenerates tests/cases/ from the model |
 | `make model-test` | the model's own tests |
 | `make lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-finish` | the lane flow, each stage saved under build/lane |
-| `make lane-eco` | the lane flow, the downsizing stage (`make lane-downsize`, the variant down) and the post-route rounds, each extracting the routed lane as sign-off does; the rounds stop at the first result with 0.05 ns of setup and hold and no electrical violation (at most four), which build/lane/.../record links to |
+| `make lane-eco` | the lane flow, the downsizing stage (`make lane-downsize`, the variant down) and the post-route rounds, each extracting the routed lane as sign-off does; the first result with 0.05 ns of setup and hold and no electrical, antenna or router violation gets its clock taps balanced again (`make lane-rebalance`, the variant rebalance), and the rounds stop at the next such result (at most five), which build/lane/.../record links to |
 | `make lane-clock-report` | the lane tree's spread of clock arrivals and fall-minus-rise at every sink, on the lane of record with sign-off's extraction, at slow and fast |
 | `make top-lane-views`, `top-place`, `top-finish` | the lane's timing views, one corner a session, and the top flow |
-| `make top-eco` | the clock balance, hold, slew and load rounds on the routed top, each repairing in one mode and checking every mode at both corners in sessions of their own (at most three), the result linked as build/top_eco/.../record |
+| `make top-eco` | the clock balance, hold, slew and load rounds on the routed top, each repairing in one mode and the hold endpoints that the last checks listed, and checking every mode at both corners in sessions of their own (at most three); a round that leaves a router violation is not taken; the result is linked as build/top_eco/.../record |
 | `make signoff` | rebuilds both levels to GDS with their rounds and ECO, runs the sign-off command at each level (the lane's beside the top's build) and every check below, and fails unless all pass (hours, so outside CI); `SIGNOFF_ARGS=--record` records the figures |
 | `make handoff` | the hand-off views of both levels into build/handoff/ from the databases of record: GDS (the top with its lanes merged), LEF, Liberty at slow, typical and fast for wide and narrow, netlists with and without supply pins, SPEF at each corner, the SDC of each mode, the spectral pin table and a manifest; it fails on any view missing or incomplete |
 | `make picture` | draws runs/top_layout.png from the GDS of record |

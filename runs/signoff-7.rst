@@ -1,7 +1,7 @@
 Release 1.2: first clean run
 ============================
 
-A fresh clone of commit bde85cb, with build/ an empty folder, ran ``make signoff SIGNOFF_ARGS=--record`` from 03:13.
+A fresh clone of commit bde85cb, with build/ an empty folder, ran ``make signoff SIGNOFF_ARGS=--record`` from 03:13 to 06:38.
 It carried the fixes of runs/closure-1.2.rst: diodes at the SRAM pins, port-path cells kept at their size, the split of clock buffers over the fanout limit, and the hold lists of the top's rounds.
 The make's jobs used the thread counts that the makefiles pin: 8 for the lane flow and its rounds, 4 for the top flow and its rounds, and 4 for each sign-off run.
 
@@ -100,4 +100,31 @@ Figures
      - 0.12% and 0.055%
      - 0.108% and 0.062%
 
-The flat timing and clock checks (``make check-flat-timing check-clock-skew``) passed on the databases of record.
+Project checks
+--------------
+
+Every project check passed on the databases of record, and ``make signoff`` exited 2 because of the top's sign-off alone:
+
+.. list-table:: Project checks of the clean run of bde85cb
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-flat-timing``
+     - pass, setup +0.206 ns at slow (a lane path), hold +0.059 ns (shift, fast), every mode
+   * - ``make check-clock-skew``
+     - pass, skew 0.332 ns slow and 0.218 ns fast, insertion up to 3.687 ns, phase at least 3.615 ns at every sink
+   * - ``make check-pulse``
+     - pass, low phase at least 3.632 ns (slow) and 3.636 ns (fast), high phase at least 3.636 ns, 17,212 words bit-exact in each of the eight simulations
+   * - ``make check-scan-flush``
+     - pass, all ten chains (1,045 flops in each lane chain, 772 and 126 in the top's)
+   * - ``make check-reset-x``
+     - pass on RTL and on the routed netlists, wide and narrow
+   * - ``make check-tm2-spacing``
+     - pass at both levels
+   * - ``make check-outline``
+     - pass, lane 51.61%, channels 30.24 um
+   * - ``make top-check-duty``
+     - pass, +0.8 to +1.9 ps from the ports to the probe for clk_wide and clk_narrow (clk_scan +9.7 to +21.8 ps, not limited)
+
+``signoff run --release``, ``make handoff`` and ``make picture`` were not run, since the top did not sign off.

@@ -14,7 +14,7 @@ A fresh clone of commit b97ff9a, with build/ an empty folder, ran `make signoff 
 
 Release 1.2 (area and power recovery, the coefficient pair turned into two columns, a lane clock tree built to a plan, a top clock tree of inverter pairs) is **not signed off**.
 A fresh clone of commit bde85cb, with build/ an empty folder, ran `make signoff SIGNOFF_ARGS=--record` (runs/signoff-7.rst).
-The lane signed off (SIGNOFF PASS, 29 passed), and the flat timing and clock checks passed.
+The lane signed off (SIGNOFF PASS, 29 passed), and every project check passed: flat timing, clock skew and phase, pulse, scan flush, four-state reset, TopMetal2 spacing, outline and duty.
 The top failed sign-off's routing and DRC checks on one TopMetal1 spacing violation, which the detailed route of the top's second post-route round gave up on and which the round did not count, and it passed its 28 other checks.
 The misses of the earlier full run (runs/signoff-6.rst) are mended at that commit (runs/closure-1.2.rst).
 Later commits add a balance of the lane's clock taps on the routed lane (a47334e) and make the rounds count the router's violations (32edadc); no clean run has been made of them.
@@ -73,6 +73,9 @@ The second table gives release 1.2 against the targets of its plan, from the cle
 | static IR drop in the lane, and at the turned SRAMs | 2% | 0.12% | 0.108%; 0.006% (VDD) and 0.015% (VSS) at the turned SRAMs of the full run's lane | sign-off of the lane (ir), runs/lane-area-clock.rst |
 | antenna, DRC, LVS, routing | clean | clean | lane clean; top antenna and LVS clean, one TopMetal1 spacing violation in routing and DRC (missed) | sign-off of both levels |
 | bench, coverage, mutants | pass | pass | pass at both levels | sign-off of both levels |
+| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | 3.635 ns low, 3.637 ns high | 3.632 ns low and 3.636 ns high at slow, 3.636 ns at fast, 17,212 words bit-exact in every simulation | `make check-pulse` |
+| duty distortion, ports to probe | at most 6 ps | 1.9 to 3.3 ps | 0.8 to 1.9 ps | `make top-check-duty` |
+| scan, reset, TopMetal2 spacing, outline | pass | pass | pass | `make check-scan-flush check-reset-x check-tm2-spacing check-outline` |
 
 ## Releases
 
@@ -104,7 +107,7 @@ Closed:
   - pairs of identical inverters for the top's balance and buf_8 below its taps, with no clock buffer over the fanout limit, a duty limit of 6 ps from the ports to the probe, and the phase judged at every clk_core sink by `make check-clock-skew`;
   - antenna repair in the rounds of both levels with diodes in front of macro pins and larger gates where a repair fell short, and no diode beside every lane input at the top;
   - top rounds that mend the hold endpoints that the checks of one corner list.
-- The lane of release 1.2 signed off in the clean run of bde85cb, with the flat timing and clock checks passing on its block (runs/signoff-7.rst).
+- The lane of release 1.2 signed off in the clean run of bde85cb, and every project check passed on its block (runs/signoff-7.rst).
 - Post-route rounds that end by themselves on the lane (`make lane-eco`) and on the top (`make top-eco`), each extracting its database as sign-off does and holding 0.05 ns of setup and hold.
 - Hand-off views whose timing models bound both ends with sign-off's derates and are checked arc by arc against OpenSTA, and a lane abstract with antenna areas on its pins.
 

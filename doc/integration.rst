@@ -524,7 +524,7 @@ Release 1.2
 ===========
 
 Release 1.2 changes no function, port, clock, mode or budget, and these notes hold for it except where this section says otherwise.
-Its figures come from the clean run of the README's section Status, whose top did not sign off.
+Its figures come from the clean run of the README's section Status, which signed it off.
 
 - The die is 3,605.28 x 2,249.10 um (1.60:1) and each lane 858.72 x 1,961.82 um, with the same channels and strips.
   The spectral pins keep their order and slots, each under its lane's band A between the lane's coefficient columns.
@@ -534,4 +534,5 @@ Its figures come from the clean run of the README's section Status, whose top di
 - The top no longer places a diode beside every lane input.
 - The post-route rounds of both levels put an antenna diode on the row in front of any macro pin (an SRAM pin in a lane, a lane pin at the top) whose net the antenna check names, and they swap a cell for its drive-8 twin where a repair has left the cell's input over its ratio.
 - Under the top's south taps 0 and 3, four level-1 clock buffers each have a copy on the same input (``clkbuf_1_*_0_clk_core_south_tap*_split1``), so that no clock buffer drives more than eight loads.
-- rst_axi_n reaches each stage of the AXI reset synchronizer through four sg13g2_dlygate4sd1_1 cells (``hold_list_*``), which the top's rounds put in for removal against clk_scan in shift mode, where its port budget counts from clk_scan's mean arrival and the AXI tree arrives later. They delay the reset's assertion in every mode, and sign-off's recovery and removal checks passed in every mode with them.
+- rst_axi_n reaches each stage of the AXI reset synchronizer through an sg13g2_dlygate4sd1_1 cell (``hold_list_*``), which the top's rounds put in for removal against clk_scan in shift mode, where its port budget counts from clk_scan's mean arrival and the AXI tree arrives later. Two more such cells sit in front of the bridge's ack synchronizer and one in front of its ready synchronizer. They delay those paths in every mode, and sign-off's recovery, removal and hold checks passed in every mode with them.
+- Each lane's clock taps were balanced again on the routed lane, so a lane's clock sinks lie within 0.131 ns of each other at the slow corner (0.093 ns at fast), and the block's clk_core skew is 0.278 ns at slow.

@@ -498,6 +498,16 @@ Figures at placement use ideal clocks.
      - router 0 after one antenna pass
      - sink spread 0.2877 to 0.1311 ns at slow, 0.1790 to 0.0931 ns at fast
      - lane-area-clock.rst
+   * - clean run of release 1.2 (fresh clone of a47334e), the release
+     - both
+     - lane 6_final of rebalance; top 6_final of eco2
+     - lane +0.150, top +0.487 (sign-off); flat +0.150
+     - 0
+     - lane +0.090, top +0.069, flat +0.069
+     - 0
+     - clean at both levels
+     - SIGNOFF PASS at both levels, --release passing; 107,523 placed cells; lane sink spread 0.1311 ns; skew 0.278 ns; phase 3.617 ns at every sink
+     - signoff-8.rst
 
 The own checks were each seen to fail once on a bad input:
 

@@ -65,3 +65,26 @@ A trunk of inverters in place of the buf_16 spine and lane feeds was tried and p
 The top's registers then lose about 21 ps with the probe, within the whole budget of 36 ps that the skew check judges.
 
 Not checked here: routing and extraction, the typical corner, and clk_axi's own phase.
+
+Top of release 1.2
+------------------
+
+``make top-clock-phase`` on the top of record of the clean run of commit a47334e, with sign-off's extraction:
+
+.. code-block:: text
+
+    clk_core phase at slow, mode wide
+      group            pins  from port min/mean/max ps   top tree min/mean/max ps    rise arrival min..max ns
+      probe               1     +0.2                       +0.0                     0.636
+      lanes               4    -16.0   -15.1   -14.4       -16.1   -15.3   -14.6     1.435..1.562
+      u_spectral_port   261    -16.6    -3.7    +9.4       -16.8    -3.8    +9.2     3.396..3.635
+      other             513    -16.5    +1.9   +12.5       -16.7    +1.7   +12.4     3.326..3.641
+    FAIL clk_core phase: 341 sinks off by more than 10.0 ps in the top's tree or inverted (slow)
+    clk_core phase at fast, mode wide
+      lanes               4     +0.4    +0.9    +1.4        -0.6    -0.1    +0.4     0.625..0.704
+      u_spectral_port   261     +0.3    +4.9    +9.3        -0.7    +3.9    +8.4     1.570..1.685
+      other             513     +0.3    +7.3   +12.0        -0.6    +6.3   +11.0     1.470..1.685
+    FAIL clk_core phase: 93 sinks off by more than 10.0 ps in the top's tree or inverted (fast)
+
+At slow the share now has both signs: the lane pins are at -14.6 to -16.1 ps and the top's registers at -16.8 to +12.4 ps.
+It misses its 10 ps, while the phase at every sink, which the skew check judges, stays at 3.617 ns or more at slow and 3.624 ns or more at fast.

@@ -9,20 +9,19 @@ Four identical hardened lanes (`sbs_lane`, five two-port SRAMs each) sit in a ro
 
 ## Status
 
-Release 1.1, with one update multiplier a lane, is the **signed-off release**.
-A fresh clone of commit b97ff9a, with build/ an empty folder, ran `make signoff SIGNOFF_ARGS=--record` in one go (runs/signoff-5.rst): SIGNOFF PASS at both levels, every project check passing, and `signoff run --release` passing at both levels on its databases.
+Release 1.2, with one update multiplier a lane, is the **signed-off release**.
+A fresh clone of commit a47334e, with build/ an empty folder, ran `make signoff SIGNOFF_ARGS=--record` in one go (runs/signoff-8.rst): SIGNOFF PASS at both levels, every project check passing, `signoff run --release` passing at both levels on its databases, `make handoff` passing with 33 views, and `make picture` drawing the layout above.
+runs/signoff.csv holds the figures that its two sign-off runs wrote.
 
-Release 1.2 (area and power recovery, the coefficient pair turned into two columns, a lane clock tree built to a plan, a top clock tree of inverter pairs) is **not signed off**.
-A fresh clone of commit bde85cb, with build/ an empty folder, ran `make signoff SIGNOFF_ARGS=--record` (runs/signoff-7.rst).
-The lane signed off (SIGNOFF PASS, 29 passed), and every project check passed: flat timing, clock skew and phase, pulse, scan flush, four-state reset, TopMetal2 spacing, outline and duty.
-The top failed sign-off's routing and DRC checks on one TopMetal1 spacing violation, which the detailed route of the top's second post-route round gave up on and which the round did not count, and it passed its 28 other checks.
-The misses of the earlier full run (runs/signoff-6.rst) are mended at that commit (runs/closure-1.2.rst).
-Later commits add a balance of the lane's clock taps on the routed lane (a47334e) and make the rounds count the router's violations (32edadc); no clean run has been made of them.
-runs/signoff.csv still holds the figures of release 1.1.
+Release 1.2 brings the area and power recovery, the coefficient pair turned into two columns, a lane clock tree built to a plan and balanced again on the routed lane, and a top clock tree of inverter pairs.
+An earlier clean run of commit bde85cb, without the routed balance, signed off the lane and passed every project check, and its top failed sign-off's routing and DRC checks on one TopMetal1 spacing violation that a round's detailed route had left (runs/signoff-7.rst).
+Commit 32edadc, after the release, makes the rounds count the router's violations so that such a round is not taken; no clean run has been made of it.
+
+Release 1.1 (b97ff9a) stays buildable from its own commit (runs/signoff-5.rst).
 
 ## Targets and measured results
 
-The first table is release 1.1's, the signed-off release.
+The first table is release 1.1's.
 Unless a row says otherwise, its figures come from the `make signoff` of a clean clone of commit b97ff9a: its sign-off runs of both levels and its project checks (runs/signoff-5.rst).
 
 | target | specification | measured | source |
@@ -53,29 +52,28 @@ Unless a row says otherwise, its figures come from the `make signoff` of a clean
 
 The SRAM timing comes from the kit's Liberty at each corner, and no figure rests on an abstract SRAM model.
 
-The second table gives release 1.2 against the targets of its plan, from the clean run of commit bde85cb (runs/signoff-7.rst), whose top failed sign-off on one router violation.
+The second table gives release 1.2, the signed-off release, against the targets of its plan, from the clean run of commit a47334e (runs/signoff-8.rst).
 
-| target | plan of release 1.2 | release 1.1 (b97ff9a) | release 1.2, clean run of bde85cb | source |
+| target | plan of release 1.2 | release 1.1 (b97ff9a) | release 1.2 (a47334e) | source |
 |---|---|---|---|---|
 | lane cells at synthesis | as near 18,000 as placed timing allows | 24,579 (315,535 um2) | 20,145 standard cells (279,873 um2), the LMS step and its multiplier mapped for delay | lane sign-off (size), specification section Size |
-| placed cells of the block | reported against 82,000 | 119,154 | 107,524 (four lanes of 25,727 and a top of 4,616) | sign-off of both levels |
-| lane outline, die | die about 1.6:1, routed lane at 52% | 860.64 x 1,992.06 um, 3,612.96 x 2,279.34 um (1.59:1), 52.01% | 858.72 x 1,961.82 um, 3,605.28 x 2,249.10 um (1.60:1), 51.61% | lane sign-off, specification section Outline |
-| lane clock arrivals, registers and SRAM clock pins, slow, sign-off's extraction | spread at most 0.25 ns | 0.479 ns | 0.2877 ns (missed); 0.1311 ns with the routed balance of a47334e on the same lane, outside the run | `make lane-clock-report`, runs/lane-area-clock.rst |
-| block clk_core skew, slow and fast, both modes | at most 0.45 ns (limit 0.6 ns) | 0.544 ns slow, 0.318 ns fast | 0.332 ns slow, 0.218 ns fast | `make check-clock-skew` |
-| clk_core insertion | at most 5.1 ns | 3.721 ns | 3.687 ns (narrow), 3.652 ns (wide) | `make check-clock-skew` |
-| shortest clk_core phase at every sink, top and lanes, slow and fast | at least 3.6 ns | 3.519 ns at a lane SRAM clock pin, slow (3.580 ns fast) | 3.615 ns slow, 3.623 ns fast | `make check-clock-skew` |
-| phase budget: ports to probe, top tree, lane tree | 6, 10 and 20 ps | 1.9 to 3.3 ps at the probe, up to 100 ps in the top tree, 77 to 113 ps in the lane | top tree up to +29.8 ps on the full run's top (missed), lane tree -12.5 to +18.6 ps | `flow/top/clock_phase_report.tcl`, runs/top-clock-phase.rst, runs/lane-area-clock.rst |
-| hold buffers in the lane | counted before and after | 785 | 521 on the full run's lane | cells named hold* in the routed lane |
-| workload power, typical corner (clock tree) | lower | lane 81.9 mW (16.0 mW), block 343.8 mW | lane 82.69 mW (18.99 mW), block 343.39 mW (lane missed) | sign-off of both levels (power) |
-| lane setup and hold, all modes, slow and fast | at least +0.05 ns | +0.353 ns, +0.085 ns | +0.206 ns, +0.081 ns | lane sign-off |
-| top setup and hold, all modes, slow and fast | at least +0.05 ns | +0.493 ns, +0.068 ns | +0.566 ns, +0.058 ns | top sign-off (slack) |
-| flat setup and hold | at least +0.05 ns | +0.405 ns, +0.068 ns | +0.206 ns, +0.059 ns | `make check-flat-timing` |
-| static IR drop in the lane, and at the turned SRAMs | 2% | 0.12% | 0.108%; 0.006% (VDD) and 0.015% (VSS) at the turned SRAMs of the full run's lane | sign-off of the lane (ir), runs/lane-area-clock.rst |
-| antenna, DRC, LVS, routing | clean | clean | lane clean; top antenna and LVS clean, one TopMetal1 spacing violation in routing and DRC (missed) | sign-off of both levels |
-| bench, coverage, mutants | pass | pass | pass at both levels | sign-off of both levels |
-| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | 3.635 ns low, 3.637 ns high | 3.632 ns low and 3.636 ns high at slow, 3.636 ns at fast, 17,212 words bit-exact in every simulation | `make check-pulse` |
-| duty distortion, ports to probe | at most 6 ps | 1.9 to 3.3 ps | 0.8 to 1.9 ps | `make top-check-duty` |
-| scan, reset, TopMetal2 spacing, outline | pass | pass | pass | `make check-scan-flush check-reset-x check-tm2-spacing check-outline` |
+| placed cells of the block | reported against 82,000 | 119,154 | 107,523 (four lanes of 25,713 and a top of 4,671) | sign-off of both levels |
+| lane outline, die | die about 1.6:1, routed lane at 52% | 860.64 x 1,992.06 um, 3,612.96 x 2,279.34 um (1.59:1), 52.01% | 858.72 x 1,961.82 um, 3,605.28 x 2,249.10 um (1.60:1), 51.61% | lane sign-off, `make check-outline` |
+| lane clock arrivals, registers and SRAM clock pins, slow, sign-off's extraction | spread at most 0.25 ns | 0.479 ns | 0.1311 ns (0.0931 ns fast) | `make lane-clock-report` |
+| block clk_core skew, slow and fast, both modes | at most 0.45 ns (limit 0.6 ns) | 0.544 ns slow, 0.318 ns fast | 0.278 ns slow, 0.192 ns fast | `make check-clock-skew` |
+| clk_core insertion | at most 5.1 ns | 3.721 ns | 3.662 ns (narrow), 3.641 ns (wide) | `make check-clock-skew` |
+| shortest clk_core phase at every sink, top and lanes, slow and fast | at least 3.6 ns | 3.519 ns at a lane SRAM clock pin, slow (3.580 ns fast) | 3.617 ns slow, 3.624 ns fast | `make check-clock-skew` |
+| phase budget: ports to probe, top tree, lane tree | 6, 10 and 20 ps | 1.9 to 3.3 ps at the probe, up to 100 ps in the top tree, 77 to 113 ps in the lane | probe 0.3 to 2.2 ps; top tree -16.8 to +12.4 ps at slow and -0.7 to +11.0 ps at fast (missed, 341 and 93 sinks over 10 ps); lane tree -12.5 to +18.6 ps on the full run's lane | `make top-check-duty`, `make top-clock-phase`, runs/lane-area-clock.rst |
+| hold buffers in the lane | counted before and after | 785 | 521 | cells named hold* in the routed lane of record |
+| workload power, typical corner (clock tree) | lower | lane 81.9 mW (16.0 mW), block 343.8 mW | lane 82.66 mW (18.95 mW), block 343.24 mW (lane missed) | sign-off of both levels (power) |
+| lane setup and hold, all modes, slow and fast | at least +0.05 ns | +0.353 ns, +0.085 ns | +0.150 ns, +0.090 ns | lane sign-off |
+| top setup and hold, all modes, slow and fast | at least +0.05 ns | +0.493 ns, +0.068 ns | +0.487 ns, +0.069 ns | top sign-off |
+| flat setup and hold | at least +0.05 ns | +0.405 ns, +0.068 ns | +0.150 ns, +0.069 ns, every mode | `make check-flat-timing` |
+| static IR drop, lane and top | 2% and 1% | 0.12% and 0.055% | 0.107% and 0.062% | sign-off of each level (ir) |
+| antenna, DRC, LVS, routing | clean | clean | clean at both levels | sign-off of each level |
+| bench, coverage, mutants | pass | pass | pass at both levels: top 98.3% of lines, 98.0% of branches, mutants 28/30 and 17/20; lane 100%, 100%, 27/30 and 19/20 | sign-off of both levels |
+| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | 3.635 ns low, 3.637 ns high | 3.635 ns low and 3.637 ns high at slow, 3.636 ns at fast, 17,212 words bit-exact in each of the eight simulations | `make check-pulse` |
+| scan, reset, TopMetal2 spacing | pass | pass | pass: all ten chains flush, no control output unknown after reset, no TM2.bR violation | `make check-scan-flush check-reset-x check-tm2-spacing` |
 
 ## Releases
 
@@ -83,12 +81,12 @@ The second table gives release 1.2 against the targets of its plan, from the cle
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | ef152d3 | 2 | 162,035 | 912.48 x 2,071.44 um, 3,820.32 x 2,358.72 um | +0.182 and +0.785, +0.089 and +0.061 ns | 0.547 ns | 3.634 ns | 399.9 mW |
 | 1.1 | b97ff9a | 1 | 119,154 | 860.64 x 1,992.06 um, 3,612.96 x 2,279.34 um | +0.353 and +0.493, +0.085 and +0.068 ns | 0.544 ns | 3.635 ns | 343.8 mW |
-| 1.2, not signed off | clean run of bde85cb | 1 | 107,524 | 858.72 x 1,961.82 um, 3,605.28 x 2,249.10 um | +0.206 and +0.566, +0.081 and +0.058 ns; top fails routing and DRC on one violation | 0.332 ns | 3.615 ns at every sink | 343.39 mW |
+| 1.2 | a47334e | 1 | 107,523 | 858.72 x 1,961.82 um, 3,605.28 x 2,249.10 um | +0.150 and +0.487, +0.090 and +0.069 ns | 0.278 ns | 3.617 ns at every sink | 343.24 mW |
 
-Release 1.1 is the pair of databases that the clean `make signoff` of commit b97ff9a built: the lane's first post-route round and the top's second, and it remains the release.
-Release 1.2's row comes from the clean run of commit bde85cb (runs/signoff-7.rst), whose top failed sign-off on one router violation.
+Release 1.2 is the pair of databases that the clean `make signoff` of commit a47334e built: the lane after the balance of its clock taps on the routed lane (the variant rebalance) and the top's second post-route round.
+Release 1.1 is the pair that the clean `make signoff` of commit b97ff9a built: the lane's first post-route round and the top's second.
 Release 1.0 is the pair that the clean `make signoff` of commit ef152d3 built, with two update multipliers (runs/signoff-4.rst).
-Release 1.0 is rebuilt by `make signoff` from a clean checkout of ef152d3, and release 1.1 from one of b97ff9a with `SIGNOFF_ARGS=--record`, since runs/signoff.csv at that commit still holds the figures of 1.0.
+Release 1.0 is rebuilt by `make signoff` from a clean checkout of ef152d3, and releases 1.1 and 1.2 from ones of b97ff9a and a47334e with `SIGNOFF_ARGS=--record`, since runs/signoff.csv at each of those commits still holds the figures of the release before.
 
 ## What is closed and what is open
 
@@ -107,16 +105,15 @@ Closed:
   - pairs of identical inverters for the top's balance and buf_8 below its taps, with no clock buffer over the fanout limit, a duty limit of 6 ps from the ports to the probe, and the phase judged at every clk_core sink by `make check-clock-skew`;
   - antenna repair in the rounds of both levels with diodes in front of macro pins and larger gates where a repair fell short, and no diode beside every lane input at the top;
   - top rounds that mend the hold endpoints that the checks of one corner list.
-- The lane of release 1.2 signed off in the clean run of bde85cb, and every project check passed on its block (runs/signoff-7.rst).
+- Release 1.2: one `make signoff` of a clean clone of commit a47334e, SIGNOFF PASS at both levels with every project check passing, `--release` passing at both levels, the hand-off views and the layout picture (runs/signoff-8.rst). The lane's clock taps are balanced again on the routed lane, which took its clock arrivals to a spread of 0.1311 ns at slow (runs/lane-area-clock.rst).
 - Post-route rounds that end by themselves on the lane (`make lane-eco`) and on the top (`make top-eco`), each extracting its database as sign-off does and holding 0.05 ns of setup and hold.
 - Hand-off views whose timing models bound both ends with sign-off's derates and are checked arc by arc against OpenSTA, and a lane abstract with antenna areas on its pins.
 
 Open:
 
-- Release 1.2 is not signed off. In the clean run of bde85cb the top's second round left one TopMetal1 spacing violation where a rerouted net drops to Metal5 beside the top's VSS strap, which overlaps u_lane2's right edge by 2.9 um, and the top failed sign-off's routing and DRC checks on it (signoff/pending). `signoff run --release`, `make handoff` and `make picture` were not run on 1.2, and the layout picture is release 1.1's. Commit 32edadc makes the rounds count the router's violations, so that such a round is not taken; a reroute of the net did not mend it, and the strap's place was not changed.
-- The lane's clock arrivals spread over 0.2877 ns at slow with sign-off's extraction in the clean run, against the 1.2 target of 0.25 ns (1.1: 0.479 ns). The balance of the taps on the routed lane that commit a47334e adds took that lane to 0.1311 ns at slow and 0.0931 ns at fast, with +0.150 ns of setup and +0.090 ns of hold in wide mode, in a session outside the run; no clean run has been made with it (runs/lane-area-clock.rst).
-- The top tree's share of the clk_core phase reaches +29.8 ps at its registers at slow on the full run's top with extraction, against its 10 ps (runs/top-clock-phase.rst), and a trim of the lane feeds with buf_2 made the lanes' share worse (-72 ps), so it was not kept.
-- The lane's workload power went up: 82.69 mW at the typical corner in the clean run against 81.9 mW in 1.1, because the planned tree draws 18.99 mW against 16.0 mW, while the logic fell. In the full run of runs/signoff-6.rst the downsizing saved 0.54 mW.
+- The top's post-route rounds of the clean run of bde85cb left one TopMetal1 spacing violation, where a rerouted net drops to Metal5 beside the top's VSS strap at x = 2673.6 um, which overlaps u_lane2's right edge by 2.9 um (runs/signoff-7.rst). The run of a47334e did not meet it, since its rounds rerouted other nets. Commit 32edadc makes the rounds count the router's violations and go on to another round; a reroute of that net did not mend it, and the strap's place was not changed.
+- The top tree's share of the clk_core phase is -16.8 to +12.4 ps at slow and -0.7 to +11.0 ps at fast on the release's top with sign-off's extraction (`make top-clock-phase`), against its 10 ps. The lane pins get -14.6 to -16.1 ps at slow and the top's registers -16.8 to +12.4 ps. Three trees were tried on the way (runs/top-clock-phase.rst): inverter pairs with buf_8 subtrees, kept; a trunk of inverters in place of the buf_16 spine, put back; and a buf_2 trim of the lane feeds, which made the lanes' share worse (-72 ps). The phase at every sink stays above 3.6 ns (3.617 ns at slow).
+- The lane's workload power went up: 82.66 mW at the typical corner against 81.9 mW in 1.1, because the planned tree draws 18.95 mW against 16.0 mW, while the logic fell. In the full run of runs/signoff-6.rst the downsizing saved 0.54 mW. Smaller trunk cells and fewer delay pairs were not tried.
 - The lane has 20,145 cells at synthesis against the estimate of 18,000, since the LMS step and its multiplier keep the flow's mapping; mapped for area they missed setup at global routing by 0.8 ns.
 - Surviving mutants that no test at the ports reaches, with the reason for each:
   - top, port B's read enable of lane 3's coef_l stuck on: only port B's read data changes, during writes, and coef_rdata loads it two edges after a read.
@@ -143,6 +140,9 @@ Open:
   Release 1.2's flow judges the phase at every sink and builds both trees for matched rise and fall.
 - The pulse check simulates one lane slot as the routed netlist in each of its four simulations a corner, and the other three as the lane's RTL, to fit the check into a working day; a simulation of all four netlists at once ran the fast corner in about four and a quarter hours on the databases of commit b8a134c with no phase under the limit and every word bit-exact, but gave no verdict, since its slow corner was stopped at tick 16,000 of 17,324.
 - Release 1.1's top has a diode beside each lane input pin, placed before the lane's abstract carried antenna areas. The flow of 1.2 places diodes only where the antenna repair asks for them.
+- The top's vertical TopMetal1 straps follow a fixed pitch from the die's edge, and the one at x = 2673.6 to 2677.6 um lies 2.9 um over u_lane2's right edge. A rerouted net beside it broke TM1.b in the clean run of bde85cb; the release's databases have no violation there.
+- The routed balance of the lane's clock taps predicts each pair's delay from pairs measured on one routed lane (0.070 to 0.107 ns at slow), and its guard judges setup at slow and hold at both corners from the flow's constraints; the round after it and sign-off judge the result.
+- The top's rounds take the hold endpoints to mend from the checks of the round before, since their own session holds both corners, where the port budgets' reference register differs. An endpoint that first fails in a round's own result waits for the next round.
 
 ## Use
 

@@ -24,6 +24,7 @@ include flow/lane.mk
 include flow/lane_eco.mk
 include flow/top.mk
 include flow/top_eco.mk
+include flow/eco.mk
 include flow/signoff.mk
 -include flow/handoff.mk
 -include flow/picture.mk

@@ -369,6 +369,11 @@ CONTROL
      - RW
      - 0
      - calibration enable
+   * - 1
+     - WALSH_SWAP
+     - RW
+     - 0
+     - from release 1.3: exchange the two Walsh states before the lanes (read 0 and write ignored in 1.2 and earlier)
    * - 12:8
      - STEP
      - RW
@@ -380,8 +385,9 @@ CONTROL
      - 0
      - read 0, writes ignored
 
-Byte strobes are honoured (WSTRB[0] for CAL_ENABLE, WSTRB[1] for STEP).
-Every write of CONTROL answers OKAY at once, whatever its strobes, and queues the bundle {CAL_ENABLE, STEP} for the core.
+Byte strobes are honoured (WSTRB[0] for CAL_ENABLE and WALSH_SWAP, WSTRB[1] for STEP).
+Every write of CONTROL answers OKAY at once, whatever its strobes, and queues the bundle {CAL_ENABLE, WALSH_SWAP, STEP} for the core (WALSH_SWAP from release 1.3).
+When the swap takes effect, and what each reset does to it, is given in Levice-2SB specification, section Walsh state swap.
 When the bundle takes effect is given in Levice-2SB specification, section Control bundle.
 
 STATUS
@@ -409,6 +415,10 @@ Reads wait for the end of the clear, so READY always reads 1.
      - RUNNING
      - 0
      - a Walsh cycle is running
+   * - 3
+     - SWAP
+     - 0
+     - ``active.swap``, from release 1.3 (0 in 1.2 and earlier)
    * - 7:4
      - SPECTRUM
      - 0
@@ -623,6 +633,14 @@ Where the order is free, the table says so.
      - The write goes first.
    * - CONTROL write during a Walsh cycle
      - Takes effect at the first frame start of the next Walsh cycle. A disable that reaches the core before the frame start of spectrum 15 also stops the current cycle's update.
+   * - WALSH_SWAP write during a Walsh cycle (release 1.3)
+     - The lanes keep the cycle's states as they are until the next spectrum 0, whose first bins already take the new value. A bundle within 16 clk_core cycles of that frame start may reach either cycle, so the order is free there.
+   * - WALSH_SWAP set and a resync
+     - The resync drops the cycle, and the next cycle start takes the pending value.
+   * - WALSH_SWAP set and an AXI reset alone
+     - CONTROL reads 0 at once. The lanes keep the swap until the reset bundle has reached ``active`` at a spectrum 0.
+   * - WALSH_SWAP set and a core reset alone
+     - STATUS.SWAP and the lanes' swap are 0 from the reset until the resent CONTROL bundle reaches ``active`` at a spectrum 0. CONTROL keeps its value.
    * - Two CONTROL writes in quick succession
      - The core ends with the newer value. Bundles never overtake each other.
    * - CONTROL bundle and a coefficient or core register access, both waiting

@@ -193,6 +193,7 @@ Control bundle
 
 Software controls calibration through the CONTROL register (CAL_ENABLE and STEP, see Levice-2SB interface, section Register map).
 After every write of CONTROL, and when the core is ready again after a reset, the bridge sends the pair {enable, step} to the core as one bundle, so the two fields never arrive torn.
+From release 1.3 the bundle also carries the swap (section Walsh state swap).
 The core keeps two copies:
 
 - ``pending`` is the newest bundle received.
@@ -210,6 +211,37 @@ The stored ``pending`` is not cleared, so a spectrum 0 in that interval still co
 An update still finishes when an AXI reset comes after the frame start of its spectrum 15, because the decision was taken at that frame start.
 The reset bundle reaches ``active`` only at the next spectrum 0.
 
+
+Walsh state swap
+----------------
+
+The front end of one board variant switches the tone copy in the upper sideband with w1 and the copy in the lower sideband with w0.
+With the states crossed, each reference is demodulated by the other copy's function, the tone no longer correlates with its residue, and the loop settles on the sky term.
+From release 1.3, CONTROL bit 1 (WALSH_SWAP) exchanges the two states before they reach the lanes, so a lane sees (w1, w0) in place of (w0, w1).
+Release 1.2 and earlier read the bit as 0 and ignore a write.
+The release 1.3 RTL is rtl/ with the patch in eco/, and the frozen rtl/ stays the RTL of the base top.
+
+The swap travels with the enable and the step:
+
+- The bundle is {enable, swap, step}, sent on the same events as before.
+- ``pending.swap`` takes the bundle's swap, and ``active.swap`` is copied from it at each cycle start, as the step is.
+- STATUS bit 3 (SWAP) reads ``active.swap``.
+
+The swap holds for a whole Walsh cycle.
+The bin in the input port register at the frame start of spectrum 0 already belongs to the new cycle, while ``active`` changes only at the next edge.
+The swap that steers a bin's states is therefore the value that ``active.swap`` takes at the edge where the bin leaves the input port register: ``pending.swap`` at a cycle start, else ``active.swap``.
+This is the same rule as the restart flag's use of the next spectrum index, so the first bins of spectrum 0 get the new cycle's swap.
+
+The other events follow from the copies:
+
+- A bundle that arrives during a cycle takes effect at the next spectrum 0.
+- A resync drops the cycle, and the next cycle start copies ``pending.swap``.
+- A core reset clears both copies. The swap stays 0 until the bridge sends CONTROL again once the core is ready.
+- An AXI reset alone clears CONTROL, but the core keeps ``pending.swap`` until the reset bundle (swap 0) arrives, and that bundle reaches ``active`` only at the next spectrum 0.
+  Unlike the enable, the swap is not taken as 0 while the AXI half is not ready.
+
+The swap changes neither the spectral outputs' latency nor the throughput.
+Across a change, spectrum 0 loads the references and clears the residues, so no term of the old states is left in the accumulators.
 
 Walsh and update sequencer
 ==========================
@@ -279,7 +311,7 @@ The sequencer registers these controls at edge n+1, together with the distributi
    * - ``frame``
      - the bin is bins 0 to 3 of a spectrum
    * - ``walsh[1:0]``
-     - the Walsh states sampled with the spectrum's frame start
+     - the Walsh states sampled with the spectrum's frame start, exchanged while the bin's swap is 1 (release 1.3, section Walsh state swap)
    * - ``acc_restart``
      - spectrum 0 of a cycle, or no cycle running
    * - ``acc_odd``

@@ -4,13 +4,16 @@ export PDK_ROOT ?= /opt/pdk
 
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all ci bench vectors model-test clean
+.PHONY: all ci bench vectors vectors-swap model-test clean
 
 all: lane-place top-place
 
 # VERIFICATION
 vectors:
 	python3 model/make_vectors.py
+
+vectors-swap:
+	python3 model/make_vectors.py --swap
 
 model-test:
 	python3 model/test_model.py

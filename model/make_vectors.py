@@ -26,6 +26,7 @@ SWITCH_OLD_TICKS = 4              # ticks the bench stays on the old source afte
 RESET_CORE_NS = 50.0
 RESET_AXI_NS = 30.0
 AXI_READY_TICKS = 64              # AXI reset assertion to the resent bundle, with margin
+AXI_RESET_COPY = 24               # a spectrum 0 this soon after an AXI reset copies the bundle from before it
 
 OP_WRITE, OP_READ, OP_WRITE_READ, OP_RESET_CORE, OP_RESET_AXI, OP_CLK_SEL, OP_CUT_CHECK, \
     OP_SWEEP_CORE, OP_SWEEP_AXI, OP_RANDOM_RESET, OP_POLL_READY, OP_END, OP_ACCESS_RESET_AXI, \
@@ -61,12 +62,12 @@ def coef_address(side, global_bin):
     return (m.ADDR_COEF_L if side == "l" else m.ADDR_COEF_U) + 4 * global_bin
 
 
-def control_word(enable, step):
-    return (enable & 1) | (step & 31) << 8
+def control_word(enable, step, swap=0):
+    return (enable & 1) | (swap & 1) << 1 | (step & 31) << 8
 
 
 def control_bundle(value):
-    return value & 1, value >> 8 & 31
+    return value & 1, value >> 8 & 31, value >> 1 & 1
 
 
 # STIMULUS
@@ -209,11 +210,13 @@ class Op:
 
 
 class Run:
-    def __init__(self, name, select=0, axi_free=False, seed=1, update_multipliers=2):
-        self.name = name
+    def __init__(self, name, select=0, axi_free=False, seed=1, update_multipliers=2, swap=False):
+        self.name = name + "/swap" if swap else name
         self.rng = random.Random(seed)
         self.seed = seed
         self.update_multipliers = update_multipliers
+        self.swap = swap
+        self.crossed = False          # Walsh states sent exchanged, as a front end with crossed switches
         self.select0 = select
         self.axi_free = axi_free
         self.figure = False
@@ -227,6 +230,7 @@ class Run:
         self.op_quiet = []            # (lo, hi, reason): no landing window may touch these ticks
         self.frame_quiet = []         # (lo, hi, reason): no frame start may fall here
         self.frame_spectrum15 = []    # (lo, hi): a frame start here must begin a spectrum 15 with no update
+        self.frame_spectrum0 = []     # (lo, hi): a frame start here must begin a spectrum 0
         self.maybe_written = []       # (first tick, address, data): coefficient writes that may have landed
         self.resets = []              # (assert tick, nominal end of the clear)
         self.selects = [(0, select)]
@@ -261,6 +265,8 @@ class Run:
         walsh = walsh_bits(self.walsh_index)
         self.walsh_index += 1
         words = source.spectrum(walsh)
+        if self.crossed:
+            walsh = m.cross_walsh(walsh)
         self.frame_ticks.append(self.now)
         for position in range(length):
             self.words.append((words[position], int(position == 0), walsh))
@@ -315,11 +321,13 @@ class Run:
         for zero in range(tick + 1, tick + OUTPUT_DELAY + 1):
             self.zero_ticks.add(zero)
 
-    def reset_axi_at(self, tick, ns=RESET_AXI_NS, spectrum15=False):
+    def reset_axi_at(self, tick, ns=RESET_AXI_NS, spectrum15=False, spectrum0=False):
         """spectrum15: a frame start may fall in the reset's window if it begins a spectrum 15, whose
-        update does not run for any arrival time of axi_ready and of the reset bundle."""
+        update does not run for any arrival time of axi_ready and of the reset bundle. spectrum0: a frame
+        start may fall early in the window if it begins a spectrum 0, which copies pending before the
+        reset bundle can have arrived (the absorb window alone lasts about 40 clk_wide cycles)."""
         self.ops.append(Op(OP_RESET_AXI, tick, param=int(ns * 1000), kind="none"))
-        return self._axi_reset(tick, spectrum15)
+        return self._axi_reset(tick, spectrum15, spectrum0)
 
     def access_reset_axi(self, tick, addr, data, delay, visible_from, note=""):
         """A coefficient write still open when the AXI side is reset lands in full or not at all. The model
@@ -332,7 +340,7 @@ class Run:
         self.maybe_written.append((visible_from, addr & 0x1FFC, data))
         return self._axi_reset(reset_tick, False)
 
-    def _axi_reset(self, tick, spectrum15):
+    def _axi_reset(self, tick, spectrum15, spectrum0=False):
         self.control_now = 0
         self.control_resets.append((tick, 0))
         self.actions[tick + 2].append(lambda core: core.set_axi_ready(False))
@@ -342,6 +350,10 @@ class Run:
         if spectrum15:
             self.frame_quiet.append((tick - 4, tick + 8, "AXI reset"))
             self.frame_spectrum15.append((tick + 8, settle + 4))
+        elif spectrum0:
+            self.frame_quiet.append((tick - 4, tick + 8, "AXI reset"))
+            self.frame_quiet.append((tick + AXI_RESET_COPY + 1, settle + 4, "AXI reset"))
+            self.frame_spectrum0.append((tick + 8, tick + AXI_RESET_COPY))
         else:
             self.frame_quiet.append((tick - 4, settle + 4, "AXI reset"))
         return settle
@@ -396,7 +408,7 @@ class Run:
         return value
 
     def _control_after(self, data, strb):
-        mask = m.strobe_mask(strb) & 0x1F01
+        mask = m.strobe_mask(strb) & (0x1F03 if self.swap else 0x1F01)
         self.control_now = (self.control_now & ~mask) | (data & mask)
         return self.control_now
 
@@ -542,7 +554,7 @@ class Run:
     snapshot_ticks = ()
 
     def simulate(self):
-        core = m.Core(self.update_multipliers)
+        core = m.Core(self.update_multipliers, walsh_swap=self.swap)
         core.clock_select = self.select0
         count = self.now
         outputs = [(0, 0)] * count
@@ -635,6 +647,10 @@ class Run:
                 if lo <= frame <= hi and (state["status"] >> 4 & 15 != 15 or state["update"]):
                     raise ValueError("%s: frame %d in an AXI reset is not a spectrum 15 without update" % (
                         self.name, frame))
+        for lo, hi in self.frame_spectrum0:
+            for frame in self.frame_ticks:
+                if lo <= frame <= hi and self.timeline[frame]["status"] & 0xF4 != 0x04:
+                    raise ValueError("%s: frame %d in an AXI reset does not begin a spectrum 0" % (self.name, frame))
 
     def racy_alternates(self):
         """Outputs of a bin whose coefficient write may land on either side of its read."""
@@ -694,15 +710,39 @@ class Run:
             return None
         self.cases.append((name, lambda: (lo, hi), check))
 
-    def expect_status(self, name, op, parity, enable=None):
+    def expect_status(self, name, op, parity, enable=None, swap=None):
         def check():
             value = op.exp
-            if value >> 8 & 1 != parity:
+            if parity is not None and value >> 8 & 1 != parity:
                 return "STATUS %08x at %d has parity %d" % (value, op.tick, value >> 8 & 1)
             if enable is not None and value & 1 != enable:
                 return "STATUS %08x at %d has ENABLE %d" % (value, op.tick, value & 1)
+            if swap is not None and value >> 3 & 1 != swap:
+                return "STATUS %08x at %d has SWAP %d" % (value, op.tick, value >> 3 & 1)
             return None
         self.cases.append((name, lambda: (op.tick, op.window[1]), check))
+
+    def expect_control(self, name, op, value):
+        def check():
+            if op.exp != value:
+                return "CONTROL reads %08x at %d, expected %08x" % (op.exp, op.tick, value)
+            return None
+        self.cases.append((name, lambda: (op.tick, op.window[1]), check))
+
+    def expect_readback_of(self, name, other):
+        """Every coefficient read gives what the same read gives in the other run."""
+        def check():
+            other.build()
+            mine, theirs = [[(op.tick, op.addr, op.exp) for op in run.ops if op.code == OP_READ and op.kind == "coef"]
+                            for run in (self, other)]
+            if len(mine) != len(theirs):
+                return "%d coefficient reads against %d" % (len(mine), len(theirs))
+            differ = [read for read, other_read in zip(mine, theirs) if read != other_read]
+            if differ:
+                return "%d of %d coefficient reads differ, first at tick %d, address 0x%04x" % (
+                    len(differ), len(mine), differ[0][0], differ[0][1])
+            return None
+        self.cases.append((name, lambda: (0, self.now), check))
 
     def expect_steps(self, name, before, after, side):
         """Between two readbacks of the same bins exactly the coefficients in side have moved."""
@@ -733,15 +773,16 @@ class Run:
             for unchecked in range(tick, following + OUTPUT_DELAY):
                 self.unchecked.add(unchecked)
         directory.mkdir(parents=True, exist_ok=True)
+        header = HEADER + " --swap" if self.swap else HEADER
         count = self.now
         total = count + OUTPUT_DELAY + 2
         with open(directory / "stream.hex", "w") as out:
-            out.write(HEADER + "\n")
+            out.write(header + "\n")
             for tick in range(total):
                 data, frame, walsh = self.words[tick] if tick < count else (0, 0, 0)
                 out.write("%02x%032x\n" % (frame | walsh << 1, data))
         with open(directory / "expect.hex", "w") as out:
-            out.write(HEADER + "\n")
+            out.write(header + "\n")
             for tick in range(total):
                 source = tick - OUTPUT_DELAY
                 data, frame = self.outputs[source] if 0 <= source < count else (0, 0)
@@ -751,19 +792,19 @@ class Run:
                 check_frame = 0 if tick in self.frame_unchecked else 1
                 out.write("%02x%032x\n" % (frame | check << 1 | check_frame << 2, data))
         with open(directory / "alternate.hex", "w") as out:
-            out.write(HEADER + "\n")
+            out.write(header + "\n")
             for (tick, lane), value in sorted(self.alternates.items()):
                 out.write("%08x%02x%08x\n" % (tick, lane, value))
         ops = self.ops + [Op(OP_END, total - 1, deadline=total, kind="none")]
         with open(directory / "ops.hex", "w") as out:
-            out.write(HEADER + "\n")
+            out.write(header + "\n")
             for op in ops:
                 out.write(op.record() + "\n")
         scan_ticks = sum(1 for tick in range(total) if self.select_at(tick) == SOURCE_SCAN)
         config = [total, len(ops), len(self.alternates), self.select0, int(self.axi_free),
                   self.update_multipliers, int(self.figure), RELEASE_TICK, self.seed, scan_ticks]
         with open(directory / "config.hex", "w") as out:
-            out.write(HEADER + "\n")
+            out.write(header + "\n")
             for value in config:
                 out.write("%08x\n" % value)
 
@@ -804,11 +845,18 @@ def readback(run, count, note="readback"):
         run.read(coef_address(side, run.rng.randrange(1024)), note=note)
 
 
-def workload(um):
-    run = Run("workload", seed=101, update_multipliers=um)
+def swap_write(run, tick, value, note, readback=True):
+    run.write(m.ADDR_CONTROL, value, tick=tick, note=note)
+    if readback:
+        run.expect_control("CONTROL after %s" % note, run.read(m.ADDR_CONTROL), value)
+
+
+def workload(um, swap=False):
+    run = Run("workload", seed=101, update_multipliers=um, swap=swap)
     run.figure = True
+    run.crossed = swap
     source = Source(run.rng, sigma=10.0, tone=30.0)
-    begin(run, control_word(1, 2))
+    begin(run, control_word(1, 2, swap))
     cycles = [run.spectra(source, 16) for _ in range(9)]
     run.spectra(source, 4)
     run.idle(24)
@@ -828,8 +876,8 @@ def workload(um):
     registers(run)
     readback(run, 16)
     run.read(coef_address("l", 4 * 210 + 3), tick=cycles[1][15] + 20, note="lane 3 read waits out the update")
-    run.write(m.ADDR_CONTROL, control_word(1, 3), tick=cycles[2][6] + 100, note="step 3")
-    run.read(m.ADDR_CONTROL)
+    run.write(m.ADDR_CONTROL, control_word(1, 3, swap), tick=cycles[2][6] + 100, note="step 3")
+    control = run.read(m.ADDR_CONTROL)
     frame_write(2, 1, "l")
     run.read(m.ADDR_STATUS, tick=cycles[3][2] + 40, note="status shows step 3")
     registers(run)
@@ -852,10 +900,16 @@ def workload(um):
     run.expect_events("an update in every cycle", 0, cycles[8][15],
                       [("update", run.side(index % 2)) for index in range(9)])
     for index, status in enumerate(statuses, start=4):
-        run.expect_status("STATUS before update %d" % (index + 1), status, index % 2)
+        run.expect_status("STATUS before update %d" % (index + 1), status, index % 2, swap=int(swap))
     for index in range(4, 9):
         run.expect_steps("update %d" % (index + 1), groups[index - 4], groups[index - 3],
                          run.side(index % 2))
+
+    # The stream's Walsh states come crossed and the swap is set throughout, so every coefficient must read
+    # back as in the run with straight states and no swap.
+    if swap:
+        run.expect_control("CONTROL with the swap", control, control_word(1, 3, 1))
+        run.expect_readback_of("crossed states and the swap read back as straight ones", workload(um))
     return run
 
 
@@ -976,8 +1030,8 @@ def cut_reads(run, before, after, lo, hi, side_list="ul"):
     run.cut_check(lo, hi)
 
 
-def resync(um):
-    run = Run("resync", seed=505, update_multipliers=um)
+def resync(um, swap=False):
+    run = Run("resync", seed=505, update_multipliers=um, swap=swap)
     source = Source(run.rng, sigma=10.0, tone=30.0)
     begin(run, control_word(1, 2))
     first = run.spectra(source, 16)
@@ -1006,22 +1060,38 @@ def resync(um):
     run.expect_events("drops, then cut updates", 0, last[0],
                       [("update", run.side(0)), ("drop", 2), ("drop", 3)] + cut_events)
 
+    # With the swap, each resync meets a swap change still pending: set before the early frame, cleared
+    # before the late one, set before the missing one and cleared before the early frame in spectrum 15.
+    statuses = []
     run.read(m.ADDR_STATUS, tick=first[3] + 30)
     registers(run)
-    run.read(m.ADDR_STATUS, tick=early + 60, note="spectrum 2 of the dropped cycle")
-    run.read(m.ADDR_STATUS, tick=third[1] + 30, note="after the early frame")
+    if swap:
+        swap_write(run, early - m.SPECTRUM_CYCLES + 40, control_word(1, 2, 1), "swap set before the early frame")
+    statuses.append(run.read(m.ADDR_STATUS, tick=early + 60, note="spectrum 2 of the dropped cycle"))
+    statuses.append(run.read(m.ADDR_STATUS, tick=third[1] + 30, note="after the early frame"))
     registers(run)
-    run.read(m.ADDR_STATUS, tick=late[1] + 30, note="after the late frame")
+    if swap:
+        swap_write(run, third[2] + 40, control_word(1, 2, 0), "swap cleared before the late frame")
+    statuses.append(run.read(m.ADDR_STATUS, tick=late[1] + 30, note="after the late frame"))
     registers(run)
     readback(run, 4)
-    run.read(m.ADDR_STATUS, tick=late[15] + 256 + 100, note="after the missing frame")
+    if swap:
+        swap_write(run, late[8] + 40, control_word(1, 2, 1), "swap set before the missing frame")
+    statuses.append(run.read(m.ADDR_STATUS, tick=late[15] + 256 + 100, note="after the missing frame"))
     registers(run)
-    run.read(m.ADDR_STATUS, tick=fifth[2] + 30)
+    statuses.append(run.read(m.ADDR_STATUS, tick=fifth[2] + 30))
     registers(run)
     readback(run, 4)
-    run.read(m.ADDR_STATUS, tick=sixth[1] + 30, note="early frame in spectrum 15")
+    if swap:
+        swap_write(run, fifth[8] + 40, control_word(1, 2, 0), "swap cleared before the early frame in spectrum 15")
+    statuses.append(run.read(m.ADDR_STATUS, tick=sixth[1] + 30, note="early frame in spectrum 15"))
     registers(run)
     exact_reads(run, 68, 71)
+    if swap:
+        names = ("before the early frame", "after the early frame", "after the late frame", "after the missing frame",
+                 "in the cycle after it", "after the early frame in spectrum 15")
+        for name, op, value in zip(names, statuses, (0, 1, 0, 0, 1, 0)):
+            run.expect_status("SWAP %s" % name, op, None, swap=value)
     # Early frames 3, 9, 10 and 11 bins into spectrum 15 meet update writes still in flight. The next
     # spectrum reads the bins below the cut before their writes land (cut below 10) or in the same
     # cycle or after (cut from 10 on), and its outputs are checked like all others. A cut at 10 makes
@@ -1035,8 +1105,8 @@ def resync(um):
     return run
 
 
-def axi(um):
-    run = Run("axi", seed=606, update_multipliers=um)
+def axi(um, swap=False):
+    run = Run("axi", seed=606, update_multipliers=um, swap=swap)
     source = Source(run.rng, sigma=14.0, tone=20.0)
     begin(run, control_word(0, 4))
     run.spectra(source, 34)
@@ -1057,6 +1127,11 @@ def axi(um):
     run.read(m.ADDR_CONTROL | 1, note="low address bits ignored")
     run.write(m.ADDR_CONTROL, 0x00000000, strb=0xF)
     run.read(m.ADDR_CONTROL | 3)
+    if swap:
+        run.write(m.ADDR_CONTROL, 0xFFFFFFFF, strb=0xE, note="WALSH_SWAP under WSTRB[0] only")
+        run.expect_control("WALSH_SWAP under WSTRB[0] only", run.read(m.ADDR_CONTROL), 0x1F00)
+        run.write(m.ADDR_CONTROL, 0x00000002, strb=0x1, note="WALSH_SWAP alone")
+        run.expect_control("WALSH_SWAP alone", run.read(m.ADDR_CONTROL), 0x1F02)
 
     # core registers and BRIDGE_STATUS
     registers(run)
@@ -1106,7 +1181,7 @@ def axi(um):
     # write before read, and valid and ready orders
     run.write_read(coef_address("l", 4 * 33 + 1), 0x0A0B0C0D, note="write and read together")
     run.write_read(coef_address("u", 4 * 90 + 3), 0x40000000, note="write and read together")
-    run.write_read(m.ADDR_CONTROL, control_word(0, 9), note="CONTROL write and read together")
+    run.write_read(m.ADDR_CONTROL, control_word(0, 9, swap), note="CONTROL write and read together")
     run.write(coef_address("u", 4 * 150), 0x00014000, flags=aw_lead(3), note="address first")
     run.write(coef_address("l", 4 * 150), 0xFFFFC000, flags=w_lead(3), note="data first")
     run.read(coef_address("u", 4 * 150), flags=ready_delay(4), note="RREADY late")
@@ -1124,13 +1199,15 @@ def axi(um):
     run.spectra(source, 2)
     run.idle(24)
     run.read(m.ADDR_BRIDGE_STATUS, tick=entry + 40, expect=0, note="clear running on clk_scan")
-    run.write(m.ADDR_CONTROL, control_word(1, 2), note="CONTROL on clk_scan")
+    run.write(m.ADDR_CONTROL, control_word(1, 2, swap), note="CONTROL on clk_scan")
     run.read(m.ADDR_CONTROL)
     run.write(coef_address("l", 4 * 77 + 2), 0x1C00E400, note="waits for the clear")
     run.read(m.ADDR_BRIDGE_STATUS, expect=2, note="core ready on clk_scan")
     run.read(coef_address("l", 4 * 77 + 2))
-    run.read(m.ADDR_STATUS, tick=scan[1] + 30, note="cycle running on clk_scan")
+    status = run.read(m.ADDR_STATUS, tick=scan[1] + 30, note="cycle running on clk_scan")
     registers(run)
+    if swap:
+        run.expect_status("SWAP on clk_scan", status, None, enable=1, swap=1)
     for lane in range(m.LANES):
         run.write(coef_address("ul"[lane % 2], 4 * (40 + 50 * lane) + lane), run.rng.getrandbits(32),
                   note="lane %d on clk_scan" % lane)
@@ -1141,8 +1218,8 @@ def axi(um):
     return run
 
 
-def collide(um):
-    run = Run("collide", select=1, axi_free=True, seed=707, update_multipliers=um)
+def collide(um, swap=False):
+    run = Run("collide", select=1, axi_free=True, seed=707, update_multipliers=um, swap=swap)
     source = Source(run.rng, sigma=10.0, tone=30.0)
     begin(run, control_word(1, 3))
     first = run.spectra(source, 16)
@@ -1150,7 +1227,13 @@ def collide(um):
     third = run.spectra(source, 16)
     fourth = run.spectra(source, 16)
     fifth, sixth, seventh, eighth, ninth = [run.spectra(source, 16) for _ in range(5)]
-    run.spectra(source, 3)
+    # The swap cycles start two spectra into the Walsh functions, where w0 and w1 differ, so that a swap
+    # taken late or early at spectrum 0 changes the references.
+    swapped = []
+    if swap:
+        run.walsh_index += 2
+        swapped = [run.spectra(source, 16) for _ in range(5)]
+    run.spectra(source, 5 if swap else 3)
     run.idle(24)
 
     # CONTROL rewritten in spectrum 15, then a coefficient write that waits out the update
@@ -1232,7 +1315,46 @@ def collide(um):
                                      ("in cycle 9", status_ninth, 0, 1), ("after cycle 9", final, 1, 1)):
         run.expect_status("STATUS %s" % name, op, parity, enable)
     run.expect_steps("disable just after spectrum 15 leaves the update whole", loaded, stepped, run.side(0))
+    if swap:
+        swap_cycles(run, swapped)
     return run
+
+
+def swap_cycles(run, cycles):
+    """WALSH_SWAP set and cleared in mid-cycle, in spectrum 15 and next to the frame start of spectrum 0, on
+    straight Walsh states. The update of each cycle shows that cycle's swap in every bin, lane bins 0 and 255
+    included, and STATUS shows it from spectrum 0 on."""
+    before, after = -(BRIDGE_TICKS + 3), 3
+    bins = (0, 1, 2, 3, 4 * 128 + 1, 4 * 255 + 2, 4 * 255 + 3)
+    first, second, third, fourth, fifth = cycles
+    statuses = []
+    groups = []
+
+    def cycle_reads(start):
+        statuses.append(run.read(m.ADDR_STATUS, tick=start + m.SPECTRUM_CYCLES + 30, note="swap of the cycle"))
+        groups.append(pair_reads(run, bins, "after the update of the cycle before"))
+
+    # The write just before spectrum 0 has no readback, which would still be open at the write after it.
+    cycle_reads(first[0])
+    swap_write(run, first[6] + 40, control_word(1, 5, 1), "swap set in spectrum 6")
+    cycle_reads(second[0])
+    swap_write(run, second[15] + 40, control_word(1, 5, 0), "swap cleared in spectrum 15")
+    cycle_reads(third[0])
+    swap_write(run, fourth[0] + before, control_word(1, 5, 1), "swap set just before spectrum 0", readback=False)
+    swap_write(run, fourth[0] + after, control_word(1, 5, 0), "swap cleared just after spectrum 0")
+    cycle_reads(fourth[0])
+    cycle_reads(fifth[0])
+    swap_write(run, fifth[4] + 40, control_word(1, 5, 1), "swap set in spectrum 4")
+    swap_write(run, fifth[9] + 40, control_word(1, 5, 0), "swap cleared in spectrum 9")
+    cycle_reads(fifth[15] + m.SPECTRUM_CYCLES)
+
+    for index, (status, swap) in enumerate(zip(statuses, (0, 1, 0, 1, 0, 0)), start=1):
+        run.expect_status("SWAP in swap cycle %d" % index, status, None, enable=1, swap=swap)
+    run.expect_events("an update in every swap cycle", first[0], fifth[15],
+                      [("update", run.side((index + 1) % 2)) for index in range(5)])
+    for index in range(len(cycles)):
+        run.expect_steps("update of swap cycle %d" % (index + 1), groups[index], groups[index + 1],
+                         run.side((index + 1) % 2))
 
 
 def switch_update_run(um, cut_values=None):
@@ -1330,10 +1452,10 @@ def switch_update_alternates(run):
                     run.alternate(tick + OUTPUT_DELAY, lane, m.pack_output(usb, lsb))
 
 
-def reset_core(um):
-    run = Run("reset_core", seed=808, update_multipliers=um)
+def reset_core(um, swap=False):
+    run = Run("reset_core", seed=808, update_multipliers=um, swap=swap)
     source = Source(run.rng, sigma=10.0, tone=30.0)
-    begin(run, control_word(1, 2))
+    begin(run, control_word(1, 2, swap))
     first = run.spectra(source, 16)
     second = run.spectra(source, 4)
     first_reset = second[3] + 86
@@ -1361,8 +1483,8 @@ def reset_core(um):
     run.read(m.ADDR_BRIDGE_STATUS, tick=first_reset + 40, expect=0, note="clearing")
     status_cleared = run.read(m.ADDR_STATUS, note="waits for the clear, idle")
     run.read(m.ADDR_BRIDGE_STATUS, expect=2, note="ready again")
-    run.read(m.ADDR_CONTROL)
-    run.read(m.ADDR_STATUS, tick=after[1] + 30, note="locked again")
+    control_kept = run.read(m.ADDR_CONTROL)
+    status_locked = run.read(m.ADDR_STATUS, tick=after[1] + 30, note="locked again")
     registers(run)
     readback(run, 4)
 
@@ -1382,8 +1504,10 @@ def reset_core(um):
     op = run.write(m.ADDR_CONTROL, control_word(1, 4), tick=second_reset + 1, note="CONTROL during reset")
     op.quiet_ok = True
     run.read(m.ADDR_BRIDGE_STATUS, tick=second_reset + 40, expect=0, note="clearing")
-    run.read(m.ADDR_STATUS, tick=final[2] + 30)
+    status_resent = run.read(m.ADDR_STATUS, tick=final[2] + 30)
     registers(run)
+    if swap:
+        swap_write(run, final[8] + 40, control_word(1, 4, 1), "swap set before the third reset")
     status_final = run.read(m.ADDR_STATUS, tick=final[16] + 30)
     registers(run)
     run.expect_status("parity before the core reset", status_before, 1)
@@ -1396,16 +1520,34 @@ def reset_core(um):
     third_ready = run.reset_core_at(third_reset)
     run.read(coef_address("l", 4 * 11 + 2), tick=third_reset + 1, expect=0, flags=F_ALT_RESP | F_AFTER_CORE,
              deadline=third_ready + 16 + BRIDGE_TICKS, note="first cycle after reset")
-    run.read(m.ADDR_STATUS, tick=last[1] + 30)
+    if swap:
+        status_third = run.read(m.ADDR_STATUS, note="swap cleared by the core reset")
+        control_third = run.read(m.ADDR_CONTROL, note="WALSH_SWAP kept through the core reset")
+    status_last = run.read(m.ADDR_STATUS, tick=last[1] + 30)
     registers(run)
+
+    # The core reset clears both copies of the swap, and the resent bundle reaches active at the next
+    # spectrum 0. CONTROL keeps its value, and a CONTROL write during the reset replaces it.
+    if swap:
+        for name, op, enable, value in (("before the first reset", status_before, 1, 1),
+                                        ("after the first reset", status_cleared, 0, 0),
+                                        ("after the first spectrum 0", status_locked, 1, 1),
+                                        ("after the resend of a write during the reset", status_resent, 1, 0),
+                                        ("before the third reset", status_final, 1, 1),
+                                        ("after the third reset", status_third, 0, 0),
+                                        ("after the next spectrum 0", status_last, 1, 1)):
+            run.expect_status("SWAP %s" % name, op, None, enable=enable, swap=value)
+        run.expect_control("CONTROL after the first reset", control_kept, control_word(1, 2, 1))
+        run.expect_control("CONTROL after the third reset", control_third, control_word(1, 4, 1))
     return run
 
 
-def reset_axi(um):
-    run = Run("reset_axi", seed=909, update_multipliers=um)
+def reset_axi(um, swap=False):
+    run = Run("reset_axi", seed=909, update_multipliers=um, swap=swap)
     source = Source(run.rng, sigma=10.0, tone=30.0)
-    begin(run, control_word(1, 2))
+    begin(run, control_word(1, 2, swap))
     run.spectra(source, 16)
+    held = [run.spectra(source, 16) for _ in range(2)] if swap else []
     second = run.spectra(source, 16)
     third = run.spectra(ZeroSource(), 16)
     fourth = run.spectra(source, 16)
@@ -1416,8 +1558,26 @@ def reset_axi(um):
     run.spectra(source, 2)
     run.idle(24)
 
+    # With the swap, an AXI reset 20 cycles before the frame start of a spectrum 0, which copies the old
+    # pending bundle into active, swap included. The swap is not taken as 0 there as the enable is, so the
+    # update of that cycle, enabled again after the reset, steps with it.
+    if swap:
+        bins = (4 * 5, 4 * 77 + 1, 4 * 160 + 2, 4 * 255 + 3)
+        copied = held[1]
+        reset_tick = copied[0] - 20
+        run.reset_axi_at(reset_tick, spectrum0=True)
+        op = run.read(m.ADDR_CONTROL, tick=reset_tick + 1, flags=F_AFTER_AXI, note="presented during the AXI reset")
+        op.quiet_ok = True
+        run.expect_control("CONTROL read in the first cycle after the AXI reset", op, 0)
+        status_copied = run.read(m.ADDR_STATUS, tick=copied[1] + 30, note="old bundle copied")
+        swap_write(run, copied[2] + 40, control_word(1, 2, 1), "enable again with the swap")
+        before_copied = pair_reads(run, bins, "before the update with the copied swap")
     run.read(m.ADDR_STATUS, tick=second[1] + 30)
     registers(run)
+    if swap:
+        after_copied = pair_reads(run, bins, "after the update with the copied swap")
+        run.expect_status("SWAP copied during the AXI reset", status_copied, 0, enable=1, swap=1)
+        run.expect_steps("update with the copied swap", before_copied, after_copied, run.side(0))
 
     # mid-traffic AXI reset: the core streams on with calibration off
     reset_tick = second[4] + 100
@@ -1426,10 +1586,12 @@ def reset_axi(um):
                   note="presented during the AXI reset")
     op.quiet_ok = True
     op.latency = settle + BRIDGE_TICKS - op.tick
-    run.read(m.ADDR_CONTROL, note="CONTROL back to its reset value")
+    control_reset = run.read(m.ADDR_CONTROL, note="CONTROL back to its reset value")
     run.read(m.ADDR_BRIDGE_STATUS, expect=2)
-    run.read(m.ADDR_STATUS, tick=second[6] + 30, note="calibration off")
+    status_traffic = run.read(m.ADDR_STATUS, tick=second[6] + 30, note="calibration off")
     registers(run)
+    if swap:
+        status_after = run.read(m.ADDR_STATUS, tick=third[0] + 60, note="reset bundle active")
 
     # AXI reset in each cycle of a coefficient write, on zero data
     stride = 37
@@ -1472,8 +1634,9 @@ def reset_axi(um):
 
     run.expect_events("AXI resets mid-cycle", fourth[15], fifth[0], [
         ("update", run.side(1)), ("update", run.side(0)), ("no update", "pending"), ("update", run.side(1))])
-    run.expect_events("every spectrum 15", 0, sixth[15] + 256, [
-        ("update", run.side(0)), ("no update", "pending"), ("no update", "active"), ("update", run.side(1)),
+    run.expect_events("every spectrum 15", 0, sixth[15] + 256, [("update", run.side(0))] + [
+        ("update", run.side(1)), ("update", run.side(0))] * bool(swap) + [
+        ("no update", "pending"), ("no update", "active"), ("update", run.side(1)),
         ("update", run.side(0)), ("no update", "pending"), ("update", run.side(1)), ("no update", "axi"),
         ("update", run.side(0)), ("update", run.side(1))])
     for name, op, parity, enable in (("resumed cycle", status_resumed, 0, 1), ("AXI reset", status_reset, 0, 1),
@@ -1488,7 +1651,7 @@ def reset_axi(um):
     # pending.enable counts as 0 from the reset until the reset bundle has arrived, so no update runs.
     reset_tick = fifth[15] - 44
     run.reset_axi_at(reset_tick, spectrum15=True)
-    run.write(m.ADDR_CONTROL, control_word(1, 2), tick=fifth[15] + 30, note="enable for the next cycle")
+    run.write(m.ADDR_CONTROL, control_word(1, 2, swap), tick=fifth[15] + 30, note="enable for the next cycle")
     run.read(m.ADDR_STATUS, note="no update after the AXI reset")
     registers(run)
     readback(run, 6)
@@ -1507,6 +1670,14 @@ def reset_axi(um):
     run.expect_events("AXI reset after spectrum 15 starts", kept[15], sixth[0], [("update", run.side(0))])
     run.expect_status("STATUS after the kept update", status_kept, 1, 1)
     run.expect_steps("update kept through the AXI reset", before_kept, after_kept, run.side(0))
+
+    # With the swap, CONTROL reads 0 at once after the AXI reset, while the cycle keeps its swap, and the
+    # update that outlasts the reset keeps it to its last bin. The reset bundle clears it at spectrum 0.
+    if swap:
+        run.expect_control("CONTROL after the mid-traffic AXI reset", control_reset, 0)
+        run.expect_status("SWAP kept after the mid-traffic AXI reset", status_traffic, None, enable=1, swap=1)
+        run.expect_status("SWAP cleared at the next spectrum 0", status_after, None, enable=0, swap=0)
+        run.expect_status("SWAP after the kept update", status_kept, None, swap=0)
 
     # AXI reset while a coefficient write waits out the update in the lane
     address = coef_address("l", 4 * 200 + 1)
@@ -1635,10 +1806,14 @@ def saturation(um):
 RUNS = ("workload", "narrow", "switch", "switch_update", "resync", "axi", "collide", "reset_core", "reset_axi",
         "reset_both", "saturation", "latency")
 
+# Runs with a set of their own for the Walsh state swap of release 1.3, in tests/cases/NAME/swap. The others
+# never set CONTROL bit 1, so their vectors hold for both releases.
+SWAP_RUNS = ("workload", "resync", "axi", "collide", "reset_core", "reset_axi")
 
-def generate(name, um, verbose=False):
+
+def generate(name, um, verbose=False, swap=False, cases=ROOT / "tests" / "cases"):
     m.STATS.clear()
-    run = globals()[name](um)
+    run = globals()[name](um, swap) if swap else globals()[name](um)
     run.build()
     if name == "switch_update":
         switch_update_alternates(run)
@@ -1647,9 +1822,9 @@ def generate(name, um, verbose=False):
             if m.STATS[key] == 0:
                 raise ValueError("saturation: no %s event" % key)
     run.check_cases()
-    run.write_files(ROOT / "tests" / "cases" / name)
+    run.write_files(cases / name / "swap" if swap else cases / name)
     updates = run.final_core.update_count
-    print("%-14s %6d ticks %4d ops %5d alternates, %d updates, %d resyncs, stats %s" % (
+    print("%-19s %6d ticks %4d ops %5d alternates, %d updates, %d resyncs, stats %s" % (
         name, run.now, len(run.ops), len(run.alternates), updates, run.final_core.resync_count,
         dict(m.STATS) if name == "saturation" else ""))
     if verbose:
@@ -1660,12 +1835,17 @@ def generate(name, um, verbose=False):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("runs", nargs="*")
     parser.add_argument("--cases", action="store_true", help="list the checked cases of each run")
+    parser.add_argument("--swap", action="store_true", help="the sets for the Walsh state swap of release 1.3")
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases", help="folder of the runs")
     args = parser.parse_args()
+    names = args.runs or list(SWAP_RUNS if args.swap else RUNS)
+    if args.swap and set(names) - set(SWAP_RUNS):
+        parser.error("no swap set for %s" % ", ".join(sorted(set(names) - set(SWAP_RUNS))))
     um = m.package_update_multipliers(ROOT)
-    for name in args.runs:
-        generate(name, um, args.cases)
+    for name in names:
+        generate(name, um, args.cases, args.swap, args.out)
 
 
 if __name__ == "__main__":

@@ -67,6 +67,10 @@ def walsh_sign(bit):
     return -1 if bit else 1
 
 
+def cross_walsh(walsh):
+    return (walsh & 1) << 1 | walsh >> 1 & 1
+
+
 # WORD FORMATS
 
 def unpack_slot(slot):
@@ -173,13 +177,14 @@ def pack_record(record):
 class Core:
     """Cycle model of the back end as seen at its ports, one call of step() per clk_core cycle."""
 
-    def __init__(self, update_multipliers=2):
+    def __init__(self, update_multipliers=2, walsh_swap=False):
         assert update_multipliers in (1, 2)
         self.update_multipliers = update_multipliers
+        self.walsh_swap = walsh_swap  # CONTROL bit 1 and STATUS bit 3 of release 1.3
         self.coef = {"u": [[0] * LANE_BINS for _ in range(LANES)],
                      "l": [[0] * LANE_BINS for _ in range(LANES)]}
         self.acc = [[[(0, 0)] * 4 for _ in range(LANE_BINS)] for _ in range(LANES)]
-        self.pending = (0, 0)
+        self.pending = (0, 0, 0)
         self.axi_ready = True
         self.clock_select = 0
         self.tick = -1                # step() calls since construction, kept through resets
@@ -208,8 +213,8 @@ class Core:
         self.update_count = 0
         self.resync_count = 0
         self.walsh = 0
-        self.pending = (0, 0)
-        self.active = (0, 0)
+        self.pending = (0, 0, 0)
+        self.active = (0, 0, 0)
         self.select_event = False
         self.cut_bin = None
         self.last_flags = (False, False)
@@ -218,8 +223,8 @@ class Core:
 
     # BRIDGE SIDE
 
-    def set_bundle(self, enable, step):
-        self.pending = (enable & 1, step & 31)
+    def set_bundle(self, enable, step, swap=0):
+        self.pending = (enable & 1, step & 31, swap & 1 if self.walsh_swap else 0)
 
     def set_axi_ready(self, level):
         self.axi_ready = bool(level)
@@ -268,6 +273,7 @@ class Core:
         return (self.active[0]
                 | self.clock_select << 1
                 | int(self.running) << 2
+                | self.active[2] << 3
                 | (self.spectrum if self.running else 0) << 4
                 | self.parity << 8
                 | self.active[1] << 16
@@ -372,6 +378,8 @@ class Core:
             return 0, 0
 
         walsh_bits = self.walsh if self.running else walsh
+        if self.active[2]:
+            walsh_bits = cross_walsh(walsh_bits)
         step = self.active[1]
         out = 0
         for lane in range(LANES):

@@ -3,7 +3,7 @@ import random
 import unittest
 
 import sbs_model as m
-from make_vectors import walsh_bits
+from make_vectors import Source, control_bundle, control_word, walsh_bits
 
 ONE = 1 << 14
 MINUS_J = m.pack_coef((0, -ONE))
@@ -261,6 +261,105 @@ class Parity(unittest.TestCase):
         core = m.Core(2)
         seen = self.run_cycles(core, [1, 0, 1])
         self.assertEqual(seen, [((True, True), 1), ((False, False), 1), ((True, True), 0)])
+
+
+class WalshSwap(unittest.TestCase):
+    SWAP = 1 << 3
+
+    def spectra(self, core, source, count, crossed=False, index=0):
+        for spectrum in range(index, index + count):
+            walsh = walsh_bits(spectrum)
+            words = source.spectrum(walsh)
+            sent = m.cross_walsh(walsh) if crossed else walsh
+            for position in range(m.SPECTRUM_CYCLES):
+                core.step(words[position], int(position == 0), sent)
+        return index + count
+
+    def calibrate(self, swap, crossed, walsh_swap=True, cycles=4):
+        core = m.Core(1, walsh_swap=walsh_swap)
+        core.set_bundle(1, 2, swap)
+        self.spectra(core, Source(random.Random(7)), 16 * cycles, crossed)
+        return core
+
+    def test_control_word(self):
+        self.assertEqual(control_word(1, 5, 1), 0x0503)
+        self.assertEqual(control_bundle(0x0503), (1, 5, 1))
+        self.assertEqual(control_bundle(0x1F01), (1, 31, 0))
+
+    def test_crossed_states_with_swap_match_straight(self):
+        straight = self.calibrate(0, False)
+        crossed = self.calibrate(1, True)
+        self.assertEqual(straight.update_count, 4)
+        self.assertEqual(crossed.coef, straight.coef)
+        self.assertTrue(any(any(lane) for lane in straight.coef["u"]))
+        self.assertTrue(any(any(lane) for lane in straight.coef["l"]))
+
+    def test_swap_moves_the_coefficients(self):
+        straight = self.calibrate(0, False)
+        for swap, crossed in ((1, False), (0, True)):
+            core = self.calibrate(swap, crossed)
+            for side in "ul":
+                self.assertNotEqual(core.coef[side], straight.coef[side], (swap, crossed, side))
+
+    def test_option_off_ignores_the_bit(self):
+        core = self.calibrate(1, True, walsh_swap=False)
+        self.assertEqual(core.coef, self.calibrate(0, True).coef)
+        self.assertEqual(core.status() & self.SWAP, 0)
+
+    def test_swap_waits_for_spectrum_0(self):
+        # w0 and w1 differ in every spectrum here, so a bin that takes the swap early or late shows, the
+        # first one of spectrum 0 included.
+        walsh = (1, 2)
+        source = Source(random.Random(3))
+        cores = [m.Core(1, walsh_swap=True) for _ in range(2)]
+        seen = []
+        for spectrum in range(32):
+            words = source.spectrum(0)
+            for position in range(m.SPECTRUM_CYCLES):
+                if (spectrum, position) == (15, 100):
+                    cores[1].set_bundle(0, 2, 1)
+                for core in cores:
+                    core.step(words[position], int(position == 0), walsh[spectrum % 2])
+                if position < 2 or position == m.SPECTRUM_CYCLES - 1:
+                    seen.append((spectrum, position, cores[0].acc == cores[1].acc,
+                                 cores[1].status() & self.SWAP))
+        for spectrum, position, same, swap in seen:
+            if spectrum < 16:
+                self.assertEqual((same, swap), (True, 0), (spectrum, position))
+            else:
+                self.assertEqual((same, swap), (False, self.SWAP), (spectrum, position))
+
+    def test_resync_takes_the_pending_swap(self):
+        core = m.Core(1, walsh_swap=True)
+        source = Source(random.Random(4))
+        self.spectra(core, source, 3)
+        core.set_bundle(1, 2, 1)
+        for position in range(100):
+            core.step(0, int(position == 0), 0)
+        self.assertEqual(core.status() & self.SWAP, 0)
+        core.step(0, 1, 0)
+        self.assertEqual(core.resync_count, 1)
+        self.assertEqual(core.status() & self.SWAP, self.SWAP)
+
+    def test_core_reset_clears_both_copies(self):
+        core = m.Core(1, walsh_swap=True)
+        core.set_bundle(1, 2, 1)
+        self.spectra(core, Source(random.Random(5)), 2)
+        self.assertEqual(core.status() & self.SWAP, self.SWAP)
+        core.reset(4)
+        self.assertEqual((core.pending, core.active), ((0, 0, 0), (0, 0, 0)))
+
+    def test_axi_reset_keeps_the_pending_swap(self):
+        core = m.Core(1, walsh_swap=True)
+        core.set_bundle(1, 2, 1)
+        source = Source(random.Random(6))
+        self.spectra(core, source, 2)
+        core.set_axi_ready(False)
+        self.assertEqual(core.status() & self.SWAP, self.SWAP)
+        index = self.spectra(core, source, 14, index=2)
+        self.assertEqual(core.last_flags, (False, False))
+        self.spectra(core, source, 1, index=index)
+        self.assertEqual(core.status() & (self.SWAP | 1), self.SWAP | 1)
 
 
 class SkyBias(unittest.TestCase):

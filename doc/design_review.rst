@@ -4,7 +4,7 @@ Levice-2SB design review
 
 The plan was reviewed once before design work, by reviews that had only the requirements and the plan and worked concrete cases through it.
 Five rows after those were found afterwards, while the specification and the lane were written from the plan.
-Four rows after those come from the review of release 1.1, one update multiplier and a narrower lane, and the last five from the review of release 1.2, area, power and the lane's clock tree, each read against the requirements and the whole plan in the same way.
+Four rows after those come from the review of release 1.1, one update multiplier and a narrower lane, five from the review of release 1.2, area, power and the lane's clock tree, and the last three from the review of release 1.3, the Walsh state swap as a functional ECO on the routed top, each read against the requirements and the whole plan in the same way.
 Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the bench run, sign-off run or script that covers it.
 
 .. list-table:: Findings
@@ -127,3 +127,15 @@ Each row gives the failing case, its severity, the fix now in the specification 
      - minor
      - The update is decided at the frame start of spectrum 15 and completes. The core takes the reset bundle at a later first frame start. The specification states it.
      - ``test=reset_axi``, an AXI reset 40 cycles into a spectrum 15 whose update runs, with cu and cl read back in bins written before, during and after it
+   * - The top's post-route rounds, run after the ECO, would take delay pairs out of the south clock branch where the window widens, resize cells down and swap drives to mend antennas. Three new clk_core sinks near the south branch would then remove start inverters and resize start cells, so [frozen] placement and clock_tree and the bound on removed cells would fail. Fill put back before those rounds would also leave no site and no route for a cell that they insert.
+     - serious
+     - The ECO runs no round that acts on start cells. Every start cell is locked and dont_touch, repair touches only new cells and nets, and the order is fill out, place, repair, route, antennas on the new nets, fill, extraction, then the phase, skew and window checks of record.
+     - the ECO top's sign-off ([frozen] and its goals) and ``make check-clock-skew`` on the block with the ECO top
+   * - Incremental global and detailed routing rip up neighbours, the clock trunk among them, so the bound on rerouted nets would fail and the south branch's balanced delay would move against its 10 ps budget.
+     - serious
+     - Only the changed nets are routed, in a session where every other net, the clock nets included, is held as fixed wiring, and their wiring is then put into the ECO's database. The goals are set from a trial ECO.
+     - the ECO top's sign-off (goals and [frozen]) and the phase and skew checks
+   * - The top's tree was split to stay within the fanout limit of 8, so a new flop hung on a full leaf breaks the fanout check, and a new leaf buffer breaks [frozen] clock_tree.
+     - minor
+     - Each new flop is placed by a leaf with a free load, read from the database first. A split leaf where none is in reach would be listed as an exception with its reason and measured. The reset and scan enable loads are counted the same way.
+     - the ECO top's sign-off (electrical and [frozen])

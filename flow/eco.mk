@@ -41,8 +41,8 @@ TOP_SWAP_SOURCE ?= $(CURDIR)/build/top_eco/results/ihp-sg13g2/sbs_top/record
 TOP_SWAP_RESULTS = $(TOP_SWAP_WORK)/results/ihp-sg13g2/sbs_top/swap
 TOP_SWAP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
                 WORK_HOME=$(TOP_SWAP_WORK) FLOW_VARIANT=swap NUM_CORES=$(TOP_ECO_CORES) LANE_VIEWS=$(TOP_LANE_VIEWS) \
-                TOP_CONSTRAINTS=$(CURDIR)/constraints TOP_SWAP_SYNTH=$(TOP_SWAP_SYNTH) \
-                BASE_SYNTH=$(TOP_RESULTS)/1_2_yosys.v
+                TOP_CONSTRAINTS=$(CURDIR)/constraints ECO_SYNTH=$(TOP_SWAP_SYNTH) \
+                ECO_BASE_SYNTH=$(TOP_RESULTS)/1_2_yosys.v ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 
 .PHONY: top-swap top-swap-check top-swap-clock-phase
 
@@ -53,7 +53,7 @@ top-swap: top-swap-synth
 	cp $(TOP_SWAP_SOURCE)/6_final.sdc $(TOP_SWAP_RESULTS)/6_1_fill.sdc
 	cp $(TOP_SWAP_SOURCE)/6_final.sdc $(TOP_SWAP_RESULTS)/6_final.sdc
 	$(TOP_SWAP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_db.tcl RUN_LOG_NAME_STEM=6_0_extract \
-	    ECO_ODB=$(TOP_SWAP_SOURCE)/6_final.odb EXTRACT_BASE=$(TOP_SWAP_RESULTS)/6_0_eco_input
+	    ECO_ODB=$(TOP_SWAP_SOURCE)/6_final.odb EXTRACT_BASE=$(TOP_SWAP_RESULTS)/6_0_swap_input
 	$(TOP_SWAP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_swap \
 	    ECO_ODB=$(TOP_SWAP_SOURCE)/6_final.odb
 	$(TOP_SWAP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swap_route.tcl RUN_LOG_NAME_STEM=6_0_swap_route

@@ -1,21 +1,23 @@
 # FULL SIGN-OFF
-# Both levels are rebuilt to GDS with their post-route rounds, then the
-# sign-off command runs at each level and the project's own checks follow.
-# The lane's sign-off runs beside the top's build. Every step runs even after
-# a failure, and the target fails if any did, or if a level's verdict is
-# anything but SIGNOFF PASS.
+# The lane and the base top are rebuilt to GDS with their post-route rounds,
+# and the ECO top of release 1.3 is made on the base top of record. The
+# sign-off command runs on all three, and the project's own checks follow on
+# the block with the ECO top. The lane's sign-off runs beside the top's build.
+# Every step runs even after a failure, and the target fails if any did, or
+# if a verdict is anything but SIGNOFF PASS.
 # It takes hours, so it runs outside CI, from a fresh checkout.
 # SIGNOFF_ARGS passes more options to the sign-off command (--record).
 SIGNOFF_ARGS ?=
 OWN_CHECKS = check-flat-timing check-clock-skew check-pulse check-scan-flush check-reset-x \
              check-tm2-spacing check-outline top-check-duty
 
-.PHONY: signoff signoff-build signoff-top-build signoff-lane signoff-top signoff-checks
+.PHONY: signoff signoff-build signoff-top-build signoff-lane signoff-top signoff-top_swap signoff-checks
 
 signoff-top-build:
 	$(MAKE) top-lane-views
 	$(MAKE) top-finish
 	$(MAKE) top-eco
+	$(MAKE) top-swap
 
 # $(1) level
 define signoff_level
@@ -25,6 +27,7 @@ signoff-$(1):
 endef
 $(eval $(call signoff_level,lane))
 $(eval $(call signoff_level,top))
+$(eval $(call signoff_level,top_swap))
 
 signoff-build:
 	$(MAKE) lane-eco
@@ -32,8 +35,11 @@ signoff-build:
 
 signoff-checks:
 	status=0; \
-	for target in signoff-lane signoff-top $(OWN_CHECKS); do \
+	for target in signoff-lane signoff-top signoff-top_swap; do \
 	    $(MAKE) $$target || { echo "FAILED $$target"; status=1; }; \
+	done; \
+	for target in $(OWN_CHECKS); do \
+	    $(MAKE) $$target $(ECO_CHECK_VARS) || { echo "FAILED $$target"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -43,7 +49,10 @@ signoff:
 	$(MAKE) signoff-lane > build/signoff-lane.make.log 2>&1 & lane=$$!; \
 	$(MAKE) signoff-top-build || status=1; \
 	wait $$lane || { echo "FAILED signoff-lane"; status=1; }; \
-	for target in signoff-top $(OWN_CHECKS); do \
+	for target in signoff-top signoff-top_swap; do \
 	    $(MAKE) $$target || { echo "FAILED $$target"; status=1; }; \
+	done; \
+	for target in $(OWN_CHECKS); do \
+	    $(MAKE) $$target $(ECO_CHECK_VARS) || { echo "FAILED $$target"; status=1; }; \
 	done; \
 	exit $$status

@@ -536,3 +536,19 @@ Its figures come from the clean run of the README's section Status, which signed
 - Under the top's south taps 0 and 3, four level-1 clock buffers each have a copy on the same input (``clkbuf_1_*_0_clk_core_south_tap*_split1``), so that no clock buffer drives more than eight loads.
 - rst_axi_n reaches each stage of the AXI reset synchronizer through an sg13g2_dlygate4sd1_1 cell (``hold_list_*``), which the top's rounds put in for removal against clk_scan in shift mode, where its port budget counts from clk_scan's mean arrival and the AXI tree arrives later. Two more such cells sit in front of the bridge's ack synchronizer and one in front of its ready synchronizer. They delay those paths in every mode, and sign-off's recovery, removal and hold checks passed in every mode with them.
 - Each lane's clock taps were balanced again on the routed lane, so a lane's clock sinks lie within 0.131 ns of each other at the slow corner (0.093 ns at fast), and the block's clk_core skew is 0.278 ns at slow.
+
+
+Release 1.3
+===========
+
+Release 1.3 adds the Walsh state swap, CONTROL bit 1 (WALSH_SWAP), for the board variant whose front end switches the upper tone copy with the second Walsh state and the lower one with the first.
+With the bit set, the lanes see the two states exchanged from the next spectrum 0 on, and STATUS bit 3 shows the swap in force.
+Software sets the bit once for such a board, before it enables calibration, and the outputs, latency and throughput do not change.
+The bit, its reset and when it takes effect are given in Levice-2SB interface (section CONTROL) and Levice-2SB specification (section Walsh state swap).
+
+The change was made as a functional ECO on the routed top of release 1.2, so these notes hold for release 1.3 except where this section says otherwise:
+
+- The lanes, their databases and their views are release 1.2's, and so are the die, the pins, the pin order and the placement of every cell of the base top.
+- The ECO top (build/top_swap/.../swap) holds five new registers, 84 new cells in all, and the 22 gates of the two read-back cones that it replaces are gone. Its clock tree has the five registers as new sinks, each on a leaf net that had a free load. Those five leaf nets were routed again with their new sink, and every other clock net keeps its wiring.
+- The hand-off views of the top (``make handoff``) and the picture (``make picture``) come from the ECO top. The views of the base top can still be written from it with ``HANDOFF_TOP_RESULTS`` pointing at build/top_eco/.../record.
+- The top's chains are three and two flops longer: 775 flops on chain 8 (clk_core) and 128 on chain 9 (clk_axi).

@@ -1221,11 +1221,28 @@ The RTL of release 1.1 is frozen at commit 0849c8c.
 From there on a change to rtl/ needs a reason from a report, a review finding or a failing test, which its commit message names, and coverage runs in CI at both levels.
 Changes that the layout needs without changing the function, such as the scan stitching and the scan output gates, are made by the flow and are not RTL changes.
 Release 1.2 changes no RTL: the mapping, outline, clock trees and downsizing are the flow's, and the vectors gained one case of the AXI reset without changing the function.
+Release 1.3 leaves rtl/ and tb/ as frozen at 0849c8c and adds the Walsh state swap as patches in eco/ (section Walsh state swap), which ``make eco-sources`` applies to copies in the build folder, and the ECO below puts it into the routed top.
+
+Functional ECO of release 1.3
+-----------------------------
+
+The base top is built by the frozen scripts, and the ECO is a script on its final database (flow/eco.mk, ``make top-swap``).
+No tool computes a functional patch, so the patched RTL is synthesized by the base top's synthesis, and the fan-in cones of the changed registers are copied from that netlist into the database under the patched names.
+A cone stops at a start net that carries the same signal, found by random simulation of both netlists and confirmed by an exhaustive check or a SAT proof, and the edited netlist is proved against the patched synthesis before the database is written.
+The gates that the change leaves without loads are removed.
+
+Every start cell is locked and dont_touch, and no round that acts on start cells runs (clock pair balance, downsizing, drive swaps for antennas), so repair sizes and buffers only new cells and nets.
+The steps are: fill out, new cells placed by their loads and clear of clock wiring on Metal1 and Metal2, each new flop on a clock leaf with a free load under the fanout limit of 8 (reset and scan enable leaves alike) and stitched into its domain's chain, repair of the new nets, routing of the changed nets, antenna diodes on them, fill, and the checks.
+The changed nets are routed in a session where every other net is held as fixed wiring, since the router otherwise moves neighbours and the clock trunk.
+A start net that crosses a new cell's pins, or that the router names in a violation it cannot mend, is routed again with them, and a clock net never is.
+
+The ECO has its own sign-off configuration (signoff/top_swap.toml) with the top's locked limits, the patched RTL and bench, the patched synthesis as files.synth, and a [frozen] table whose start is the base top of record.
+It keeps ports, pins, pin order, outline, placement and clock tree, with the dead gates and the new flops as the only exceptions, and its goals bound the cells added and removed and the nets rerouted by the figures of the trial ECO, with no cell moved.
 
 Sign-off
 --------
 
-The sign-off command runs at two levels, lane (``sbs_lane``) and top (``sbs_top``), in the modes wide, narrow and shift, at the slow and fast corners with extracted parasitics and 5% OCV.
+The sign-off command runs at two levels, lane (``sbs_lane``) and top (``sbs_top``), and from release 1.3 on the ECO top as well (signoff/top_swap.toml), in the modes wide, narrow and shift, at the slow and fast corners with extracted parasitics and 5% OCV.
 It runs the bench on the RTL and on the netlists (from random starts), coverage and mutants, equivalence, the clock-domain crossings, timing, the physical checks, the power grid and IR drop, DRC and LVS.
 The limits are kept in the locked limits files of each level.
 

@@ -81,3 +81,16 @@ ECO_CHECK_VARS = CHECKS_TOP_NETLIST=$(TOP_SWAP_RESULTS)/6_final.v CHECKS_RTL=$(E
                  CHECK_TOP_RESULTS=$(TOP_SWAP_RESULTS) \
                  PULSE_RESULTS=$(TOP_SWAP_RESULTS) PULSE_SPEF_DIR=$(ECO_SIGNOFF_PARASITICS) \
                  HANDOFF_TOP_RESULTS=$(TOP_SWAP_RESULTS) HANDOFF_TOP_SPEF_DIR=$(ECO_SIGNOFF_PARASITICS)
+
+# The project checks alone on the block with the ECO top, after its sign-off
+# (the flat timing and pulse checks read its extraction). ECO_CHECKS picks some.
+ECO_CHECKS ?= $(OWN_CHECKS)
+
+.PHONY: top-swap-own-checks
+
+top-swap-own-checks:
+	status=0; \
+	for target in $(ECO_CHECKS); do \
+	    $(MAKE) $$target $(ECO_CHECK_VARS) || { echo "FAILED $$target"; status=1; }; \
+	done; \
+	exit $$status

@@ -508,6 +508,46 @@ Figures at placement use ideal clocks.
      - clean at both levels
      - SIGNOFF PASS at both levels, --release passing; 107,523 placed cells; lane sink spread 0.1311 ns; skew 0.278 ns; phase 3.617 ns at every sink
      - signoff-8.rst
+   * - clean run of commit 446e630 (fresh clone), the base of release 1.3
+     - both
+     - lane 6_final of rebalance; top 6_final of eco2
+     - lane +0.150, top +0.487 (sign-off); flat +0.150
+     - 0
+     - lane +0.090, top +0.069, flat +0.069
+     - 0
+     - clean at both levels
+     - SIGNOFF PASS at both levels, every project check passing; DEF files byte for byte release 1.2's
+     - release-1.3-eco.rst
+   * - ECO of release 1.3, first copy of whole cones, held routing alone, on release 1.2's top
+     - top
+     - detailed routing of the scratch session, stopped
+     - not read
+     -
+     - not read
+     - 0
+     - over 110 router violations after 20 minutes
+     - 217 cells added, 330 nets to route
+     - release-1.3-eco.rst
+   * - ECO with reuse of start nets and placement clear of clock wiring, on release 1.2's top
+     - top
+     - 6_final of swap; sign-off
+     - +0.467 (wide, slow)
+     - 0
+     - +0.059 fast
+     - 0
+     - router 0 after three passes; sign-off antenna failed on one net
+     - 84 cells added, 22 removed, 250 nets rerouted; SIGNOFF FAIL (antenna, and frozen without its exceptions)
+     - release-1.3-eco.rst
+   * - ECO trial on the base of the clean run of 446e630
+     - top
+     - 6_final of swap; sign-off
+     - +0.463 (wide, slow)
+     - 0
+     - +0.059 fast
+     - 0
+     - router 0; antenna clean
+     - 84 cells added, 22 removed, 0 moved, 251 nets rerouted; SIGNOFF PASS (top_swap, before its goals were set from it); skew 0.276 ns; phase 3.617 ns at every sink
+     - release-1.3-eco.rst
 
 The own checks were each seen to fail once on a bad input:
 
@@ -526,3 +566,5 @@ The own checks were each seen to fail once on a bad input:
 - ``flow/check_floorplan.py`` (lane, release 1.2): a copy of the placed lane with u_coef_l turned R90 (3 failures: orientation, pin edge facing east, cells inside the keep-out).
 - ``checks/flat_timing.py`` phase at every clk_core sink: the databases of release 1.1, 3.519 ns at u_lane3/u_acc0/u_macro/A_CLK at the slow corner and 3.580 ns at the fast one.
 - ``flow/top/clock_phase_report.tcl``: the placed top of release 1.1, up to +96 ps in the top's tree at slow against its 10 ps share.
+- ``flow/top/eco_cones.py`` (proof of the edited netlist against the patched synthesis): a copy that takes every random-signature match without its proof stopped with ``u_axi_regs/axi_rdata[1]$_DFFE_PN0P_/D`` patched 1 edited 0, and no database was written; a register list without axi_rdata[1] failed its register comparison; a register name that the patched synthesis lacks (``u_axi_regs/control_invert``) stopped the ECO step.
+- ``flow/common/route_changed_nets.tcl``: a net name that the block lacks, an unwired net left out of the list and the supply net VDD each stopped it, and a mux placed with its output pin under a held Metal2 wire left 2 router violations, which its caller refuses.

@@ -102,5 +102,38 @@ max = 8240000
 [frozen]
 start = "$base_results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = ""
+# The dead gates are the old input cones of u_axi_regs.axi_rdata[1] and
+# u_bridge_core.response_data[3], with a buffer and the tie-low that fed only
+# them. The five flops are the new registers, each a new clock sink.
+except = [
+  "u_walsh_sequencer._924__3", "u_axi_regs._713_", "u_axi_regs._718_", "u_axi_regs._719_",
+  "u_axi_regs._720_", "u_axi_regs._721_", "u_axi_regs._722_", "u_axi_regs._723_",
+  "u_bridge_core._1129_", "u_bridge_core._1130_", "u_bridge_core._1131_", "u_bridge_core._1132_",
+  "u_bridge_core._1133_", "u_bridge_core._1134_", "u_bridge_core._1135_", "u_bridge_core._1136_",
+  "u_bridge_core._1139_", "u_bridge_core._1140_", "u_bridge_core._1141_", "u_bridge_core._1142_",
+  "u_bridge_core._1143_", "u_bridge_core.place1582",
+  "u_axi_regs.control_swap$_DFFE_PN0P_", "u_bridge_axi.held_swap$_DFFE_PP_",
+  "u_bridge_core.bundle_swap$_DFFE_PP_", "u_walsh_sequencer.pending_swap$_DFFE_PN0P_",
+  "u_walsh_sequencer.active_swap$_DFF_PN0_"
+]
+reason = "the ECO replaces the old input cones of axi_rdata[1] and response_data[3], which are left without loads and removed, and adds five registers, each a new clock sink on a leaf with a free load"
+
+# ECO GOALS
+# From the trial ECO on the base of the clean run of 446e630, which the flow
+# repeats exactly at its thread counts: no start cell moved, and no more cells
+# added or removed, or nets rerouted, than there.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 84
+
+[[goal]]
+figure = "cells_removed"
+max = 22
+
+[[goal]]
+figure = "nets_rerouted"
+max = 251

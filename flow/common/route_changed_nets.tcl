@@ -222,6 +222,29 @@ proc overlaps_any {rect boxes} {
   return 0
 }
 
+# CLOCK WIRING KEPT CLEAR
+# A placement blockage over each clock wire and via on Metal1 and Metal2, so
+# that no cell that is placed while they stand lands under a held clock wire.
+proc clock_wire_blockages {block} {
+  set via_half [expr {int(0.2 * [$block getDbUnitsPerMicron])}]
+  set blockages {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        if {[[$via getBottomLayer] getName] ne "Metal1"} continue
+        set rect [list [expr {$x - $via_half}] [expr {$y - $via_half}] [expr {$x + $via_half}] [expr {$y + $via_half}]]
+      } else {
+        if {[[lindex $shape 0] getName] ni {Metal1 Metal2}} continue
+        set rect [lrange $shape 1 4]
+      }
+      lappend blockages [odb::dbBlockage_create $block {*}$rect]
+    }
+  }
+  return $blockages
+}
+
 # SCRATCH BLOCK
 # Runs in the scratch session. The DEF carries the loaded block's tracks,
 # which are checked against it, and the flow's global-route settings are

@@ -113,12 +113,17 @@ proc pins {net} {
   }
   lsort $names
 }
+# The start's own dont_touch nets (the clock selection chain) are listed, so
+# that the routing step marks them again at its end.
 set start_nets {}
+set kept_nets [open $::env(RESULTS_DIR)/6_0_swap_dont_touch.txt w]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set start_nets [$net getName] [pins $net]
+  if {[$net isDoNotTouch]} { puts $kept_nets [$net getName] }
   $net setDoNotTouch 1
 }
+close $kept_nets
 set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [[$inst getMaster] getName]
@@ -727,22 +732,7 @@ dict for {name boundary} $boundary_nets {
 # wire or via on Metal1 or Metal2, where it would short it or lose its pin
 # access. Each such shape blocks placement until the new cells are legal.
 source $::env(COMMON_FLOW_DIR)/route_changed_nets.tcl
-set clock_blockages {}
-set via_half [expr {int(0.2 * $micron)}]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
-  foreach shape [wire_shapes [$net getWire]] {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape kind via x y
-      if {[[$via getBottomLayer] getName] ne "Metal1"} continue
-      set rect [list [expr {$x - $via_half}] [expr {$y - $via_half}] [expr {$x + $via_half}] [expr {$y + $via_half}]]
-    } else {
-      if {[[lindex $shape 0] getName] ni {Metal1 Metal2}} continue
-      set rect [lrange $shape 1 4]
-    }
-    lappend clock_blockages [odb::dbBlockage_create $block {*}$rect]
-  }
-}
+set clock_blockages [clock_wire_blockages $block]
 puts "eco swap: [llength $clock_blockages] clock shapes on Metal1 and Metal2 block placement"
 
 # The start cells under the blockages would fail check_placement, so the

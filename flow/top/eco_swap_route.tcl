@@ -11,7 +11,7 @@ proc read_names {path} {
   set file [open $path]
   set names [split [string trim [read $file]] \n]
   close $file
-  return $names
+  lsearch -all -inline -not -exact $names {}
 }
 set changed [read_names $::env(RESULTS_DIR)/6_0_swap_nets.txt]
 if {[llength $changed] == 0} { error "no changed nets listed" }
@@ -60,12 +60,22 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       lappend diodes $diode
     }
   }
+  set clock_blockages [clock_wire_blockages $block]
   detailed_placement
+  foreach blockage $clock_blockages { odb::dbBlockage_destroy $blockage }
   lassign [route_changed_nets $failing $route_dir/pass$pass $::env(NUM_CORES) $diodes] violations routed
   foreach diode $diodes { $diode setPlacementStatus LOCKED }
+  set changed [lsort -unique [concat $changed $routed]]
 }
 foreach name $changed {
   if {[check_antennas -net $name] > 0} { error "antenna ratio still broken on $name" }
+}
+
+# DONT_TOUCH AS AT THE START
+foreach name [read_names $::env(RESULTS_DIR)/6_0_swap_dont_touch.txt] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "dont_touch net $name of the start is gone" }
+  $net setDoNotTouch 1
 }
 
 # FILL AND SUPPLIES

@@ -13,9 +13,13 @@ Release 1.2, with one update multiplier a lane, is the **signed-off release**.
 A fresh clone of commit a47334e, with build/ an empty folder, ran `make signoff SIGNOFF_ARGS=--record` in one go (runs/signoff-8.rst): SIGNOFF PASS at both levels, every project check passing, `signoff run --release` passing at both levels on its databases, `make handoff` passing with 33 views, and `make picture` drawing the layout above.
 runs/signoff.csv holds the figures that its two sign-off runs wrote.
 
-Release 1.2 brings the area and power recovery, the coefficient pair turned into two columns, a lane clock tree built to a plan and balanced again on the routed lane, and a top clock tree of inverter pairs.
-An earlier clean run of commit bde85cb, without the routed balance, signed off the lane and passed every project check, and its top failed sign-off's routing and DRC checks on one TopMetal1 spacing violation that a round's detailed route had left (runs/signoff-7.rst).
-Commit 32edadc, after the release, makes the rounds count the router's violations so that such a round is not taken; no clean run has been made of it.
+Release 1.3 adds the Walsh state swap (CONTROL bit 1, WALSH_SWAP) as a functional ECO on the routed top of release 1.2, and is **not signed off yet**: no fresh-clone `make signoff` of it has been run.
+Its RTL is rtl/ with the patch eco/rtl.patch, and its bench is tb/ with eco/tb.patch, both applied by `make eco-sources` to copies in build/eco.
+`make signoff` now builds the lane, the base top and the ECO top, signs off all three (signoff/lane.toml, signoff/top.toml, signoff/top_swap.toml) and runs the project checks on the block with the ECO top.
+The ECO was tried on the base top of the clean run of commit 446e630, whose lane and top DEF files are byte for byte release 1.2's and whose sign-off figures equal release 1.2's, with the rounds of commit 32edadc (runs/release-1.3-eco.rst).
+In a scratch clone with the ECO scripts of that record (all but the restoring of the start's dont_touch marks, which a separate script did there), the ECO top's sign-off gave SIGNOFF PASS (31 checks), with 84 cells added, 22 removed, none moved and 251 nets rerouted; setup +0.463 ns and hold +0.059 ns at sign-off, the same flat, and the scan, reset, TopMetal2, outline, flat timing, clock skew and duty checks passed on the block with it (the duty check on the copy with the marks restored).
+The pulse check on the block with the ECO top had not finished when this was written.
+Those figures are a trial's, not a release's, and the targets tables below stay those of releases 1.1 and 1.2.
 
 Release 1.1 (b97ff9a) stays buildable from its own commit (runs/signoff-5.rst).
 
@@ -82,10 +86,12 @@ The second table gives release 1.2, the signed-off release, against the targets 
 | 1.0 | ef152d3 | 2 | 162,035 | 912.48 x 2,071.44 um, 3,820.32 x 2,358.72 um | +0.182 and +0.785, +0.089 and +0.061 ns | 0.547 ns | 3.634 ns | 399.9 mW |
 | 1.1 | b97ff9a | 1 | 119,154 | 860.64 x 1,992.06 um, 3,612.96 x 2,279.34 um | +0.353 and +0.493, +0.085 and +0.068 ns | 0.544 ns | 3.635 ns | 343.8 mW |
 | 1.2 | a47334e | 1 | 107,523 | 858.72 x 1,961.82 um, 3,605.28 x 2,249.10 um | +0.150 and +0.487, +0.090 and +0.069 ns | 0.278 ns | 3.617 ns at every sink | 343.24 mW |
+| 1.3, not signed off | trial only | 1 | 107,592 | as 1.2 | +0.150 and +0.463, +0.090 and +0.059 ns (trial) | 0.276 ns (trial) | 3.617 ns at every sink (trial) | 343.27 mW (trial) |
 
 Release 1.2 is the pair of databases that the clean `make signoff` of commit a47334e built: the lane after the balance of its clock taps on the routed lane (the variant rebalance) and the top's second post-route round.
 Release 1.1 is the pair that the clean `make signoff` of commit b97ff9a built: the lane's first post-route round and the top's second.
 Release 1.0 is the pair that the clean `make signoff` of commit ef152d3 built, with two update multipliers (runs/signoff-4.rst).
+Release 1.3 is to be the lane of release 1.2 with the ECO top that `make top-swap` makes on release 1.2's top; until a fresh-clone `make signoff` of one commit signs it off, release 1.2 remains the release.
 Release 1.0 is rebuilt by `make signoff` from a clean checkout of ef152d3, and releases 1.1 and 1.2 from ones of b97ff9a and a47334e with `SIGNOFF_ARGS=--record`, since runs/signoff.csv at each of those commits still holds the figures of the release before.
 
 ## What is closed and what is open
@@ -108,9 +114,13 @@ Closed:
 - Release 1.2: one `make signoff` of a clean clone of commit a47334e, SIGNOFF PASS at both levels with every project check passing, `--release` passing at both levels, the hand-off views and the layout picture (runs/signoff-8.rst). The lane's clock taps are balanced again on the routed lane, which took its clock arrivals to a spread of 0.1311 ns at slow (runs/lane-area-clock.rst).
 - Post-route rounds that end by themselves on the lane (`make lane-eco`) and on the top (`make top-eco`), each extracting its database as sign-off does and holding 0.05 ns of setup and hold.
 - Hand-off views whose timing models bound both ends with sign-off's derates and are checked arc by arc against OpenSTA, and a lane abstract with antenna areas on its pins.
+- Release 1.3 sources and bench: CONTROL bit 1 and STATUS bit 3 in the specification and interface, the RTL patch, the model's swap option (every existing vector file unchanged), swap vectors in six of the twelve runs, the bench patch, and the ECO's sign-off configuration. The patched bench passes on the patched RTL and fails on the frozen RTL; coverage and mutants pass on the patched sources, and CI runs them.
+- The release 1.3 ECO flow (`make top-swap`), with the base frozen: the cone copy from the patched synthesis with reuse of proven-equal start nets and a proof of the edited netlist, start cells locked and dont_touch, new flops on clock, reset and scan enable leaves with a free load and stitched into their chains, placement clear of clock wiring, and routing of the changed nets with every other net held (runs/release-1.3-eco.rst).
 
 Open:
 
+- Release 1.3 is not signed off. A fresh-clone `make signoff` at one commit, then `--release` for the lane and the ECO top, `make handoff` from the ECO top and `make picture`, have not been run.
+- The top's TopMetal1 straps stand at a fixed pitch from the die edge, and one lies 2.9 um over u_lane2's edge. The base of release 1.3 is frozen, so the strap was not moved.
 - The top's post-route rounds of the clean run of bde85cb left one TopMetal1 spacing violation, where a rerouted net drops to Metal5 beside the top's VSS strap at x = 2673.6 um, which overlaps u_lane2's right edge by 2.9 um (runs/signoff-7.rst). The run of a47334e did not meet it, since its rounds rerouted other nets. Commit 32edadc makes the rounds count the router's violations and go on to another round; a reroute of that net did not mend it, and the strap's place was not changed.
 - The top tree's share of the clk_core phase is -16.8 to +12.4 ps at slow and -0.7 to +11.0 ps at fast on the release's top with sign-off's extraction (`make top-clock-phase`), against its 10 ps. The lane pins get -14.6 to -16.1 ps at slow and the top's registers -16.8 to +12.4 ps. Three trees were tried on the way (runs/top-clock-phase.rst): inverter pairs with buf_8 subtrees, kept; a trunk of inverters in place of the buf_16 spine, put back; and a buf_2 trim of the lane feeds, which made the lanes' share worse (-72 ps). The phase at every sink stays above 3.6 ns (3.617 ns at slow).
 - The lane's workload power went up: 82.66 mW at the typical corner against 81.9 mW in 1.1, because the planned tree draws 18.95 mW against 16.0 mW, while the logic fell. In the full run of runs/signoff-6.rst the downsizing saved 0.54 mW. Smaller trunk cells and fewer delay pairs were not tried.
@@ -150,18 +160,22 @@ Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, called by `.ci/run`: sign-off function groups at both levels, the lane flow through placement, early constraint checks at both levels, and the lane floorplan check |
+| `make ci` | the test command, called by `.ci/run`: sign-off function groups at both levels and on the ECO's patched RTL and bench, the lane flow through placement, early constraint checks at both levels, and the lane floorplan check |
 | `make bench` | lock, design and bench at both levels |
 | `make vectors` | regenerates tests/cases/ from the model |
+| `make vectors-swap` | regenerates the swap vectors of release 1.3 (tests/cases/*/swap/) from the model with the swap implemented |
 | `make model-test` | the model's own tests |
 | `make lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-finish` | the lane flow, each stage saved under build/lane |
 | `make lane-eco` | the lane flow, the downsizing stage (`make lane-downsize`, the variant down) and the post-route rounds, each extracting the routed lane as sign-off does; the first result with 0.05 ns of setup and hold and no electrical, antenna or router violation gets its clock taps balanced again (`make lane-rebalance`, the variant rebalance), and the rounds stop at the next such result (at most five), which build/lane/.../record links to |
 | `make lane-clock-report` | the lane tree's spread of clock arrivals and fall-minus-rise at every sink, on the lane of record with sign-off's extraction, at slow and fast |
 | `make top-lane-views`, `top-place`, `top-finish` | the lane's timing views, one corner a session, and the top flow |
 | `make top-eco` | the clock balance, hold, slew and load rounds on the routed top, each repairing in one mode and the hold endpoints that the last checks listed, and checking every mode at both corners in sessions of their own (at most three); a round that leaves a router violation is not taken; the result is linked as build/top_eco/.../record |
-| `make signoff` | rebuilds both levels to GDS with their rounds and ECO, runs the sign-off command at each level (the lane's beside the top's build) and every check below, and fails unless all pass (hours, so outside CI); `SIGNOFF_ARGS=--record` records the figures |
-| `make handoff` | the hand-off views of both levels into build/handoff/ from the databases of record: GDS (the top with its lanes merged), LEF, Liberty at slow, typical and fast for wide and narrow, netlists with and without supply pins, SPEF at each corner, the SDC of each mode, the spectral pin table and a manifest; it fails on any view missing or incomplete |
-| `make picture` | draws runs/top_layout.png from the GDS of record |
+| `make eco-sources`, `top-swap-synth` | the patched copies of the RTL and bench in build/eco, and their synthesis by the base top's synthesis |
+| `make top-swap` | the functional ECO of release 1.3 on the base top of record: the cone copy and placement (flow/top/eco_swap.tcl), the routing of the changed nets alone with every other net held (flow/top/eco_swap_route.tcl), antenna diodes on changed nets, fill, the final report and GDS, and the rounds' checks of every mode at both corners; the result is build/top_swap/.../swap |
+| `make top-swap-own-checks` | the project checks on the block with the ECO top, after its sign-off (`ECO_CHECKS=...` picks some) |
+| `make signoff` | rebuilds the lane and the base top to GDS with their rounds, makes the ECO top, runs the sign-off command on the lane (beside the top's build), the base top and the ECO top, and the project checks on the block with the ECO top, and fails unless all pass (hours, so outside CI); `SIGNOFF_ARGS=--record` records the figures |
+| `make handoff` | the hand-off views of the lane and the ECO top into build/handoff/ from the databases of record: GDS (the top with its lanes merged), LEF, Liberty at slow, typical and fast for wide and narrow, netlists with and without supply pins, SPEF at each corner, the SDC of each mode, the spectral pin table and a manifest; it fails on any view missing or incomplete |
+| `make picture` | draws runs/top_layout.png from the ECO top's GDS and the lane's |
 | `make check-flat-timing`, `check-clock-skew` | flat timing of the routed top and lanes in every mode and corner, and clk_core insertion delay, skew and the phase at every sink |
 | `make check-pulse` | the clk_core pulse check, a netlist switch simulation of the routed top with SDF at slow and fast, four simulations a corner side by side, each with one lane slot as the routed lane netlist with SDF |
 | `make check-scan-flush`, `check-reset-x` | the scan flush through all ten chains and the four-state reset simulation |

@@ -152,6 +152,9 @@ Open:
 - Release 1.1's top has a diode beside each lane input pin, placed before the lane's abstract carried antenna areas. The flow of 1.2 places diodes only where the antenna repair asks for them.
 - The top's vertical TopMetal1 straps follow a fixed pitch from the die's edge, and the one at x = 2673.6 to 2677.6 um lies 2.9 um over u_lane2's right edge. A rerouted net beside it broke TM1.b in the clean run of bde85cb; the release's databases have no violation there.
 - The routed balance of the lane's clock taps predicts each pair's delay from pairs measured on one routed lane (0.070 to 0.107 ns at slow), and its guard judges setup at slow and hold at both corners from the flow's constraints; the round after it and sign-off judge the result.
+- The post-route rounds' rerouting of violation nets (flow/common/route_drc.tcl, route_until_clean) looks each net up by the name read back from the router's report, which has lost the database's escapes of bus brackets, so a bus-bit net named in a violation is passed over. The base flow is frozen for release 1.3 and keeps it. The ECO's routing looks such names up both ways.
+- The ECO's routing holds every other net as fixed wiring and releases a held signal net only where it crosses a new cell's pins or the router names it in a violation. Its first two passes end at their iteration limit, so the routing of 233 nets takes about 25 minutes. A later antenna pass clears the nets around every diode placed so far, not only its own new ones.
+- The ECO's cone copy reads the lane outputs coef_rdata and coef_done and the spectral port's in_frame, as the patched synthesis does, so those nets gained loads and antenna diodes.
 - The top's rounds take the hold endpoints to mend from the checks of the round before, since their own session holds both corners, where the port budgets' reference register differs. An endpoint that first fails in a round's own result waits for the next round.
 
 ## Use

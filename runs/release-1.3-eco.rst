@@ -173,12 +173,13 @@ On release 1.2's own top the same sign-off had failed antenna (net1874, above) a
 The project checks on the block with the ECO top, in the scratch clone: the scan flush passed on all ten chains (chain 8 with 775 flops, chain 9 with 128), the four-state reset passed on the patched RTL and on the netlists, TopMetal2 spacing and the outline passed, flat timing and the clock skew and phase passed.
 The duty check failed at first, because the ECO step had cleared dont_touch on every net and the check requires it on the 11 nets of the clock selection chain.
 The step now lists the start's dont_touch nets and the routing step marks them again, and the check passed on a copy of the trial's top with those marks set again (distortion within 6 ps).
-The pulse check on the block with the ECO top had not finished when this was written.
+The pulse check passed on the block with the ECO top: shortest high phase 3.638 ns and low phase 3.634 ns at slow (3.636 ns at fast), no phase under 3.6 ns, and 17,212 words bit-exact after the switches in each of the eight simulations.
+``make handoff`` from the ECO top passed in the same clone with 33 views.
 
 Open and unchecked
 ------------------
 
-- No fresh-clone ``make signoff`` of release 1.3 has been run, so 1.3 is not signed off, and ``--release``, ``make handoff`` and ``make picture`` were not run on the ECO top.
+- No fresh-clone ``make signoff`` of release 1.3 has been run, so 1.3 is not signed off. ``make picture`` was not run on the ECO top, and runs/top_layout.png is still release 1.2's.
 - A later antenna pass clears its crossing nets around every diode so far, not only its new ones, so 11 start nets were routed twice in the final trial.
 - The routing takes about 25 minutes for 233 nets, most of it in the first two passes, which end at their iteration limit.
 - The copy reads the lane outputs coef_rdata and coef_done and the spectral port's in_frame, as the synthesis of the patched RTL does. Those nets gained loads.

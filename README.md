@@ -18,7 +18,7 @@ Its RTL is rtl/ with the patch eco/rtl.patch, and its bench is tb/ with eco/tb.p
 `make signoff` now builds the lane, the base top and the ECO top, signs off all three (signoff/lane.toml, signoff/top.toml, signoff/top_swap.toml) and runs the project checks on the block with the ECO top.
 The ECO was tried on the base top of the clean run of commit 446e630, whose lane and top DEF files are byte for byte release 1.2's and whose sign-off figures equal release 1.2's, with the rounds of commit 32edadc (runs/release-1.3-eco.rst).
 In a scratch clone with the ECO scripts of that record (all but the restoring of the start's dont_touch marks, which a separate script did there), the ECO top's sign-off gave SIGNOFF PASS (31 checks), with 84 cells added, 22 removed, none moved and 251 nets rerouted; setup +0.463 ns and hold +0.059 ns at sign-off, the same flat, and the scan, reset, TopMetal2, outline, flat timing, clock skew and duty checks passed on the block with it (the duty check on the copy with the marks restored).
-The pulse check on the block with the ECO top had not finished when this was written.
+The pulse check passed there too (3.634 ns low and 3.638 ns high at slow, 17,212 words bit-exact in each simulation), and `make handoff` wrote its 33 views from the ECO top.
 Those figures are a trial's, not a release's, and the targets tables below stay those of releases 1.1 and 1.2.
 
 Release 1.1 (b97ff9a) stays buildable from its own commit (runs/signoff-5.rst).

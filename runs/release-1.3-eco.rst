@@ -175,6 +175,13 @@ The duty check failed at first, because the ECO step had cleared dont_touch on e
 The step now lists the start's dont_touch nets and the routing step marks them again, and the check passed on a copy of the trial's top with those marks set again (distortion within 6 ps).
 The pulse check passed on the block with the ECO top: shortest high phase 3.638 ns and low phase 3.634 ns at slow (3.636 ns at fast), no phase under 3.6 ns, and 17,212 words bit-exact after the switches in each of the eight simulations.
 ``make handoff`` from the ECO top passed in the same clone with 33 views.
+``signoff run signoff/top_swap.toml --release`` then passed there as well, with the goals in the configuration and the recorded figures:
+
+.. code-block:: text
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS top_swap: 32 passed; not applicable: rebuilt, faults
 
 Open and unchecked
 ------------------

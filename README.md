@@ -18,7 +18,7 @@ Its RTL is rtl/ with the patch eco/rtl.patch, and its bench is tb/ with eco/tb.p
 `make signoff` now builds the lane, the base top and the ECO top, signs off all three (signoff/lane.toml, signoff/top.toml, signoff/top_swap.toml) and runs the project checks on the block with the ECO top.
 The ECO was tried on the base top of the clean run of commit 446e630, whose lane and top DEF files are byte for byte release 1.2's and whose sign-off figures equal release 1.2's, with the rounds of commit 32edadc (runs/release-1.3-eco.rst).
 In a scratch clone with the ECO scripts of that record (all but the restoring of the start's dont_touch marks, which a separate script did there), the ECO top's sign-off gave SIGNOFF PASS (31 checks), with 84 cells added, 22 removed, none moved and 251 nets rerouted; setup +0.463 ns and hold +0.059 ns at sign-off, the same flat, and the scan, reset, TopMetal2, outline, flat timing, clock skew and duty checks passed on the block with it (the duty check on the copy with the marks restored).
-The pulse check passed there too (3.634 ns low and 3.638 ns high at slow, 17,212 words bit-exact in each simulation), and `make handoff` wrote its 33 views from the ECO top.
+The pulse check passed there too (3.634 ns low and 3.638 ns high at slow, 17,212 words bit-exact in each simulation), `make handoff` wrote its 33 views from the ECO top, and `signoff run --release` of the ECO top passed (32 checks, the ECO goals and the recorded figures among them).
 Those figures are a trial's, not a release's, and the targets tables below stay those of releases 1.1 and 1.2.
 
 Release 1.1 (b97ff9a) stays buildable from its own commit (runs/signoff-5.rst).
@@ -119,7 +119,7 @@ Closed:
 
 Open:
 
-- Release 1.3 is not signed off. A fresh-clone `make signoff` at one commit, then `--release` for the lane and the ECO top, `make handoff` from the ECO top and `make picture`, have not been run.
+- Release 1.3 is not signed off. A fresh-clone `make signoff` at one commit, then `--release` for the lane and the ECO top, `make handoff` from the ECO top and `make picture`, have not been run; the trial ran all but the picture in a scratch clone on the real base.
 - The top's TopMetal1 straps stand at a fixed pitch from the die edge, and one lies 2.9 um over u_lane2's edge. The base of release 1.3 is frozen, so the strap was not moved.
 - The top's post-route rounds of the clean run of bde85cb left one TopMetal1 spacing violation, where a rerouted net drops to Metal5 beside the top's VSS strap at x = 2673.6 um, which overlaps u_lane2's right edge by 2.9 um (runs/signoff-7.rst). The run of a47334e did not meet it, since its rounds rerouted other nets. Commit 32edadc makes the rounds count the router's violations and go on to another round; a reroute of that net did not mend it, and the strap's place was not changed.
 - The top tree's share of the clk_core phase is -16.8 to +12.4 ps at slow and -0.7 to +11.0 ps at fast on the release's top with sign-off's extraction (`make top-clock-phase`), against its 10 ps. The lane pins get -14.6 to -16.1 ps at slow and the top's registers -16.8 to +12.4 ps. Three trees were tried on the way (runs/top-clock-phase.rst): inverter pairs with buf_8 subtrees, kept; a trunk of inverters in place of the buf_16 spine, put back; and a buf_2 trim of the lane feeds, which made the lanes' share worse (-72 ps). The phase at every sink stays above 3.6 ns (3.617 ns at slow).

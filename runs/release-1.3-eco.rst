@@ -186,7 +186,7 @@ The pulse check passed on the block with the ECO top: shortest high phase 3.638 
 Open and unchecked
 ------------------
 
-- No fresh-clone ``make signoff`` of release 1.3 has been run, so 1.3 is not signed off. ``make picture`` was not run on the ECO top, and runs/top_layout.png is still release 1.2's.
+- No fresh-clone ``make signoff`` of release 1.3 has been run, so 1.3 is not signed off. ``make picture`` drew the ECO top in the trial's clone (107,592 cells), but the committed runs/top_layout.png stays release 1.2's until the release run draws it.
 - A later antenna pass clears its crossing nets around every diode so far, not only its new ones, so 11 start nets were routed twice in the final trial.
 - The routing takes about 25 minutes for 233 nets, most of it in the first two passes, which end at their iteration limit.
 - The copy reads the lane outputs coef_rdata and coef_done and the spectral port's in_frame, as the synthesis of the patched RTL does. Those nets gained loads.

@@ -620,8 +620,10 @@ Where the order is free, the table says so.
 
    * - requests
      - outcome
+   * - AXI coefficient access and the expected frame start of a spectrum 15
+     - The access waits in the bridge from two cycles before that frame start is due at the input port register until 15 cycles after its last flagged bin, or until 15 cycles after it was due where no update runs.
    * - AXI coefficient write and the update of a spectrum 15 whose update runs
-     - The write waits in the bridge from two cycles before that spectrum's frame start reaches the input port register until 15 cycles after its last flagged bin, past the last update write (or the write of the last bin before a cut). The AXI value stays until the next update.
+     - The AXI value stays until the next update.
    * - AXI coefficient write handed to the lane before that wait
      - The update reads the written value and steps from it.
    * - AXI coefficient read and the update

@@ -438,7 +438,7 @@ The macro has no collision handling, so the lane keeps these rules:
 - A coefficient read may meet a port A read of the same address.
 - Coefficient accesses, reads and writes alike, wait from the frame start of a spectrum 15 whose update runs until its last update write has gone, or until the write of the last bin before a cut.
   The lane opens this window when the lane input register takes bin 0 of that spectrum with an update flag set.
-  The bridge's core half keeps a coefficient access from two cycles ahead of an expected frame start of spectrum 15 at the input port register, whether its update runs or not, until 15 cycles after the last flagged bin has left the input port register, which covers the window, and only then hands it to the lane.
+  The bridge's core half keeps a coefficient access from two cycles ahead of an expected frame start of spectrum 15 at the input port register, whether its update runs or not, until 15 cycles after the last flagged bin has left the input port register, or 15 cycles after that frame start was due where no update runs, which covers the window, and only then hands it to the lane.
   The lane issues it at once, or one cycle later after a port A read of the same address, so an access that waits is still in the bridge, where an AXI reset drops it.
   An AXI write is thus never overtaken by an update computed from the older value, and the AXI value is the one that stays.
   A write that finished before the window is read by the update, which steps from it.

@@ -8,7 +8,16 @@
  
    // BENCH CLOCK OF THE STREAM
    localparam int SOURCE_WIDE = 0;
-@@ -565,6 +566,23 @@
+@@ -61,6 +62,8 @@
+   logic [1:0]  access_resp;
+   logic [31:0] access_rdata;
+   int     cut_reads = 0;
++  logic [31:0] kept_rdata = 'x;
++  bit     kept_valid = 1'b0;
+   int     cut_tag [MAX_CUT_READS];
+   bit     cut_new [MAX_CUT_READS];
+   bit     cut_old [MAX_CUT_READS];
+@@ -565,6 +568,23 @@
      rst_axi_n = 1'b1;
    endtask
  
@@ -32,7 +41,36 @@
    // TEST MODE WITH SCAN_EN LOW
    // Both resets are asserted first, so the switch of clk_core and of the AXI clock to clk_scan meets
    // flops held in reset. With test_mode high the resets follow the pins without their synchronizers,
-@@ -735,6 +753,8 @@
+@@ -687,6 +707,13 @@
+                     op.deadline, resp, aborted, cycles);
+           if (!deadline_hit && resp !== want_resp && !(op.flags[2] && (resp === OKAY || resp === SLVERR)))
+             fail($sformatf("write %04h answered %0d, expected %0d", op.addr, resp, want_resp));
++          // A nonzero param bounds the clk_axi cycles from the handshake to BVALID.
++          if (!deadline_hit && op.param != 0) begin
++            if (cycles < 0 || cycles > int'(op.param))
++              fail($sformatf("write %04h answered after %0d clk_axi cycles, bound %0d", op.addr, cycles, op.param));
++            else
++              $display("write %04h answered after %0d clk_axi cycles, bound %0d", op.addr, cycles, op.param);
++          end
+         end
+         OP_READ: begin
+           if (op.flags[21]) @(posedge rst_core_n);
+@@ -709,6 +736,14 @@
+             end else if (rdata !== op.expected && !(op.flags[3] && rdata === op.alternate)) begin
+               fail($sformatf("read %04h is %08h, expected %08h", op.addr, rdata, op.expected));
+             end
++            // Flag 5 keeps the word read, and flag 6 asks for the same word again, so that a write that may
++            // land or not shows one outcome throughout.
++            if (op.flags[6] && !(kept_valid && rdata === kept_rdata))
++              fail($sformatf("read %04h is %08h, earlier %08h", op.addr, rdata, kept_rdata));
++            if (op.flags[5]) begin
++              kept_rdata = rdata;
++              kept_valid = 1'b1;
++            end
+           end
+         end
+         OP_WRITE_READ: begin
+@@ -735,6 +770,8 @@
          OP_ACCESS_RESET_AXI: access_reset_axi(op.flags[27], op.addr, op.wdata, op.param2, real'(op.param) / 1000.0);
          OP_TEST_MODE: enter_test_mode(op.param, op.param2);
          OP_WRITE_SWEEP: write_sweep(op.addr, op.param, op.param2, op.deadline);

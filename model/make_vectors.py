@@ -27,6 +27,7 @@ RESET_CORE_NS = 50.0
 RESET_AXI_NS = 30.0
 AXI_READY_TICKS = 64              # AXI reset assertion to the resent bundle, with margin
 AXI_RESET_COPY = 24               # a spectrum 0 this soon after an AXI reset copies the bundle from before it
+RESPONSE_AXI_CYCLES = 16          # 32 clk_core cycles in wide mode, from the handshake to the response
 
 OP_WRITE, OP_READ, OP_WRITE_READ, OP_RESET_CORE, OP_RESET_AXI, OP_CLK_SEL, OP_CUT_CHECK, \
     OP_SWEEP_CORE, OP_SWEEP_AXI, OP_RANDOM_RESET, OP_POLL_READY, OP_END, OP_ACCESS_RESET_AXI, \
@@ -35,6 +36,8 @@ OP_WRITE, OP_READ, OP_WRITE_READ, OP_RESET_CORE, OP_RESET_AXI, OP_CLK_SEL, OP_CU
 F_ALT_RESP = 1 << 2
 F_ALT_DATA = 1 << 3
 F_CUT = 1 << 4
+F_KEEP = 1 << 5
+F_SAME = 1 << 6
 F_QUICK = 1 << 20
 F_AFTER_CORE = 1 << 21
 F_AFTER_AXI = 1 << 26
@@ -291,6 +294,17 @@ class Run:
     def spectra(self, source, count):
         return [self.spectrum(source) for _ in range(count)]
 
+    def back_to_back(self, source, count):
+        """Frame starts in consecutive cycles, each carrying the next words of one spectrum."""
+        walsh = walsh_bits(self.walsh_index)
+        self.walsh_index += 1
+        words = source.spectrum(walsh)
+        first = self.now
+        for position in range(count):
+            self.frame_ticks.append(self.now)
+            self.words.append((words[position % m.LANE_BINS], 1, walsh))
+        return first
+
     def idle(self, count, data=0):
         walsh = self.words[-1][2] if self.words else 0
         for _ in range(count):
@@ -358,17 +372,20 @@ class Run:
             self.maybe_written.append((visible_from, addr & 0x1FFC, data))
         return self._axi_reset(reset_tick, False)
 
-    def handshake_reset_axi(self, tick, addr, data, cycles, is_write, note=""):
+    def handshake_reset_axi(self, tick, addr, data, cycles, is_write, note="", landing=None):
         """A coefficient access presented at tick, and an AXI reset the given number of clk_axi cycles after
         its handshake. The access still waits in the core at the reset, so the core drops it and the model
-        never applies it."""
+        never applies it. landing: the write may have been issued before the reset, so from that tick on
+        the written word is an alternate, and frame starts may fall in the reset if each begins a spectrum 0."""
         op = Op(OP_HANDSHAKE_RESET_AXI, tick, flags=F_IS_WRITE if is_write else 0, addr=addr, wdata=data,
                 param=int(RESET_AXI_NS * 1000), param2=cycles, kind="none", deadline=tick + 16 + 2 * cycles,
                 note=note)
         self.ops.append(op)
-        return self._axi_reset(tick + 4 + 2 * cycles, False)
+        if landing is not None:
+            self.maybe_written.append((landing, addr & 0x1FFC, data))
+        return self._axi_reset(tick + 4 + 2 * cycles, False, restarts=landing is not None)
 
-    def _axi_reset(self, tick, spectrum15, spectrum0=False):
+    def _axi_reset(self, tick, spectrum15, spectrum0=False, restarts=False):
         self.control_now = 0
         self.control_resets.append((tick, 0))
         self.actions[tick + 2].append(lambda core: core.set_axi_ready(False))
@@ -382,6 +399,10 @@ class Run:
             self.frame_quiet.append((tick - 4, tick + 8, "AXI reset"))
             self.frame_quiet.append((tick + AXI_RESET_COPY + 1, settle + 4, "AXI reset"))
             self.frame_spectrum0.append((tick + 8, tick + AXI_RESET_COPY))
+        elif restarts:
+            # Every spectrum 0 copies pending, old or reset, into active, and the next one after the
+            # bundle has arrived puts it right. No update can start, and the records are reloaded.
+            self.frame_spectrum0.append((tick - 4, settle + 4))
         else:
             self.frame_quiet.append((tick - 4, settle + 4, "AXI reset"))
         return settle
@@ -530,7 +551,7 @@ class Run:
             for frame in updates:
                 if frame - op.latency <= op.tick < frame + m.SPECTRUM_CYCLES + UPDATE_END[1]:
                     found.append("register read in an update")
-        if op.kind in ("control", "core"):
+        if op.kind in ("control", "core") and not getattr(op, "frames_ok", False):
             for frame in self.frame_ticks:
                 if lo - 2 <= frame <= hi + 2:
                     found.append("frame %d" % frame)
@@ -1191,6 +1212,7 @@ def resync(um, swap=False):
         run.expect_events("updates with an access waiting", last[15], closing[0],
                           [("update", run.side(1)), ("no update", "active"), ("update", run.side(0)),
                            ("no update", "active"), ("update", run.side(1))])
+        back_to_back_write(run, 515)
     return run
 
 
@@ -1871,6 +1893,7 @@ def reset_axi(um, swap=False):
         run.write(m.ADDR_CONTROL, control_word(1, 5), tick=seventh[11] + 40, note="CAL_ENABLE 1, STEP 5")
         waiting_access(run, eighth, 40, 3, True, run.side(0)[0], 4 * 37)
         run.expect_events("update with a write waiting", eighth[15], eighth[15], [("update", run.side(0))])
+        back_to_back_reset(run, 919)
     return run
 
 
@@ -1910,6 +1933,66 @@ def waiting_access(run, cycle, delay, cycles, is_write, side, g, following=None)
     else:
         status = run.read(m.ADDR_STATUS, tick=following[0] + 30, note="reset bundle active")
         run.expect_status(name, status, None, enable=0, step=0)
+
+
+BACK_TO_BACK_ADDRESS = 0x000C        # COEF_U[3], lane 3 bin 0
+BACK_TO_BACK_OLD = 0xF0000C00
+BACK_TO_BACK_NEW = 0x33CC0000
+
+
+def back_to_back_write(run, seed):
+    """A coefficient write of lane bin 0 20 cycles into frame starts in consecutive cycles, which keep port A
+    on that address. The write goes at most one cycle late and answers within the bound, so the bin's outputs
+    take the new word from its landing on, long before the frame starts end."""
+    source = Source(random.Random(seed), sigma=10.0, tone=30.0)
+    run.idle(40)
+    loaded = run.spectra(source, 2)
+    start = run.back_to_back(source, 200)
+    after = run.spectra(source, 3)
+    run.idle(24)
+
+    run.write(BACK_TO_BACK_ADDRESS, BACK_TO_BACK_OLD, tick=loaded[0] + 40, note="old word of lane 3 bin 0")
+    run.read(BACK_TO_BACK_ADDRESS, note="old word")
+    op = run.write(BACK_TO_BACK_ADDRESS, BACK_TO_BACK_NEW, tick=start + 20, racy=True,
+                   note="lane 3 bin 0 among frame starts in consecutive cycles")
+    op.latency = 40
+    op.param = RESPONSE_AXI_CYCLES
+    readback = run.read(BACK_TO_BACK_ADDRESS, tick=after[1] + 30, note="written word after the frame starts")
+    run.read(BACK_TO_BACK_ADDRESS + 16, note="lane 3 bin 1")
+    run.expect_value("write among consecutive frame starts", readback, BACK_TO_BACK_NEW)
+
+
+def back_to_back_reset(run, seed):
+    """The write of back_to_back_write with an AXI reset three clk_axi cycles after its handshake. The write
+    is either issued before the reset, and done within two cycles, or dropped in the bridge. The reset
+    bundle and the reads after the reset answer while the frame starts go on, and every read of the word
+    gives the same outcome."""
+    source = Source(random.Random(seed), sigma=10.0, tone=30.0)
+    run.idle(120)
+    loaded = run.spectra(source, 3)
+    start = run.back_to_back(source, 220)
+    after = run.spectra(source, 3)
+    run.idle(24)
+
+    run.write(m.ADDR_CONTROL, control_word(1, 5), tick=loaded[0] - 100, note="CAL_ENABLE 1, STEP 5")
+    run.write(BACK_TO_BACK_ADDRESS, BACK_TO_BACK_OLD, tick=loaded[0] + 40, note="old word of lane 3 bin 0")
+    run.read(BACK_TO_BACK_ADDRESS, note="old word")
+    before = run.read(m.ADDR_STATUS, tick=loaded[2] + 30, note="enabled before the frame starts")
+    settle = run.handshake_reset_axi(start + 20, BACK_TO_BACK_ADDRESS, BACK_TO_BACK_NEW, 3, True,
+                                     note="write among consecutive frame starts", landing=start + 20)
+
+    # The read follows the reset at once and waits for the reset bundle, so its outcome is fixed early.
+    first = run.ops[-1].deadline + 1
+    op = run.read(BACK_TO_BACK_ADDRESS, tick=first, flags=F_KEEP, note="written in full or not at all")
+    op.quiet_ok = True
+    op.latency = settle + BRIDGE_TICKS - first
+    status = run.read(m.ADDR_STATUS, note="reset bundle among the frame starts")
+    status.frames_ok = True
+    run.read(BACK_TO_BACK_ADDRESS, tick=after[1] + 30, flags=F_SAME, note="same outcome after the frame starts")
+    run.read(BACK_TO_BACK_ADDRESS + 16, note="lane 3 bin 1")
+    run.read(BACK_TO_BACK_ADDRESS + 0x1000, note="other sideband")
+    run.expect_status("enabled before the frame starts", before, None, enable=1, step=5)
+    run.expect_status("reset bundle among the frame starts", status, None, enable=0, step=0)
 
 
 def reset_both(um, swap=False):

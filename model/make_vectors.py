@@ -31,7 +31,7 @@ RESPONSE_AXI_CYCLES = 16          # 32 clk_core cycles in wide mode, from the ha
 
 OP_WRITE, OP_READ, OP_WRITE_READ, OP_RESET_CORE, OP_RESET_AXI, OP_CLK_SEL, OP_CUT_CHECK, \
     OP_SWEEP_CORE, OP_SWEEP_AXI, OP_RANDOM_RESET, OP_POLL_READY, OP_END, OP_ACCESS_RESET_AXI, \
-    OP_TEST_MODE, OP_WRITE_SWEEP, OP_HANDSHAKE_RESET_AXI = range(1, 17)
+    OP_TEST_MODE, OP_WRITE_SWEEP, OP_HANDSHAKE_RESET_AXI, OP_PAIR_CHECK = range(1, 18)
 
 F_ALT_RESP = 1 << 2
 F_ALT_DATA = 1 << 3
@@ -303,6 +303,19 @@ class Run:
         for position in range(count):
             self.frame_ticks.append(self.now)
             self.words.append((words[position % m.LANE_BINS], 1, walsh))
+        return first
+
+    def frame_pairs(self, source, count):
+        """Frame starts in pairs of consecutive cycles, each pair followed by bin 1."""
+        walsh = walsh_bits(self.walsh_index)
+        self.walsh_index += 1
+        words = source.spectrum(walsh)
+        first = self.now
+        for position in range(count):
+            frame = int(position % 3 != 2)
+            if frame:
+                self.frame_ticks.append(self.now)
+            self.words.append((words[position % m.LANE_BINS], frame, walsh))
         return first
 
     def idle(self, count, data=0):
@@ -615,7 +628,7 @@ class Run:
                 continue
             lo, hi = op.window
             if op.apply is not None:
-                applies[lo if op.racy or op.code == OP_WRITE_READ else hi].append(op)
+                applies[getattr(op, "split", lo) if op.racy or op.code == OP_WRITE_READ else hi].append(op)
             if op.probe is not None:
                 op.samples = set()
                 for tick in range(lo, hi + 1):
@@ -714,7 +727,7 @@ class Run:
                 state = self.timeline[tick]
                 if not (state["locked"] and state["bin"] == lane_bin):
                     continue
-                used_new = tick >= lo
+                used_new = tick >= getattr(op, "split", lo)
                 other = op.old_value if used_new else new_value
                 data = self.words[tick][0] >> (32 * lane)
                 x1, x2 = m.unpack_slot(data)
@@ -1213,6 +1226,8 @@ def resync(um, swap=False):
                           [("update", run.side(1)), ("no update", "active"), ("update", run.side(0)),
                            ("no update", "active"), ("update", run.side(1))])
         back_to_back_write(run, 515)
+        lane0_back_to_back_writes(run, 516)
+        lane0_pair_writes(run, 517)
     return run
 
 
@@ -1894,6 +1909,7 @@ def reset_axi(um, swap=False):
         waiting_access(run, eighth, 40, 3, True, run.side(0)[0], 4 * 37)
         run.expect_events("update with a write waiting", eighth[15], eighth[15], [("update", run.side(0))])
         back_to_back_reset(run, 919)
+        back_to_back_reset(run, 920, LANE0_ADDRESS, LANE0_OLD_U, LANE0_NEW_U)
     return run
 
 
@@ -1962,7 +1978,73 @@ def back_to_back_write(run, seed):
     run.expect_value("write among consecutive frame starts", readback, BACK_TO_BACK_NEW)
 
 
-def back_to_back_reset(run, seed):
+LANE0_ADDRESS = m.ADDR_COEF_U        # global bin 0, lane 0 bin 0
+LANE0_OLD_U = 0x0C00F400
+LANE0_NEW_U = 0xD2002E00
+LANE0_OLD_L = 0xF8000600
+LANE0_NEW_L = 0x1E00C400
+
+
+def lane0_back_to_back_writes(run, seed):
+    """The write of back_to_back_write on lane 0 bin 0, to COEF_U and then to COEF_L, both among the same
+    frame starts in consecutive cycles and far enough apart that their landing windows do not overlap."""
+    source = Source(random.Random(seed), sigma=10.0, tone=30.0)
+    run.idle(40)
+    loaded = run.spectra(source, 2)
+    start = run.back_to_back(source, 200)
+    after = run.spectra(source, 3)
+    run.idle(24)
+
+    writes = ((m.ADDR_COEF_U, LANE0_OLD_U, LANE0_NEW_U, 20), (m.ADDR_COEF_L, LANE0_OLD_L, LANE0_NEW_L, 100))
+    for index, (address, old, new, delay) in enumerate(writes):
+        tick = loaded[0] + 40 if index == 0 else None
+        run.write(address, old, tick=tick, note="old word of lane 0 bin 0")
+        run.read(address, note="old word")
+    for address, old, new, delay in writes:
+        op = run.write(address, new, tick=start + delay, racy=True,
+                       note="lane 0 bin 0 among frame starts in consecutive cycles")
+        op.latency = 40
+        op.param = RESPONSE_AXI_CYCLES
+
+    # Both words, then the neighbours in the lane and across the lanes
+    readbacks = [run.read(address, tick=after[1] + 30 if index == 0 else None, note="written word")
+                 for index, (address, old, new, delay) in enumerate(writes)]
+    for address in (m.ADDR_COEF_U + 16, m.ADDR_COEF_L + 16, m.ADDR_COEF_U + 4, m.ADDR_COEF_L + 4):
+        run.read(address, note="neighbour of lane 0 bin 0")
+    for op, (address, old, new, delay) in zip(readbacks, writes):
+        run.expect_value("lane 0 write among consecutive frame starts", op, new)
+
+
+PAIR_WORDS = (0x2A00F100, 0xE3001C00, 0x17000B00, 0xF500D900, 0x0800E400, 0xDC002700)
+
+
+def lane0_pair_writes(run, seed):
+    """Writes of COEF_U of lane 0 bin 0 among frame starts in pairs of consecutive cycles. The second read
+    of a pair meets the write that the first one delayed, and it gives the old word, so both words of
+    every pair are formed with the same coefficient. The six writes start at every phase of the pairs
+    against clk_axi."""
+    source = Source(random.Random(seed), sigma=10.0, tone=30.0)
+    run.idle(40)
+    loaded = run.spectra(source, 2)
+    start = run.frame_pairs(source, 390)
+    after = run.spectra(source, 3)
+    run.idle(24)
+
+    run.write(m.ADDR_COEF_U, LANE0_NEW_U ^ 0x01000100, tick=loaded[0] + 40, note="old word of lane 0 bin 0")
+    for index, word in enumerate(PAIR_WORDS):
+        tick = start + 20 + 61 * index
+        op = run.write(m.ADDR_COEF_U, word, tick=tick, racy=True, note="lane 0 bin 0 among frame start pairs")
+        op.latency = 40
+        op.param = RESPONSE_AXI_CYCLES
+        op.split = start + 3 * -(-(tick - start) // 3)
+    run.ops.append(Op(OP_PAIR_CHECK, after[0], addr=0, param=start + OUTPUT_DELAY,
+                      param2=start + 390 + OUTPUT_DELAY, wdata=3, kind="none", note="pairs of lane 0"))
+    readback = run.read(m.ADDR_COEF_U, tick=after[1] + 30, note="last word")
+    run.read(m.ADDR_COEF_U + 16, note="lane 0 bin 1")
+    run.expect_value("lane 0 writes among frame start pairs", readback, PAIR_WORDS[-1])
+
+
+def back_to_back_reset(run, seed, address=BACK_TO_BACK_ADDRESS, old=BACK_TO_BACK_OLD, new=BACK_TO_BACK_NEW):
     """The write of back_to_back_write with an AXI reset three clk_axi cycles after its handshake. The write
     is either issued before the reset, and done within two cycles, or dropped in the bridge. The reset
     bundle and the reads after the reset answer while the frame starts go on, and every read of the word
@@ -1975,22 +2057,23 @@ def back_to_back_reset(run, seed):
     run.idle(24)
 
     run.write(m.ADDR_CONTROL, control_word(1, 5), tick=loaded[0] - 100, note="CAL_ENABLE 1, STEP 5")
-    run.write(BACK_TO_BACK_ADDRESS, BACK_TO_BACK_OLD, tick=loaded[0] + 40, note="old word of lane 3 bin 0")
-    run.read(BACK_TO_BACK_ADDRESS, note="old word")
+    lane = (address & 0xFFC) >> 2 & (m.LANES - 1)
+    run.write(address, old, tick=loaded[0] + 40, note="old word of lane %d bin 0" % lane)
+    run.read(address, note="old word")
     before = run.read(m.ADDR_STATUS, tick=loaded[2] + 30, note="enabled before the frame starts")
-    settle = run.handshake_reset_axi(start + 20, BACK_TO_BACK_ADDRESS, BACK_TO_BACK_NEW, 3, True,
+    settle = run.handshake_reset_axi(start + 20, address, new, 3, True,
                                      note="write among consecutive frame starts", landing=start + 20)
 
     # The read follows the reset at once and waits for the reset bundle, so its outcome is fixed early.
     first = run.ops[-1].deadline + 1
-    op = run.read(BACK_TO_BACK_ADDRESS, tick=first, flags=F_KEEP, note="written in full or not at all")
+    op = run.read(address, tick=first, flags=F_KEEP, note="written in full or not at all")
     op.quiet_ok = True
     op.latency = settle + BRIDGE_TICKS - first
     status = run.read(m.ADDR_STATUS, note="reset bundle among the frame starts")
     status.frames_ok = True
-    run.read(BACK_TO_BACK_ADDRESS, tick=after[1] + 30, flags=F_SAME, note="same outcome after the frame starts")
-    run.read(BACK_TO_BACK_ADDRESS + 16, note="lane 3 bin 1")
-    run.read(BACK_TO_BACK_ADDRESS + 0x1000, note="other sideband")
+    run.read(address, tick=after[1] + 30, flags=F_SAME, note="same outcome after the frame starts")
+    run.read(address + 16, note="lane %d bin 1" % lane)
+    run.read(address ^ 0x1000, note="other sideband")
     run.expect_status("enabled before the frame starts", before, None, enable=1, step=5)
     run.expect_status("reset bundle among the frame starts", status, None, enable=0, step=0)
 

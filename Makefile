@@ -18,7 +18,7 @@ vectors-swap:
 model-test:
 	python3 model/test_model.py
 
-bench:
+bench: eco-sources
 	signoff run signoff/lane.toml --only lock,design,bench --out build/signoff-bench/lane -j $(SIGNOFF_JOBS)
 	signoff run signoff/top.toml --only lock,design,bench --out build/signoff-bench/top -j $(SIGNOFF_JOBS)
 

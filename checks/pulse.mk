@@ -22,7 +22,8 @@ PULSE_LANE_NETLIST ?= $(PULSE_LANE_RESULTS)/6_final.v
 PULSE_LANE_SPEF_DIR ?= $(CURDIR)/build/signoff/lane/parasitics
 PULSE_LANE_SDC ?= $(CURDIR)/constraints/lane_wide.sdc
 PULSE_LANE_FORM ?= sdf
-PULSE_CASE ?= $(CURDIR)/tests/cases/switch
+PULSE_CASE ?= $(CURDIR)/tests/cases/switch/swap
+PULSE_RTL ?= $(CURDIR)/build/eco/rtl
 PULSE_WORK ?= $(CURDIR)/build/checks_pulse
 PULSE_CORNERS ?= slow,fast
 PULSE_NETLIST_LANES ?= 0,1,2,3
@@ -31,14 +32,14 @@ PULSE_LIMIT_NS ?= 3.6
 # With one netlist lane a simulation ran the 17,324 ticks of the switch
 # vectors in about an hour, eight of them side by side.
 PULSE_SIM_TIMEOUT ?= 14400
-PULSE_LANE_RTL = $(addprefix $(CURDIR)/rtl/,sram_2p_256x32.sv complex_multiplier.sv sideband_former.sv \
+PULSE_LANE_RTL = $(addprefix $(PULSE_RTL)/,sram_2p_256x32.sv complex_multiplier.sv sideband_former.sv \
                  accumulator_update.sv lms_step.sv coefficient_port.sv lane_clear.sv sbs_lane.sv)
 
 .PHONY: check-pulse
 
 check-pulse:
 	python3 checks/pulse/run_pulse.py --odb $(PULSE_ODB) --netlist $(PULSE_NETLIST) --spef-dir $(PULSE_SPEF_DIR) \
-	    --lane-views $(PULSE_LANE_VIEWS) --sdc $(PULSE_SDC) --case $(PULSE_CASE) --package $(CURDIR)/rtl/sbs_pkg.sv \
+	    --lane-views $(PULSE_LANE_VIEWS) --sdc $(PULSE_SDC) --case $(PULSE_CASE) --package $(PULSE_RTL)/sbs_pkg.sv \
 	    --lane-form $(PULSE_LANE_FORM) --netlist-lanes $(PULSE_NETLIST_LANES) --lane-netlist $(PULSE_LANE_NETLIST) --lane-odb $(PULSE_LANE_ODB) \
 	    --lane-spef-dir $(PULSE_LANE_SPEF_DIR) --lane-sdc $(PULSE_LANE_SDC) --lane-rtl $(PULSE_LANE_RTL) \
 	    --work $(PULSE_WORK) --corners $(PULSE_CORNERS) --jobs $(PULSE_JOBS) --limit $(PULSE_LIMIT_NS) \

@@ -1,6 +1,6 @@
 CHECKS_TOP_NETLIST ?= $(CURDIR)/build/top_eco/results/ihp-sg13g2/sbs_top/record/6_final.v
 CHECKS_LANE_NETLIST ?= $(CURDIR)/build/lane/results/ihp-sg13g2/sbs_lane/record/6_final.v
-CHECKS_RTL ?= $(CURDIR)/rtl
+CHECKS_RTL ?= $(CURDIR)/build/eco/rtl
 CHECKS_CELL_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CHECKS_CELL_PRIMITIVES ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 CHECKS_SRAM_MODEL ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v

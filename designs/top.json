@@ -1,29 +1,29 @@
 {
   "top": "sbs_top",
   "files": [
-    "rtl/sbs_pkg.sv",
-    "rtl/sram_2p_256x32.sv",
-    "rtl/complex_multiplier.sv",
-    "rtl/sideband_former.sv",
-    "rtl/accumulator_update.sv",
-    "rtl/lms_step.sv",
-    "rtl/coefficient_port.sv",
-    "rtl/lane_clear.sv",
-    "rtl/sbs_lane.sv",
-    "rtl/sync_cell.sv",
-    "rtl/reset_sync.sv",
-    "rtl/cell_clock_gate.sv",
-    "rtl/cell_clock_or.sv",
-    "rtl/cell_clock_mux.sv",
-    "rtl/cell_clock_buffer.sv",
-    "rtl/clock_select.sv",
-    "rtl/spectral_port.sv",
-    "rtl/lane_distribution.sv",
-    "rtl/walsh_sequencer.sv",
-    "rtl/axi_regs.sv",
-    "rtl/bridge_axi.sv",
-    "rtl/bridge_core.sv",
-    "rtl/sbs_top.sv"
+    "build/eco/rtl/sbs_pkg.sv",
+    "build/eco/rtl/sram_2p_256x32.sv",
+    "build/eco/rtl/complex_multiplier.sv",
+    "build/eco/rtl/sideband_former.sv",
+    "build/eco/rtl/accumulator_update.sv",
+    "build/eco/rtl/lms_step.sv",
+    "build/eco/rtl/coefficient_port.sv",
+    "build/eco/rtl/lane_clear.sv",
+    "build/eco/rtl/sbs_lane.sv",
+    "build/eco/rtl/sync_cell.sv",
+    "build/eco/rtl/reset_sync.sv",
+    "build/eco/rtl/cell_clock_gate.sv",
+    "build/eco/rtl/cell_clock_or.sv",
+    "build/eco/rtl/cell_clock_mux.sv",
+    "build/eco/rtl/cell_clock_buffer.sv",
+    "build/eco/rtl/clock_select.sv",
+    "build/eco/rtl/spectral_port.sv",
+    "build/eco/rtl/lane_distribution.sv",
+    "build/eco/rtl/walsh_sequencer.sv",
+    "build/eco/rtl/axi_regs.sv",
+    "build/eco/rtl/bridge_axi.sv",
+    "build/eco/rtl/bridge_core.sv",
+    "build/eco/rtl/sbs_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -63,7 +63,7 @@
   "bench": {
     "top": "tb_top",
     "files": [
-      "tb/tb_top.sv"
+      "build/eco/tb/tb_top.sv"
     ],
     "inc": [],
     "data": [

@@ -631,7 +631,7 @@ Where the order is free, the table says so.
    * - AXI coefficient access and the coefficient clear
      - The access waits until the clear has finished, then returns or writes normally.
    * - AXI coefficient write and a port A read of the same address
-     - The write is delayed by one cycle. Nothing is seen at the ports but the latency.
+     - The write is delayed by one cycle. It then goes even if port A reads that address again, as under frame starts in consecutive cycles, and the bin of that cycle is formed with the old word. Nothing else is seen at the ports but the latency.
    * - AXI coefficient read and a port A read of the same address
      - Both go in the same cycle.
    * - AXI write and AXI read presented in the same cycle

@@ -219,7 +219,7 @@ The front end of one board variant switches the tone copy in the upper sideband 
 With the states crossed, each reference is demodulated by the other copy's function, the tone no longer correlates with its residue, and the loop settles on the sky term.
 From release 1.3, CONTROL bit 1 (WALSH_SWAP) exchanges the two states before they reach the lanes, so a lane sees (w1, w0) in place of (w0, w1).
 Release 1.2 and earlier read the bit as 0 and ignore a write.
-The release 1.3 RTL is rtl/ with the patch in eco/, and the frozen rtl/ stays the RTL of the base top.
+From release 1.3 the RTL is rtl/ with the patches in eco/, and the frozen rtl/ is release 1.2's RTL.
 
 The swap travels with the enable and the step:
 
@@ -433,8 +433,10 @@ A coefficient write honours the AXI byte strobes through the bit mask.
 
 The macro has no collision handling, so the lane keeps these rules:
 
-- A coefficient write never goes in the cycle in which port A samples the same address.
+- A coefficient write never goes in a cycle in which port A reads the same address.
   The lane compares with the address latched at that edge and delays the write by one cycle.
+  In the next cycle the write goes even if port A samples that address again, as it does under frame starts in consecutive cycles.
+  Port A of that macro then stays off for the cycle, and the macro holds the word that port A read in the cycle before, the old word of the same address, so the bin of that cycle is formed with the old word.
 - A coefficient read may meet a port A read of the same address.
 - Coefficient accesses, reads and writes alike, wait from the frame start of a spectrum 15 whose update runs until its last update write has gone, or until the write of the last bin before a cut.
   The lane opens this window when the lane input register takes bin 0 of that spectrum with an update flag set.
@@ -1211,13 +1213,15 @@ It does not override parameters or reach inside the design, and all its runs tog
    * - ``test=latency``
      - In test mode, where clk_axi is clk_core, coefficient writes of zero swept over the distances around the bin that port A reads, in every lane and sideband: exactly one write of each sweep, the one that meets port A, answers one cycle late. Every AXI response pin during ``rst_axi_n`` and ``spec_out`` during ``rst_core_n`` are checked to be 0.
 
-The ECO of release 1.3 plays its own set of each run, from tests/cases/RUN/swap/, with the patched bench.
-Besides the swap cases, these sets hold the cases of the port mends:
+The patched bench plays its own set of each run, from tests/cases/RUN/swap/.
+Besides the swap cases, these sets hold the cases of the mends:
 
 - ``test=axi`` and ``test=narrow``: ``spec_in_walsh`` carries the states only in the frame-start cycle, and 0 or random values in the others, in wide and in narrow mode, bit-exact with coefficient readback after each update.
 - ``test=reset_axi``, ``test=axi`` and ``test=resync``: an AXI reset 0 to 3 clk_axi cycles after the handshake of a coefficient write or read that waits for the update window. A write is never done, and the reset bundle reaches ``active`` at the next spectrum 0.
 - ``test=reset_axi``: BRIDGE_STATUS after AXI resets of 30, 50 and 70 ns while the core runs, and after a power-up that releases ``rst_core_n`` first. CORE_RESET reads 0 throughout.
 - ``test=reset_core``: accesses 2 to 5 clk_axi cycles into a core reset of 60 to 180 ns that starts inside the absorb window after an AXI reset. Each answers SLVERR with data 0, and a write is ignored.
+- ``test=resync`` and ``test=reset_axi``: about 200 frame starts in consecutive cycles with coefficient writes of lane bin 0 (lanes 3 and 0, both sidebands in lane 0), each answered within 16 clk_axi cycles, and the same writes with an AXI reset 3 clk_axi cycles after the handshake. The bin's output takes the new word after a landing window of a few cycles, or never after a reset, and after the reset a read and the reset bundle answer within the bound while the frame starts still run.
+- ``test=resync``: frame starts in consecutive pairs, with a write of lane 0 bin 0 at each of six handshake phases. Both bins of every pair are formed with one coefficient.
 
 RTL freeze
 ----------
@@ -1234,10 +1238,14 @@ Changes that the layout needs without changing the function, such as the scan st
 Release 1.2 changes no RTL: the mapping, outline, clock trees and downsizing are the flow's, and the vectors gained one case of the AXI reset without changing the function.
 Release 1.3 leaves rtl/ and tb/ as frozen at 0849c8c and adds the Walsh state swap (section Walsh state swap) and four mends at the ports as patches in eco/, which ``make eco-sources`` applies to copies in the build folder, and the ECO below puts them into the routed top.
 The mends hold the Walsh states from the frame start, keep a coefficient access that waits for the update window in the bridge, synchronize the core reset flag so that an AXI reset clears it, and judge an access against that flag also in the absorb window. Each follows a failing case of the ECO bench, which its commit message names.
+Release 1.4 adds one mend in the lane, in eco/rtl_lane.patch: a coefficient write that meets a port A read of its address goes in the next cycle even if port A reads that address again (section Memories).
+It follows a failing case of the bench, which its commit message names.
+Since the lane changes, both levels are built by their own flows from the patched copies, and the ECO below is no longer part of the build.
 
 Functional ECO of release 1.3
 -----------------------------
 
+Release 1.3's top was made by this ECO. Its scripts (flow/top/eco_swap.tcl, eco_swap_route.tcl and eco_swap_fix.tcl, with signoff/top_swap.toml) stay in the tree, and they run, with their make targets, at commit 4681c0f.
 The base top is built by the frozen scripts, and the ECO is a script on its final database (flow/eco.mk, ``make top-swap``).
 No tool computes a functional patch, so the patched RTL is synthesized by the base top's synthesis, and the fan-in cones of the changed registers are copied from that netlist into the database under the patched names.
 A cone stops at a start net that carries the same signal, found by random simulation of both netlists and confirmed by an exhaustive check or a SAT proof, and the edited netlist is proved against the patched synthesis before the database is written.
@@ -1255,7 +1263,7 @@ It keeps ports, pins, pin order, outline, placement and clock tree, with the dea
 Sign-off
 --------
 
-The sign-off command runs at two levels, lane (``sbs_lane``) and top (``sbs_top``), and from release 1.3 on the ECO top as well (signoff/top_swap.toml), in the modes wide, narrow and shift, at the slow and fast corners with extracted parasitics and 5% OCV.
+The sign-off command runs at two levels, lane (``sbs_lane``) and top (``sbs_top``), in the modes wide, narrow and shift, at the slow and fast corners with extracted parasitics and 5% OCV.
 It runs the bench on the RTL and on the netlists (from random starts), coverage and mutants, equivalence, the clock-domain crossings, timing, the physical checks, the power grid and IR drop, DRC and LVS.
 The limits are kept in the locked limits files of each level.
 
@@ -1297,7 +1305,7 @@ Each fails when it cannot run.
      - rise and fall delay from each clock port to the clock selection's output at slow and fast
      - 6 ps
    * - floorplan and scan targets (``lane-check-floorplan``, ``top-check-floorplan``)
-     - the placed lane, and the top placed or final, against utilization, keep-outs, pin sides, macro orientation, chains, routing layers and port register distance. ``make signoff`` runs the top's on the ECO top and on the base top of record
+     - the placed lane, and the top placed or final, against utilization, keep-outs, pin sides, macro orientation, chains, routing layers and port register distance. ``make signoff`` runs the top's on the top of record
      - this document
    * - supply connection (``lane-check-supply``)
      - OpenROAD's check_power_grid on every power and ground net of the placed lane, after the database's own global connection rules, and the vias on each supply bar of every SRAM. The grid check joins the bars of one pin through the pin, so a bar without a via passes it
@@ -1305,4 +1313,4 @@ Each fails when it cannot run.
 
 The constraints set no slew limit on clock paths, so no clock-path slew script is needed.
 The sign-off command's clocks check judges the slew at every clock pin.
-``make signoff`` rebuilds both levels and runs the sign-off command and every script above, and fails unless each level gives SIGNOFF PASS and every script passes.
+``make signoff`` rebuilds both levels from the patched copies of rtl/ and tb/ and runs the sign-off command and every script above, and fails unless each level gives SIGNOFF PASS and every script passes.

@@ -1,13 +1,12 @@
 # HAND-OFF VIEWS
 # The databases of record are those that sign-off judges, so their folders
-# come from the sign-off configurations. From release 1.3 the top is the ECO
-# top (signoff/top_swap.toml).
+# come from the sign-off configurations.
 toml_var = $(shell sed -n 's/^$(2) *= *"\(.*\)" *$$/\1/p' $(1))
 HANDOFF_LANE_RESULTS ?= $(addprefix $(CURDIR)/,$(call toml_var,signoff/lane.toml,lane_results))
-HANDOFF_TOP_RESULTS ?= $(addprefix $(CURDIR)/,$(call toml_var,signoff/top_swap.toml,top_results))
+HANDOFF_TOP_RESULTS ?= $(addprefix $(CURDIR)/,$(call toml_var,signoff/top.toml,top_results))
 HANDOFF_LANE_VIEWS ?= $(addprefix $(CURDIR)/,$(call toml_var,signoff/top.toml,lane_views))
 HANDOFF_LANE_SPEF_DIR ?= $(CURDIR)/build/signoff/lane/parasitics
-HANDOFF_TOP_SPEF_DIR ?= $(CURDIR)/build/signoff/top_swap/parasitics
+HANDOFF_TOP_SPEF_DIR ?= $(CURDIR)/build/signoff/top/parasitics
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_JOBS ?= 2
 HANDOFF_THREADS ?= 2
@@ -108,7 +107,7 @@ $(HANDOFF_LOGS)/inputs.txt: handoff-inputs
 handoff-inputs:
 	@missing=0; \
 	$(if $(HANDOFF_LANE_RESULTS),,echo "HANDOFF FAIL: no lane_results in signoff/lane.toml"; missing=1;) \
-	$(if $(HANDOFF_TOP_RESULTS),,echo "HANDOFF FAIL: no top_results in signoff/top_swap.toml"; missing=1;) \
+	$(if $(HANDOFF_TOP_RESULTS),,echo "HANDOFF FAIL: no top_results in signoff/top.toml"; missing=1;) \
 	$(if $(HANDOFF_LANE_VIEWS),,echo "HANDOFF FAIL: no lane_views in signoff/top.toml"; missing=1;) \
 	for file in $(HANDOFF_INPUTS); do \
 	    if [ ! -s $$file ]; then echo "HANDOFF FAIL: missing or empty input $$file"; missing=1; fi; \

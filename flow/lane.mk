@@ -9,7 +9,7 @@ LANE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/c
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-finish lane-check-floorplan lane-check-supply \
         lane-clock-report
 
-lane-synth:
+lane-synth: eco-sources
 	$(LANE_ORFS) synth
 
 # The outline and the stack follow the synthesized area, so a change to either

@@ -1,10 +1,9 @@
 # FULL SIGN-OFF
-# The lane and the base top are rebuilt to GDS with their post-route rounds,
-# and the ECO top of release 1.3 is made on the base top of record. The
-# sign-off command runs on all three, and the project's own checks follow on
-# the block with the ECO top, the lane's floorplan and supply checks on the
-# placed lane. The base top of record gets the top's floorplan check as well.
-# The lane's sign-off runs beside the top's build.
+# The lane and the top are rebuilt to GDS with their post-route rounds from
+# the release's sources (make eco-sources). The sign-off command runs on both,
+# and the project's own checks follow on the block, the lane's floorplan and
+# supply checks on the placed lane and the top's floorplan check on the top of
+# record. The lane's sign-off runs beside the top's build.
 # Every step runs even after a failure, and the target fails if any did, or
 # if a verdict is anything but SIGNOFF PASS.
 # It takes hours, so it runs outside CI, from a fresh checkout.
@@ -13,14 +12,14 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS = check-flat-timing check-clock-skew check-pulse check-scan-flush check-reset-x \
              check-tm2-spacing check-outline top-check-duty lane-check-floorplan lane-check-supply \
              top-check-floorplan
+OWN_CHECK_VARS = TOP_FLOORPLAN_ODB=$(CHECK_TOP_ODB)
 
-.PHONY: signoff signoff-build signoff-top-build signoff-lane signoff-top signoff-top_swap signoff-checks
+.PHONY: signoff signoff-build signoff-top-build signoff-lane signoff-top signoff-checks
 
 signoff-top-build:
 	$(MAKE) top-lane-views
 	$(MAKE) top-finish
 	$(MAKE) top-eco
-	$(MAKE) top-swap
 
 # $(1) level
 define signoff_level
@@ -30,7 +29,6 @@ signoff-$(1):
 endef
 $(eval $(call signoff_level,lane))
 $(eval $(call signoff_level,top))
-$(eval $(call signoff_level,top_swap))
 
 signoff-build:
 	$(MAKE) lane-eco
@@ -38,26 +36,23 @@ signoff-build:
 
 signoff-checks:
 	status=0; \
-	for target in signoff-lane signoff-top signoff-top_swap; do \
+	for target in signoff-lane signoff-top; do \
 	    $(MAKE) $$target || { echo "FAILED $$target"; status=1; }; \
 	done; \
 	for target in $(OWN_CHECKS); do \
-	    $(MAKE) $$target $(ECO_CHECK_VARS) || { echo "FAILED $$target"; status=1; }; \
+	    $(MAKE) $$target $(OWN_CHECK_VARS) || { echo "FAILED $$target"; status=1; }; \
 	done; \
-	$(MAKE) top-check-floorplan TOP_FLOORPLAN_ODB=$(CHECK_TOP_ODB) || { echo "FAILED top-check-floorplan on the base top"; status=1; }; \
 	exit $$status
 
 signoff:
+	$(MAKE) eco-sources
 	$(MAKE) lane-eco
 	status=0; \
 	$(MAKE) signoff-lane > build/signoff-lane.make.log 2>&1 & lane=$$!; \
 	$(MAKE) signoff-top-build || status=1; \
 	wait $$lane || { echo "FAILED signoff-lane"; status=1; }; \
-	for target in signoff-top signoff-top_swap; do \
-	    $(MAKE) $$target || { echo "FAILED $$target"; status=1; }; \
-	done; \
+	$(MAKE) signoff-top || { echo "FAILED signoff-top"; status=1; }; \
 	for target in $(OWN_CHECKS); do \
-	    $(MAKE) $$target $(ECO_CHECK_VARS) || { echo "FAILED $$target"; status=1; }; \
+	    $(MAKE) $$target $(OWN_CHECK_VARS) || { echo "FAILED $$target"; status=1; }; \
 	done; \
-	$(MAKE) top-check-floorplan TOP_FLOORPLAN_ODB=$(CHECK_TOP_ODB) || { echo "FAILED top-check-floorplan on the base top"; status=1; }; \
 	exit $$status

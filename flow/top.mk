@@ -68,7 +68,7 @@ $(TOP_LANE_VIEWS)/sbs_lane.lef: $(wildcard $(LANE_RECORD)/$(LANE_ABSTRACT_SOURCE
 	LANE_LEF_IN=$(LANE_ABSTRACT_RESULTS)/sbs_lane.lef LANE_LEF_OUT=$@ LANE_ODB=$(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb \
 	    openroad -no_init -exit flow/top/lane_lef.tcl
 
-top-synth: $(TOP_LANE_VIEWS)/sbs_lane.lef
+top-synth: eco-sources $(TOP_LANE_VIEWS)/sbs_lane.lef
 	$(TOP_ORFS) synth
 
 # The outline follows the lane's abstract, so a new outline clears the old floorplan.

@@ -79,7 +79,7 @@ reason = "the AXI reset pin is released through the AXI reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge_axi.held_is_bundle", "u_bridge_axi.held_address", "u_bridge_axi.held_wstrb", "u_bridge_axi.held_write", "u_bridge_axi.held_wdata", "u_bridge_axi.held_step", "u_bridge_axi.held_enable"]
+from = ["u_bridge_axi.held_is_bundle", "u_bridge_axi.held_address", "u_bridge_axi.held_wstrb", "u_bridge_axi.held_write", "u_bridge_axi.held_wdata", "u_bridge_axi.held_step", "u_bridge_axi.held_enable", "u_bridge_axi.held_swap"]
 reason = "request fields held stable by the AXI half from before the request toggle flips until its acknowledge; the core half takes them only after the toggle has passed its three-flop synchronizer"
 
 [[crossing]]

@@ -8,7 +8,8 @@ COMMON_FLOW := $(LANE_ROOT)/flow/common
 export COMMON_FLOW_DIR = $(COMMON_FLOW)
 
 # SOURCES
-LANE_RTL_DIR ?= $(LANE_ROOT)/rtl
+# rtl/ with the patches of eco/, as make eco-sources copies them
+LANE_RTL_DIR ?= $(LANE_ROOT)/build/eco/rtl
 LANE_MODULES = sbs_pkg sbs_lane lane_clear sideband_former complex_multiplier \
                accumulator_update lms_step coefficient_port sram_2p_256x32
 export VERILOG_FILES = $(foreach module,$(LANE_MODULES),$(LANE_RTL_DIR)/$(module).sv)

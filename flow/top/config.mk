@@ -10,7 +10,8 @@ export COMMON_FLOW_DIR = $(COMMON_FLOW)
 # SOURCES
 # The lane is a hard macro here. Its Liberty view stands for sbs_lane, so its
 # RTL, which names the SRAM, stays out of the list.
-TOP_RTL_DIR ?= $(TOP_ROOT)/rtl
+# rtl/ with the patches of eco/, as make eco-sources copies them
+TOP_RTL_DIR ?= $(TOP_ROOT)/build/eco/rtl
 TOP_UNITS = sbs_pkg sync_cell reset_sync cell_clock_gate cell_clock_or cell_clock_mux cell_clock_buffer \
             clock_select spectral_port lane_distribution walsh_sequencer axi_regs \
             bridge_axi bridge_core sbs_top

@@ -9,32 +9,30 @@ Four identical hardened lanes (`sbs_lane`, five two-port SRAMs each) sit in a ro
 
 ## Status
 
-Release 1.3, with one update multiplier a lane, is the **signed-off release**.
-It is release 1.2's lane and base top with an ECO top that adds the Walsh state swap (CONTROL bit 1, WALSH_SWAP) and mends four faults at the ports:
+Release 1.2 (a47334e) is the last release signed off by one `make signoff` of a clean checkout of one commit (runs/signoff-8.rst).
+
+Release 1.4 is the design in this tree, with one update multiplier a lane.
+Its RTL is release 1.2's frozen RTL (rtl/) with the patches of eco/, which add the Walsh state swap (CONTROL bit 1, WALSH_SWAP) and five mends:
 
 - the Walsh states are held from the frame start, so a spectrometer that drives them only with the frame start is demodulated correctly;
 - a coefficient access that waits for the update window waits in the bridge, where an AXI reset drops it, and no longer holds the reset bundle back;
 - BRIDGE_STATUS.CORE_RESET reads 0 after an AXI reset while the core runs;
-- an access taken during a core reset while the AXI side waits out its absorb window answers SLVERR.
+- an access taken during a core reset while the AXI side waits out its absorb window answers SLVERR;
+- a coefficient write that meets a port A read of its address goes one cycle later even if port A reads that address again, as under frame starts in consecutive cycles, so a write never waits in a lane (eco/rtl_lane.patch).
 
-Its RTL is rtl/ with the patches eco/rtl.patch and eco/rtl_ports.patch, and its bench is tb/ with eco/tb.patch and eco/tb_ports.patch, all applied by `make eco-sources` to copies in build/eco.
-Release 1.2's RTL, bench, flow and databases stay as frozen, and the faults above are still in release 1.2.
+Its bench is tb/ with eco/tb.patch and eco/tb_ports.patch. `make eco-sources` applies every patch to copies in build/eco, and the lane and the top are both built from those copies by their own flows.
+Its sign-off by one `make signoff` of a clean checkout is open.
 
-The run of runs/signoff-9.rst signed it off in one build folder that began empty, with the steps of `make signoff`, in two parts:
-
-- A fresh clone of commit ca7f582 built the lane and the base top with their rounds and signed off the lane.
-- The clone was then fast-forwarded, without building either again, since no later commit changes a file that they read. At commit 102aeab it made the ECO top (`make top-swap`, then `make top-swap-fix`), signed off the base top and the ECO top, and ran every project check of `make signoff` on the block with the ECO top, the pulse check again at commit 78d54de, which mends that check's set-up for the ECO top.
-
-It gave SIGNOFF PASS for the lane (29 checks), the base top (30) and the ECO top (31), every project check passed (the pulse check on its third run, after two runs that the check's own set-up stopped, runs/signoff-9.rst), `signoff run --release` passed on the lane and the ECO top, `make handoff` passed, and `make picture` drew the layout above.
-The lane's and the base top's recorded figures equal release 1.2's, and runs/signoff.csv holds the figures that the three sign-off runs wrote.
-One uninterrupted `make signoff` of a fresh clone of one commit has not been run for release 1.3. The flow repeats its results exactly at its pinned thread counts, so it is expected to give the same databases.
+Release 1.3 (102aeab) put the swap and the first four mends into release 1.2's routed top as a functional ECO.
+Every check of `make signoff` passed on it, but in steps in one build folder across commits ca7f582 to 78d54de (runs/signoff-9.rst), not in one run, so it is not called signed off.
+Its ECO scripts (flow/top/eco_swap*.tcl, signoff/top_swap.toml) stay in the tree outside the build and CI, and they run, with their make targets, at commit 4681c0f.
 
 Releases 1.1 (b97ff9a) and 1.2 (a47334e) stay buildable from their own commits (runs/signoff-5.rst, runs/signoff-8.rst).
 
 ## Targets and measured results
 
-The first table is release 1.3's.
-Unless a row says otherwise, its figures come from the run of section Status: the sign-off runs of the lane, the base top and the ECO top, and the project checks on the block with the ECO top (runs/signoff-9.rst).
+The first table is release 1.3's, whose checks all passed in the steps of section Status.
+Unless a row says otherwise, its figures come from those steps: the sign-off runs of the lane, the base top and the ECO top, and the project checks on the block with the ECO top (runs/signoff-9.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -126,32 +124,31 @@ Closed:
 - Release 1.2: one `make signoff` of a clean clone of commit a47334e, SIGNOFF PASS at both levels with every project check passing, `--release` passing at both levels, the hand-off views and the layout picture (runs/signoff-8.rst). The lane's clock taps are balanced again on the routed lane, which took its clock arrivals to a spread of 0.1311 ns at slow (runs/lane-area-clock.rst).
 - Post-route rounds that end by themselves on the lane (`make lane-eco`) and on the top (`make top-eco`), each extracting its database as sign-off does and holding 0.05 ns of setup and hold.
 - Hand-off views whose timing models bound both ends with sign-off's derates and are checked arc by arc against OpenSTA, and a lane abstract with antenna areas on its pins.
-- Release 1.3 sources and bench: CONTROL bit 1 and STATUS bit 3 in the specification and interface, the RTL patches (the swap in eco/rtl.patch, the four mends at the ports in eco/rtl_ports.patch), the model's swap option and port cases (every vector file outside swap/ unchanged), an ECO set of vectors for each of the twelve runs (tests/cases/RUN/swap/), the bench patches (eco/tb.patch, and eco/tb_ports.patch with one more operation, an AXI reset a given number of clk_axi cycles after an access's handshake), and the ECO's sign-off configuration. CI runs the ECO's lock, design, bench, coverage and mutants.
+- Release 1.3 sources and bench: CONTROL bit 1 and STATUS bit 3 in the specification and interface, the RTL patches (the swap in eco/rtl.patch, the four mends at the ports in eco/rtl_ports.patch), the model's swap option and port cases (every vector file outside swap/ unchanged), an ECO set of vectors for each of the twelve runs (tests/cases/RUN/swap/), the bench patches (eco/tb.patch, and eco/tb_ports.patch with one more operation, an AXI reset a given number of clk_axi cycles after an access's handshake), and the ECO's sign-off configuration. CI ran the ECO's lock, design, bench, coverage and mutants until both levels were built from the patched sources.
 - The mends at the ports, each with its cases in the ECO bench, which fail on the swap patch alone and pass with the mends (specification, section Testbench): the Walsh states held from the frame start (`test=axi`, `test=narrow`), a coefficient access that waits for the update window held in the bridge and dropped by an AXI reset (`test=reset_axi`, `test=axi`, `test=resync`), BRIDGE_STATUS.CORE_RESET at 0 after an AXI reset (`test=reset_axi`), and SLVERR for an access during a core reset inside the absorb window (`test=reset_core`). With `UPDATE_MULTIPLIERS` = 2 in a scratch copy, the model's vectors of those five runs pass too.
 - The lane's supply check in CI (`make lane-check-supply`): check_power_grid on every supply net of the placed lane, and a via on every SRAM supply bar, which check_power_grid alone does not see. Both floorplan checks run in `make signoff`, the top's on the ECO top and on the base top, and the top's check follows the hold repair's delay cells, without which it failed on every top after the clock tree.
-- The release 1.3 ECO flow (`make top-swap`), with the base frozen: the cone copy from the patched synthesis with reuse of proven-equal start nets and a proof of the edited netlist, start cells locked and dont_touch, new flops on clock, reset and scan enable leaves with a free load and stitched into their chains, placement clear of clock wiring, routing of the changed nets with every other net held, and a fix stage on the routed ECO top that splits a start net left over its driver's load limit (runs/release-1.3-eco.rst, runs/signoff-9.rst).
-- Release 1.3: SIGNOFF PASS for the lane, the base top and the ECO top with every project check passing, `--release` passing on the lane and the ECO top, the hand-off views from the ECO top and the layout picture (runs/signoff-9.rst). The ECO's fix stage split the one start net that its routing left over its driver's load limit.
+- The release 1.3 ECO flow (`make top-swap` at commit 4681c0f), with the base frozen: the cone copy from the patched synthesis with reuse of proven-equal start nets and a proof of the edited netlist, start cells locked and dont_touch, new flops on clock, reset and scan enable leaves with a free load and stitched into their chains, placement clear of clock wiring, routing of the changed nets with every other net held, and a fix stage on the routed ECO top that splits a start net left over its driver's load limit (runs/release-1.3-eco.rst, runs/signoff-9.rst).
+- Release 1.3, in the steps of section Status and not in one run: SIGNOFF PASS for the lane, the base top and the ECO top with every project check passing, `--release` passing on the lane and the ECO top, the hand-off views from the ECO top and the layout picture (runs/signoff-9.rst). The ECO's fix stage split the one start net that its routing left over its driver's load limit.
 
 Open:
 
-- Release 1.3 was signed off by the steps of `make signoff` in one build folder across two commits (section Status), not by one uninterrupted `make signoff` of a fresh clone of one commit.
+- Release 1.4's sign-off by one `make signoff` of a clean checkout of one commit.
+- Release 1.3 passed every check of `make signoff` only in steps across commits (section Status), so no layout with the swap is signed off.
 - The top's TopMetal1 straps stand at a fixed pitch from the die edge, and one lies 2.9 um over u_lane2's edge. The base of release 1.3 is frozen, so the strap was not moved.
-- The faults that release 1.3 mends at the ports (section Status) are still in the frozen RTL and in release 1.2; only the ECO top has the mends.
+- The faults that the patches mend (section Status) are still in the frozen RTL and in release 1.2.
 - The top's post-route rounds of the clean run of bde85cb left one TopMetal1 spacing violation, where a rerouted net drops to Metal5 beside the top's VSS strap at x = 2673.6 um, which overlaps u_lane2's right edge by 2.9 um (runs/signoff-7.rst). The run of a47334e did not meet it, since its rounds rerouted other nets. Commit 32edadc makes the rounds count the router's violations and go on to another round; a reroute of that net did not mend it, and the strap's place was not changed. The clean run of 446e630, with those rounds, did not meet the violation either, and its databases are release 1.2's.
 - The top tree's share of the clk_core phase is -16.8 to +12.4 ps at slow and -0.7 to +11.0 ps at fast on the release's top with sign-off's extraction (`make top-clock-phase`), against its 10 ps. The lane pins get -14.6 to -16.1 ps at slow and the top's registers -16.8 to +12.4 ps. Three trees were tried on the way (runs/top-clock-phase.rst): inverter pairs with buf_8 subtrees, kept; a trunk of inverters in place of the buf_16 spine, put back; and a buf_2 trim of the lane feeds, which made the lanes' share worse (-72 ps). The phase at every sink stays above 3.6 ns (3.617 ns at slow).
 - The lane's workload power went up: 82.66 mW at the typical corner against 81.9 mW in 1.1, because the planned tree draws 18.95 mW against 16.0 mW, while the logic fell. In the full run of runs/signoff-6.rst the downsizing saved 0.54 mW. Smaller trunk cells and fewer delay pairs were not tried.
 - The lane has 20,145 cells at synthesis against the estimate of 18,000, since the LMS step and its multiplier keep the flow's mapping; mapped for area they missed setup at global routing by 0.8 ns.
-- Surviving mutants of the ECO top's bench on the patched RTL, with the reason for each:
-  - the lane's own wait for the update window (`~update_window` in coefficient_port) stuck at 1: the bridge now hands an access to a lane only after the window, so at the top the lane's guard never acts. The lane's bench, which drives the lane's ports itself, is where that guard is tested.
-  - the AXI-ready synchronizer stage without reset, coef_req of lanes 1 and 2 at the wrong cycles, and `take` inverted in the bridge's core half, for the reasons below.
-- Surviving mutants of the frozen top's and the lane's benches, with the reason for each:
-  - top, port B's read enable of lane 3's coef_l stuck on: only port B's read data changes, during writes, and coef_rdata loads it two edges after a read.
+- Surviving mutants of both levels' benches on the patched RTL (release 1.4's sources, function groups run on the tree of this change), with the reason for each:
+  - top, the lane's own wait for the update window (`~update_window` in coefficient_port) stuck at 1, and the delay flag's test of the upper update write for a lower access (`read_held` in coefficient_port): the bridge hands an access to a lane only outside the window of spectrum 15, and an update write runs only inside it, so no AXI sequence reaches either.
+  - top, port A of coef_u left on in the cycle in which a delayed write goes (`~access_meets_upper` in sbs_lane stuck at 1): the kit's SRAM model reads the old word when port A and port B meet on one address in one cycle, as the design then expects, so only the real macro's missing collision handling makes this a fault, and no simulation with that model shows it. A case with frame starts in consecutive pairs, which checks that both bins of a pair are formed with one coefficient, did not kill it.
   - top, the AXI-ready synchronizer stage without reset: after a core reset the bridge ignores it until ready rises after the 256-cycle clear, and it refills in two cycles.
-  - top, coef_req of lanes 1 and 2 at the wrong cycles: the bridge's request registers change only when it takes a new request, after the lane's coef_done, so the fields are the same when the access issues.
   - top, `take` inverted in the bridge's core half: held_is_bundle changes on the same clk_axi edge as the request toggle, which takes three clk_core edges to be seen.
   - lane, input_valid stuck at 1: it only adds accumulator writes during the clear, and spectrum 0 reloads every bin before any read.
-  - lane, the read sample's write guard: it adds a coef_done two cycles after a write, when the bridge is idle or decoding.
-  - lane, coef_rdata and spec_out_frame without reset: the bridge samples coef_rdata only on the edge that loads it, and the top leaves lane 0's spec_out_frame open.
+  - lane, bit 5 of the forwarded update word of coef_u stuck at 1: not analysed further; the forward acts only where an update write meets port A after an early frame start (`test=resync`), and no case there shows that bit at 0 in a forwarded word that reaches an output.
+  - lane, the read sample's write guard (`read_sampled` also set on writes): it reloads the lane's coef_rdata two cycles after a write, which the bridge does not read, since it keeps its own copy of read data. A bench check on the lane's port caught it, but the sign-off command bars a bench from reaching inside the design.
+  - lane, coef_rdata without reset: the interface gives it as not reset, and the bridge samples it only on the edge that loads it.
 
 ## Known weaknesses
 
@@ -177,8 +174,7 @@ Open:
 - The ECO's cone copy reads the lane outputs coef_rdata and coef_done and the spectral port's in_frame, as the patched synthesis does, so those nets gained loads and antenna diodes.
 - The top's rounds take the hold endpoints to mend from the checks of the round before, since their own session holds both corners, where the port budgets' reference register differs. An endpoint that first fails in a round's own result waits for the next round.
 
-- The bridge holds every coefficient access from two cycles ahead of each expected frame start of spectrum 15 until 15 cycles after the last flagged bin, also when calibration is disabled, so an access near a spectrum 15 can answer up to about 19 cycles later than the window alone needs. Outcomes do not change, since no update runs then.
-- A spectrometer that raises the frame start in consecutive cycles keeps the lanes' bin counters at 0, so a coefficient write to lane bin 0 then waits in the lane, where port A reads that address in every cycle, and an AXI reset would no longer drop it. No bench run has such frames.
+- The bridge holds every coefficient access around each expected frame start of spectrum 15, also when no update runs, as the interface states, so an access near such a spectrum can answer about 18 cycles later than the update window alone needs.
 - Two of the ECO bench's six cases of an AXI reset against a waiting access (offsets 0 and 1 clk_axi cycles after the handshake) also pass without the mend, since the request has not yet left the bridge's core half when the reset reaches it. The other four fail without it.
 
 ## Use
@@ -187,23 +183,20 @@ Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, called by `.ci/run`: sign-off function groups at both levels and on the ECO's patched RTL and bench, the lane flow through placement, early constraint checks at both levels, and the lane's floorplan and supply checks |
+| `make ci` | the test command, called by `.ci/run`: sign-off function groups at both levels on the patched RTL and bench, the lane flow through placement, early constraint checks at both levels, and the lane's floorplan and supply checks |
 | `make bench` | lock, design and bench at both levels |
 | `make vectors` | regenerates tests/cases/ from the model |
-| `make vectors-swap` | regenerates the ECO's vectors of release 1.3 (tests/cases/*/swap/, one set a run) from the model with the swap and the port cases |
+| `make vectors-swap` | regenerates the vectors of the patched bench (tests/cases/*/swap/, one set a run) from the model with the swap and the cases of the mends |
 | `make model-test` | the model's own tests |
 | `make lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-finish` | the lane flow, each stage saved under build/lane |
 | `make lane-eco` | the lane flow, the downsizing stage (`make lane-downsize`, the variant down) and the post-route rounds, each extracting the routed lane as sign-off does; the first result with 0.05 ns of setup and hold and no electrical, antenna or router violation gets its clock taps balanced again (`make lane-rebalance`, the variant rebalance), and the rounds stop at the next such result (at most five), which build/lane/.../record links to |
 | `make lane-clock-report` | the lane tree's spread of clock arrivals and fall-minus-rise at every sink, on the lane of record with sign-off's extraction, at slow and fast |
 | `make top-lane-views`, `top-place`, `top-finish` | the lane's timing views, one corner a session, and the top flow |
 | `make top-eco` | the clock balance, hold, slew and load rounds on the routed top, each repairing in one mode and the hold endpoints that the last checks listed, and checking every mode at both corners in sessions of their own (at most three); a round that leaves a router violation is not taken; the result is linked as build/top_eco/.../record |
-| `make eco-sources`, `top-swap-synth` | the patched copies of the RTL and bench in build/eco, and their synthesis by the base top's synthesis |
-| `make top-swap` | the functional ECO of release 1.3 on the base top of record: the cone copy and placement (flow/top/eco_swap.tcl), the routing of the changed nets alone with every other net held (flow/top/eco_swap_route.tcl), antenna diodes on changed nets, fill, the final report and GDS, and the rounds' checks of every mode at both corners; the result is build/top_swap/.../swap |
-| `make top-swap-fix` | the stage after the ECO's routing: extraction, the split of a start net left over its driver's load limit (flow/top/eco_swap_fix.tcl), the final report, the GDS and the checks; `make top-swap` ends with it |
-| `make top-swap-own-checks` | the project checks on the block with the ECO top, after its sign-off (`ECO_CHECKS=...` picks some) |
-| `make signoff` | rebuilds the lane and the base top to GDS with their rounds, makes the ECO top, runs the sign-off command on the lane (beside the top's build), the base top and the ECO top, and the project checks on the block with the ECO top (the top's floorplan check on the base top as well), and fails unless all pass (hours, so outside CI); `SIGNOFF_ARGS=--record` records the figures |
-| `make handoff` | the hand-off views of the lane and the ECO top into build/handoff/ from the databases of record: GDS (the top with its lanes merged), LEF, Liberty at slow, typical and fast for wide and narrow, netlists with and without supply pins, SPEF at each corner, the SDC of each mode, the spectral pin table and a manifest; it fails on any view missing or incomplete |
-| `make picture` | draws runs/top_layout.png from the ECO top's GDS and the lane's |
+| `make eco-sources` | the patched copies of the RTL and bench in build/eco, which both levels build from |
+| `make signoff` | rebuilds the lane and the top from the patched copies to GDS with their rounds, runs the sign-off command on the lane (beside the top's build) and the top, and the project checks on the block, and fails unless all pass (hours, so outside CI); `SIGNOFF_ARGS=--record` records the figures |
+| `make handoff` | the hand-off views of the lane and the top into build/handoff/ from the databases of record: GDS (the top with its lanes merged), LEF, Liberty at slow, typical and fast for wide and narrow, netlists with and without supply pins, SPEF at each corner, the SDC of each mode, the spectral pin table and a manifest; it fails on any view missing or incomplete |
+| `make picture` | draws runs/top_layout.png from the top's GDS and the lane's |
 | `make check-flat-timing`, `check-clock-skew` | flat timing of the routed top and lanes in every mode and corner, and clk_core insertion delay, skew and the phase at every sink |
 | `make check-pulse` | the clk_core pulse check, a netlist switch simulation of the routed top with SDF at slow and fast, four simulations a corner side by side, each with one lane slot as the routed lane netlist with SDF |
 | `make check-scan-flush`, `check-reset-x` | the scan flush through all ten chains and the four-state reset simulation |

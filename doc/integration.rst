@@ -7,8 +7,8 @@ Four lanes (``u_lane0`` to ``u_lane3``) stand in a row, each over its own port s
 The top's south strip holds the spectral port registers, the distribution and the sequencer, and its north strip the clock selection, the AXI4-Lite port and the bridge.
 The ports and registers are given in Levice-2SB interface, and the arithmetic, sequencing, clocks and resets in Levice-2SB specification.
 
-These notes go with release 1.3 (README, section Releases), whose lanes and base top are those of release 1.2 and whose top is the ECO top of release 1.3.
-Unless stated otherwise, figures come from the run of the run record Sign-off of release 1.3: the sign-off runs of the lane and the ECO top, and the project checks on the block with the ECO top.
+These notes go with release 1.4 (README, section Releases), whose lanes and top are both built from the release's patched sources.
+Unless stated otherwise, figures come from the run of the run record Sign-off of release 1.4, one ``make signoff`` of commit 13d78b3: the sign-off runs of the lane and the top, and the project checks on the block.
 
 .. figure:: ../runs/top_layout.png
    :alt: the top with its four lanes merged
@@ -119,8 +119,8 @@ Every path between clk_axi and clk_core is a crossing of the bridge, bounded by 
 In narrow mode clk_axi is asynchronous to clk_core.
 
 The 3.6 ns limit on each clk_core phase is judged at every clk_core sink of the block, top and lanes, against the 3.636 ns half period of clk_wide at our pin.
-The shortest phase at any sink is 3.617 ns at the slow corner and 3.624 ns at the fast one (``make check-clock-skew``), so the chip may shorten either phase of clk_wide at our pin by at most 17 ps.
-The pulse check drives clk_wide at exactly 50% duty and finds the shortest phase at the probe point 3.634 ns at the slow corner and 3.635 ns at the fast one, with every lane as its routed netlist in one of four simulations a corner (``make check-pulse``).
+The shortest phase at any sink is 3.604 ns at the slow corner and 3.623 ns at the fast one (``make check-clock-skew``), so the chip may shorten either phase of clk_wide at our pin by at most 4 ps.
+The pulse check drives clk_wide at exactly 50% duty and finds the shortest phase at the probe point 3.634 ns at the slow corner and 3.636 ns at the fast one, with every lane as its routed netlist in one of four simulations a corner (``make check-pulse``).
 Our timing carries 3% of each period as setup uncertainty and 50 ps as hold uncertainty, and jitter beyond that is not covered.
 
 clk_core as built
@@ -136,38 +136,38 @@ clk_core as built
      - limit
      - run
    * - insertion delay, slow corner
-     - 3.666 ns
-     - 3.695 ns
+     - 3.536 ns
+     - 3.572 ns
      - 5.1 ns
      - ``make check-clock-skew``
    * - insertion delay, fast corner
-     - 1.762 ns
-     - 1.771 ns
+     - 1.700 ns
+     - 1.711 ns
      - 5.1 ns
      - the same
    * - skew over the lanes and the spectral port registers, slow
-     - 0.284 ns
-     - 0.284 ns
+     - 0.264 ns
+     - 0.264 ns
      - 0.6 ns
      - the same
    * - the same, fast
-     - 0.192 ns
-     - 0.192 ns
+     - 0.191 ns
+     - 0.191 ns
      - 0.6 ns
      - the same
    * - shortest clk_core phase at any sink, slow
-     - 3.617 ns
-     - 4.981 ns
+     - 3.604 ns
+     - 4.967 ns
      - 3.6 ns
      - the same
    * - the same, fast
-     - 3.624 ns
-     - 4.987 ns
+     - 3.623 ns
+     - 4.986 ns
      - 3.6 ns
      - the same
    * - duty distortion from the port to the probe, slow and fast
-     - +0.2 and +1.5 ps
-     - +1.1 and +1.9 ps
+     - +0.6 and +1.7 ps
+     - +0.9 and +1.8 ps
      - 6 ps
      - ``make top-check-duty``
 
@@ -276,20 +276,20 @@ Sign-off measures it on our layout and takes the register nearest to it as the r
      - fast
    * - clk_wide
      - wide
-     - 3.329
-     - 1.531
+     - 3.235
+     - 1.490
    * - clk_narrow
      - narrow
-     - 3.356
-     - 1.540
+     - 3.269
+     - 1.500
    * - clk_axi
      - wide and narrow
-     - 2.977
-     - 1.316
+     - 3.022
+     - 1.339
    * - clk_scan
      - shift
-     - 3.072
-     - 1.413
+     - 3.000
+     - 1.381
 
 For the budgets to hold, the neighbours must meet these conditions:
 
@@ -302,7 +302,7 @@ For the budgets to hold, the neighbours must meet these conditions:
 
 With these conditions the top's sign-off leaves the following slack on the port paths, which is our margin against a neighbour that falls short.
 
-.. list-table:: Worst port slack, sign-off of the ECO top (ns)
+.. list-table:: Worst port slack, with sign-off's extraction and constraints of the top (ns)
    :header-rows: 1
 
    * - check
@@ -310,21 +310,21 @@ With these conditions the top's sign-off leaves the following slack on the port 
      - narrow
      - path
    * - input setup, slow
-     - +0.754
-     - +1.624
-     - ``spec_in_data[108]`` into its port register
+     - +0.724
+     - +1.593
+     - ``spec_in_data[106]`` into its port register
    * - output setup, slow
-     - +1.352
-     - +2.224
-     - ``spec_out_data[79]``
+     - +1.458
+     - +2.330
+     - ``spec_out_data[82]``
    * - input hold, fast
-     - +0.065
-     - +0.065
-     - ``axi_wdata[23]`` into the bridge's held data
+     - +0.082
+     - +0.082
+     - ``axi_wstrb[3]`` into the bridge's held strobes
    * - output hold, fast
-     - +0.118
-     - +0.118
-     - ``spec_out_data[118]``
+     - +0.115
+     - +0.115
+     - ``spec_out_data[113]``
 
 Resets
 ======
@@ -380,12 +380,12 @@ The full behaviour of each reset is given in Levice-2SB specification, section R
 Power and IR drop
 =================
 
-The workload run (wide mode, typical corner) draws 343.32 mW, the four lanes' 82.66 mW each included, from the ECO top's sign-off.
+The workload run (wide mode, typical corner) draws 343.81 mW, the four lanes' 82.81 mW each included, from the top's sign-off.
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
 The static drop limit of 3% per rail is split as 2% inside a lane and 1% in the top.
 
-.. list-table:: Static IR drop, sign-off of the lane and the ECO top
+.. list-table:: Static IR drop, sign-off of the lane and the top
    :header-rows: 1
 
    * - level
@@ -395,19 +395,19 @@ The static drop limit of 3% per rail is split as 2% inside a lane and 1% in the 
      - supply held ideal at
    * - lane
      - 2%
-     - 0.107%
-     - 0.074%
+     - 0.164%
+     - 0.083%
      - its 15 VSS and 17 VDD TopMetal1 pin shapes
    * - top, lanes as blocks
      - 1%
-     - 0.063%
-     - 0.050%
+     - 0.064%
+     - 0.058%
      - the 37 VSS and 37 VDD TopMetal2 straps
 
-Both figures hold each strap at the ideal supply over its whole length, and the drops of the two levels add to at most 0.17% on VSS.
+Both figures hold each strap at the ideal supply over its whole length, and the drops of the two levels add to at most 0.23% on VSS.
 The chip's grid must therefore feed every one of the 74 TopMetal2 straps, and its own drop up to and along them comes on top of ours.
 The block's plan gives all of the 3% to the block, so it leaves the chip's grid no share.
-With the measured drops, the chip's grid can take up to 2.8% on either rail before the sum reaches 3%, and the chip team must decide whether it may.
+With the measured drops, the chip's grid can take up to 2.7% on either rail before the sum reaches 3%, and the chip team must decide whether it may.
 
 
 Scan and test
@@ -518,9 +518,8 @@ These facts of the layout can matter to the chip's own checks:
 - clk_core is distributed by trunks of inverter pairs in the lanes and by inverter pairs in the top's balance, with buf_8 cells below the top's taps.
 - Under the top's south taps 0 and 3, four level-1 clock buffers each have a copy on the same input (``clkbuf_1_*_0_clk_core_south_tap*_split1``), so that no clock buffer drives more than eight loads.
 - ``rst_axi_n`` reaches each stage of the AXI reset synchronizer through an sg13g2_dlygate4sd1_1 cell (``hold_list_*``), for removal against clk_scan in shift mode, where its port budget counts from clk_scan's mean arrival and the AXI tree arrives later. Two more such cells sit in front of the bridge's acknowledge synchronizer and one in front of its ready synchronizer. They delay those paths in every mode, and sign-off's recovery, removal and hold checks pass in every mode with them.
-- Antenna diodes sit on the row in front of a macro pin (an SRAM pin in a lane, a lane pin at the top) whose net needed one, and on the nets that the ECO changed.
-- The ECO top has 11 new registers and 73 with a new next state against the base top, 334 cells added, and the 189 cells of the replaced cones and one antenna diode removed, with no other cell moved. Its new flops hang on clock leaf nets that had a free load, those leaf nets were routed again with their new sink, and every other clock net keeps its wiring.
-- The hand-off views of the top (``make handoff``) come from the ECO top. The views of the base top can still be written with ``HANDOFF_TOP_RESULTS`` pointing at build/top_eco/.../record.
+- Antenna diodes sit on the row in front of a macro pin (an SRAM pin in a lane, a lane pin at the top) whose net needed one.
+- The hand-off views (``make handoff``) come from the lane and the top of record.
 
 
 Open items and unchecked areas

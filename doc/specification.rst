@@ -1246,7 +1246,7 @@ Functional ECO of release 1.3
 -----------------------------
 
 Release 1.3's top was made by this ECO. Its scripts (flow/top/eco_swap.tcl, eco_swap_route.tcl and eco_swap_fix.tcl, with signoff/top_swap.toml) stay in the tree, and they run, with their make targets, at commit 4681c0f.
-The base top is built by the frozen scripts, and the ECO is a script on its final database (flow/eco.mk, ``make top-swap``).
+The base top is built by the frozen scripts, and the ECO is a script on its final database (flow/eco.mk at that commit, ``make top-swap``).
 No tool computes a functional patch, so the patched RTL is synthesized by the base top's synthesis, and the fan-in cones of the changed registers are copied from that netlist into the database under the patched names.
 A cone stops at a start net that carries the same signal, found by random simulation of both netlists and confirmed by an exhaustive check or a SAT proof, and the edited netlist is proved against the patched synthesis before the database is written.
 The gates that the change leaves without loads are removed.
@@ -1266,6 +1266,8 @@ Sign-off
 The sign-off command runs at two levels, lane (``sbs_lane``) and top (``sbs_top``), in the modes wide, narrow and shift, at the slow and fast corners with extracted parasitics and 5% OCV.
 It runs the bench on the RTL and on the netlists (from random starts), coverage and mutants, equivalence, the clock-domain crossings, timing, the physical checks, the power grid and IR drop, DRC and LVS.
 The limits are kept in the locked limits files of each level.
+Release 1.4 was signed off by one ``make signoff SIGNOFF_ARGS=--record`` of a fresh clone of commit 13d78b3 (run record Sign-off of release 1.4).
+It gave SIGNOFF PASS for the lane (29 checks) and the top (30), with setup and hold of +0.145 and +0.090 ns in the lane, +0.724 and +0.069 ns in the top and +0.145 and +0.069 ns flat, and every project script below passed.
 
 Project scripts
 ---------------

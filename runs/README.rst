@@ -568,6 +568,26 @@ Figures at placement use ideal clocks.
      - clean at all three levels
      - SIGNOFF PASS lane, top and top_swap; 334 cells added, 189 removed, 0 moved, 893 nets rerouted; 107,701 placed cells; skew 0.284 ns; phase 3.617 ns at every sink
      - signoff-9.rst
+   * - top from the patched RTL on release 1.2's lane views (trial)
+     - top
+     - 6_final of eco2; sign-off without bench, drc and levels
+     - +0.107 (wide, slow)
+     - 0
+     - +0.069 fast
+     - 0
+     - clean (routing, antenna)
+     - 4,664 placed cells; LVS and goals waited on a lane run of its own
+     - signoff-10.rst
+   * - clean ``make signoff`` of 13d78b3, both levels from the patched sources, release 1.4
+     - both
+     - lane 6_final of rebalance; top 6_final of eco2
+     - lane +0.145, top +0.724 (sign-off); flat +0.145
+     - 0
+     - lane +0.090, top +0.069, flat +0.069
+     - 0
+     - clean at both levels
+     - SIGNOFF PASS lane and top; 107,312 placed cells; skew 0.264 ns; phase 3.604 ns at every sink
+     - signoff-10.rst
 
 The own checks were each seen to fail once on a bad input:
 

@@ -1,31 +1,31 @@
 name,figure,value
 lane,bench_spectrum_cycles,256
-lane,cell_area_um2,375051
+lane,cell_area_um2,376172
 lane,core_area_um2,1.6594e+06
 lane,die_area_um2,1.68465e+06
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.089891
+lane,hold_slack_ns,0.090255
 lane,period_ns,7.2727
-lane,power_mw,82.6562
-lane,setup_slack_ns,0.15015
-lane,synth_cells,20145
-lane,timed_endpoints,16256
-lane,wire_length_um,1.37564e+06
+lane,power_mw,82.8132
+lane,setup_slack_ns,0.145334
+lane,synth_cells,20113
+lane,timed_endpoints,16266
+lane,wire_length_um,1.40727e+06
 top,bench_spectrum_cycles,256
-top,cell_area_um2,97190.2
+top,cell_area_um2,98463.9
 top,core_area_um2,7.98412e+06
 top,die_area_um2,8.10864e+06
-top,excepted_endpoints,474
+top,excepted_endpoints,478
 top,exceptions,27
-top,hold_slack_ns,0.06876
+top,hold_slack_ns,0.068848
 top,max_delays_ns,59.0908
 top,period_ns,7.2727
-top,power_mw,343.236
-top,setup_slack_ns,0.487017
-top,synth_cells,2659
-top,timed_endpoints,9506
-top,wire_length_um,924275
+top,power_mw,343.814
+top,setup_slack_ns,0.723533
+top,synth_cells,2698
+top,timed_endpoints,9610
+top,wire_length_um,930765
 top_swap,bench_spectrum_cycles,256
 top_swap,cell_area_um2,99766.6
 top_swap,core_area_um2,7.98412e+06

@@ -9,9 +9,10 @@ Four identical hardened lanes (`sbs_lane`, five two-port SRAMs each) sit in a ro
 
 ## Status
 
-Release 1.2 (a47334e) is the last release signed off by one `make signoff` of a clean checkout of one commit (runs/signoff-8.rst).
+Release 1.4, with one update multiplier a lane, is the **signed-off release**.
+One `make signoff SIGNOFF_ARGS=--record` of a fresh clone of commit 13d78b3, with build/ an empty folder, gave SIGNOFF PASS for the lane (29 checks) and the top (30), and every project check of `make signoff` passed (run record Sign-off of release 1.4).
+After it, `signoff run --release` passed on the lane (30 checks) and the top (31), `make handoff` wrote and checked the 33 hand-off views, and `make picture` drew the layout above. CI (`.ci/run` with an empty HOME) passed on a fresh clone of the same commit in 9 minutes.
 
-Release 1.4 is the design in this tree, with one update multiplier a lane.
 Its RTL is release 1.2's frozen RTL (rtl/) with the patches of eco/, which add the Walsh state swap (CONTROL bit 1, WALSH_SWAP) and five mends:
 
 - the Walsh states are held from the frame start, so a spectrometer that drives them only with the frame start is demodulated correctly;
@@ -21,52 +22,51 @@ Its RTL is release 1.2's frozen RTL (rtl/) with the patches of eco/, which add t
 - a coefficient write that meets a port A read of its address goes one cycle later even if port A reads that address again, as under frame starts in consecutive cycles, so a write never waits in a lane (eco/rtl_lane.patch).
 
 Its bench is tb/ with eco/tb.patch and eco/tb_ports.patch. `make eco-sources` applies every patch to copies in build/eco, and the lane and the top are both built from those copies by their own flows.
-Its sign-off by one `make signoff` of a clean checkout is open.
+Release 1.2's RTL and bench stay as frozen in rtl/ and tb/, and the faults above are still in release 1.2.
 
 Release 1.3 (102aeab) put the swap and the first four mends into release 1.2's routed top as a functional ECO.
 Every check of `make signoff` passed on it, but in steps in one build folder across commits ca7f582 to 78d54de (runs/signoff-9.rst), not in one run, so it is not called signed off.
 Its ECO scripts (flow/top/eco_swap*.tcl, signoff/top_swap.toml) stay in the tree outside the build and CI, and they run, with their make targets, at commit 4681c0f.
 
-Releases 1.1 (b97ff9a) and 1.2 (a47334e) stay buildable from their own commits (runs/signoff-5.rst, runs/signoff-8.rst).
+Releases 1.1 (b97ff9a) and 1.2 (a47334e) stay buildable from their own commits (runs/signoff-5.rst, runs/signoff-8.rst), and release 1.3's ECO from commit 4681c0f.
 
 ## Targets and measured results
 
-The first table is release 1.3's, whose checks all passed in the steps of section Status.
-Unless a row says otherwise, its figures come from those steps: the sign-off runs of the lane, the base top and the ECO top, and the project checks on the block with the ECO top (runs/signoff-9.rst).
+The first table is release 1.4's.
+Unless a row says otherwise, its figures come from the run of section Status: the sign-off runs of the lane and the top, and the project checks on the block (run record Sign-off of release 1.4).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | 256 clk_core cycles per spectrum | 256 | bench run `test=workload`, `FIGURE spectrum_cycles` |
 | spectral latency | 9 cycles, fixed | 9 in every run | every bench run compares spec_out 9 cycles after spec_in |
-| bench, coverage, mutants | all runs pass, 90% of lines and branches, mutants 85% and 70% | pass: ECO top 99.4% of lines, 99.1% of branches, mutants 28/30 and 17/20; lane 100%, 100%, 27/30 and 19/20 | sign-off runs of the lane and the ECO top |
+| bench, coverage, mutants | all runs pass, 90% of lines and branches, mutants 85% and 70% | pass: top 99.4% of lines, 99.1% of branches, mutants 28/30 and 17/20; lane 100%, 100%, 26/30 and 20/20 | sign-off of each level |
 | update multipliers | 1 or 2 accepted, 2 planned | 1 (`UPDATE_MULTIPLIERS`), the sidebands stepped on alternate updates | specification, section Size |
-| cells of the block | about 82,000 placed (four lanes of 18,000 and a top of 10,000) | 107,701 placed (four lanes of 25,713 and an ECO top of 4,849; release 1.2 107,523) | sign-off of the lane and the ECO top |
-| lane cells (locked 36,000) | 18,000 planned | 20,145 at synthesis, 25,713 placed | lane sign-off |
+| cells of the block | about 82,000 placed (four lanes of 18,000 and a top of 10,000) | 107,312 placed (four lanes of 25,669 and a top of 4,636) | sign-off of each level |
+| lane cells (locked 36,000) | 18,000 planned | 20,113 at synthesis, 25,669 placed | lane sign-off |
 | SRAMs | 20 two-port 256x32, five a lane | 20 RM_IHPSG13_2P_256x32_c2_bm_bist | lane sign-off (macros) |
-| lane utilization | 52% | 51.61% routed | `make check-outline`, lane sign-off |
+| lane utilization | 52% | 51.68% routed | `make check-outline`, lane sign-off |
 | lane outline, die | lane from the first synthesis, die about 1.6:1 | lane 858.72 x 1,961.82 um, die 3,605.28 x 2,249.10 um (1.60:1) | sign-off goals, `make check-outline` |
 | top channels | at most 40 um | 30.24 um | `make check-outline` |
-| lane setup and hold, all modes, slow and fast | at least +0.05 ns | setup +0.150 ns (wide, slow), hold +0.090 ns (fast) | lane sign-off |
-| top setup and hold, all modes, slow and fast | at least +0.05 ns | setup +0.174 ns (wide, slow, into `u_bridge_core/response_data[31]`), hold +0.065 ns (fast); the base top +0.487 and +0.069 ns | ECO top sign-off |
-| flat setup and hold across the hierarchy | at least +0.05 ns | setup +0.150 ns (wide, slow, a lane path), hold +0.065 ns (fast), every mode | `make check-flat-timing` |
-| clk_core insertion delay | at most 5.1 ns | 3.666 ns (wide), 3.695 ns (narrow), slow | `make check-clock-skew` |
-| clk_core skew across lanes and port registers | at most 0.6 ns | 0.284 ns slow, 0.192 ns fast, both modes | `make check-clock-skew` |
-| shortest clk_core phase at every sink, top and lanes | at least 3.6 ns | 3.617 ns slow, 3.624 ns fast, wide mode (4.981 and 4.987 ns narrow) | `make check-clock-skew` |
-| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | 3.634 ns low and 3.638 ns high at slow, 3.635 ns high and 3.637 ns low at fast, 17,212 words bit-exact in each of the eight simulations, each lane slot as the routed netlist with SDF in one of four simulations a corner | `make check-pulse` |
-| clock-selection duty distortion | at most 6 ps | +0.2 to +1.9 ps for clk_wide and clk_narrow at slow and fast | `make top-check-duty` |
-| static IR drop | 2% in a lane, 1% in the top | lane 0.107% (VSS) and 0.074% (VDD), top 0.063% and 0.050% | sign-off of each level |
-| power, workload in wide mode, typical corner | no limit | 343.32 mW, the four lanes' 82.66 mW each included (1.2: 343.24 mW) | ECO top sign-off |
-| DRC, LVS, antenna, routing | clean | clean at the lane and the ECO top | sign-off of each level |
+| lane setup and hold, all modes, slow and fast | at least +0.05 ns | setup +0.145 ns (wide, slow), hold +0.090 ns (fast) | lane sign-off |
+| top setup and hold, all modes, slow and fast | at least +0.05 ns | setup +0.724 ns (wide, slow, `spec_in_data[106]` into its port register), hold +0.069 ns (fast) | top sign-off |
+| flat setup and hold across the hierarchy | at least +0.05 ns | setup +0.145 ns (wide, slow, a lane path), hold +0.069 ns (shift, fast), every mode | `make check-flat-timing` |
+| clk_core insertion delay | at most 5.1 ns | 3.536 ns (wide), 3.572 ns (narrow), slow | `make check-clock-skew` |
+| clk_core skew across lanes and port registers | at most 0.6 ns | 0.264 ns slow, 0.191 ns fast, both modes | `make check-clock-skew` |
+| shortest clk_core phase at every sink, top and lanes | at least 3.6 ns | 3.604 ns slow, 3.623 ns fast, wide mode (4.967 and 4.986 ns narrow) | `make check-clock-skew` |
+| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | 3.634 ns low and 3.637 ns high at slow, 3.636 ns at fast, 17,212 words bit-exact in each of the eight simulations, each lane slot as the routed netlist with SDF in one of four simulations a corner | `make check-pulse` |
+| clock-selection duty distortion | at most 6 ps | +0.6 to +1.8 ps for clk_wide and clk_narrow at slow and fast | `make top-check-duty` |
+| static IR drop | 2% in a lane, 1% in the top | lane 0.164% (VSS) and 0.083% (VDD), top 0.064% and 0.058% | sign-off of each level |
+| power, workload in wide mode, typical corner | no limit | 343.81 mW, the four lanes' 82.81 mW each included (1.3: 343.32 mW) | top sign-off |
+| DRC, LVS, antenna, routing | clean | clean at both levels | sign-off of each level |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, run over 50 um | no violation | `make check-tm2-spacing` |
-| scan | ten chains, flushed | all ten flush (1,045 flops in each lane chain, 781 and 128 in the top's) | `make check-scan-flush` |
+| scan | ten chains, flushed | all ten flush (1,046 and 1,045 flops in each lane's chains, 781 and 128 in the top's) | `make check-scan-flush` |
 | four-state reset | no control output unknown after reset | pass on the patched RTL and on the routed netlists, wide and narrow | `make check-reset-x` |
-| floorplan and scan targets | the specification's | pass on the placed lane, the ECO top and the base top | `make lane-check-floorplan top-check-floorplan` |
+| floorplan and scan targets | the specification's | pass on the placed lane and the top of record | `make lane-check-floorplan top-check-floorplan` |
 | supply connection | every supply net connected, a via on every SRAM supply bar | pass on the placed lane | `make lane-check-supply` |
-| ECO on the frozen top | no start cell moved, cells and nets within the ECO's goals | 334 cells added, 189 removed, none moved, 893 nets rerouted; eleven new clock sinks | ECO top sign-off ([frozen], goals) |
 
 The SRAM timing comes from the kit's Liberty at each corner, and no figure rests on an abstract SRAM model.
 
-The second table gives release 1.2 against the targets of its plan, from the clean run of commit a47334e (runs/signoff-8.rst). Release 1.3 keeps that lane and base top, and the first table gives the figures with its ECO top.
+The second table gives release 1.2 against the targets of its plan, from the clean run of commit a47334e (runs/signoff-8.rst). Release 1.3's figures are in runs/signoff-9.rst and in the table of section Releases.
 
 | target | plan of release 1.2 | release 1.1 (b97ff9a) | release 1.2 (a47334e) | source |
 |---|---|---|---|---|
@@ -97,12 +97,14 @@ The second table gives release 1.2 against the targets of its plan, from the cle
 | 1.1 | b97ff9a | 1 | 119,154 | 860.64 x 1,992.06 um, 3,612.96 x 2,279.34 um | +0.353 and +0.493, +0.085 and +0.068 ns | 0.544 ns | 3.635 ns | 343.8 mW |
 | 1.2 | a47334e | 1 | 107,523 | 858.72 x 1,961.82 um, 3,605.28 x 2,249.10 um | +0.150 and +0.487, +0.090 and +0.069 ns | 0.278 ns | 3.617 ns at every sink | 343.24 mW |
 | 1.3 | 102aeab | 1 | 107,701 | as 1.2 | +0.150 and +0.174, +0.090 and +0.065 ns | 0.284 ns | 3.617 ns at every sink | 343.32 mW |
+| 1.4 | 13d78b3 | 1 | 107,312 | as 1.2 | +0.145 and +0.724, +0.090 and +0.069 ns | 0.264 ns | 3.604 ns at every sink | 343.81 mW |
 
 Release 1.2 is the pair of databases that the clean `make signoff` of commit a47334e built: the lane after the balance of its clock taps on the routed lane (the variant rebalance) and the top's second post-route round.
 Release 1.1 is the pair that the clean `make signoff` of commit b97ff9a built: the lane's first post-route round and the top's second.
 Release 1.0 is the pair that the clean `make signoff` of commit ef152d3 built, with two update multipliers (runs/signoff-4.rst).
-Release 1.3 is release 1.2's lane with the ECO top that `make top-swap` makes on release 1.2's top, the swap and the port mends (runs/signoff-9.rst).
-Release 1.0 is rebuilt by `make signoff` from a clean checkout of ef152d3, and releases 1.1 and 1.2 from ones of b97ff9a and a47334e with `SIGNOFF_ARGS=--record`, since runs/signoff.csv at each of those commits still holds the figures of the release before.
+Release 1.3 is release 1.2's lane with the ECO top that `make top-swap` makes on release 1.2's top, the swap and the port mends (runs/signoff-9.rst), whose checks passed in steps across commits and not in one run.
+Release 1.4 is the pair that the clean `make signoff SIGNOFF_ARGS=--record` of commit 13d78b3 built from the patched sources: the lane's variant rebalance and the top's second post-route round (run record Sign-off of release 1.4).
+Release 1.0 is rebuilt by `make signoff` from a clean checkout of ef152d3, and releases 1.1, 1.2 and 1.4 from ones of b97ff9a, a47334e and 13d78b3 with `SIGNOFF_ARGS=--record`, since runs/signoff.csv at each of those commits still holds the figures of the release before.
 
 ## What is closed and what is open
 
@@ -126,18 +128,18 @@ Closed:
 - Hand-off views whose timing models bound both ends with sign-off's derates and are checked arc by arc against OpenSTA, and a lane abstract with antenna areas on its pins.
 - Release 1.3 sources and bench: CONTROL bit 1 and STATUS bit 3 in the specification and interface, the RTL patches (the swap in eco/rtl.patch, the four mends at the ports in eco/rtl_ports.patch), the model's swap option and port cases (every vector file outside swap/ unchanged), an ECO set of vectors for each of the twelve runs (tests/cases/RUN/swap/), the bench patches (eco/tb.patch, and eco/tb_ports.patch with one more operation, an AXI reset a given number of clk_axi cycles after an access's handshake), and the ECO's sign-off configuration. CI ran the ECO's lock, design, bench, coverage and mutants until both levels were built from the patched sources.
 - The mends at the ports, each with its cases in the ECO bench, which fail on the swap patch alone and pass with the mends (specification, section Testbench): the Walsh states held from the frame start (`test=axi`, `test=narrow`), a coefficient access that waits for the update window held in the bridge and dropped by an AXI reset (`test=reset_axi`, `test=axi`, `test=resync`), BRIDGE_STATUS.CORE_RESET at 0 after an AXI reset (`test=reset_axi`), and SLVERR for an access during a core reset inside the absorb window (`test=reset_core`). With `UPDATE_MULTIPLIERS` = 2 in a scratch copy, the model's vectors of those five runs pass too.
-- The lane's supply check in CI (`make lane-check-supply`): check_power_grid on every supply net of the placed lane, and a via on every SRAM supply bar, which check_power_grid alone does not see. Both floorplan checks run in `make signoff`, the top's on the ECO top and on the base top, and the top's check follows the hold repair's delay cells, without which it failed on every top after the clock tree.
+- The lane's supply check in CI (`make lane-check-supply`): check_power_grid on every supply net of the placed lane, and a via on every SRAM supply bar, which check_power_grid alone does not see. Both floorplan checks run in `make signoff`, the top's on the top of record, and the top's check follows the hold repair's delay cells, without which it failed on every top after the clock tree.
 - The release 1.3 ECO flow (`make top-swap` at commit 4681c0f), with the base frozen: the cone copy from the patched synthesis with reuse of proven-equal start nets and a proof of the edited netlist, start cells locked and dont_touch, new flops on clock, reset and scan enable leaves with a free load and stitched into their chains, placement clear of clock wiring, routing of the changed nets with every other net held, and a fix stage on the routed ECO top that splits a start net left over its driver's load limit (runs/release-1.3-eco.rst, runs/signoff-9.rst).
 - Release 1.3, in the steps of section Status and not in one run: SIGNOFF PASS for the lane, the base top and the ECO top with every project check passing, `--release` passing on the lane and the ECO top, the hand-off views from the ECO top and the layout picture (runs/signoff-9.rst). The ECO's fix stage split the one start net that its routing left over its driver's load limit.
+- Release 1.4: the lane's write mend (eco/rtl_lane.patch) with its bench cases, both levels built by their own flows from the patched sources, and one `make signoff SIGNOFF_ARGS=--record` of a fresh clone of commit 13d78b3 with SIGNOFF PASS at both levels and every project check passing, `--release` passing at both levels, the hand-off views and the layout picture (run record Sign-off of release 1.4).
 
 Open:
 
-- Release 1.4's sign-off by one `make signoff` of a clean checkout of one commit.
-- Release 1.3 passed every check of `make signoff` only in steps across commits (section Status), so no layout with the swap is signed off.
+- Release 1.3 passed every check of `make signoff` only in steps across commits (section Status), so it is not signed off; release 1.4 replaces it.
 - The top's TopMetal1 straps stand at a fixed pitch from the die edge, and one lies 2.9 um over u_lane2's edge. The base of release 1.3 is frozen, so the strap was not moved.
 - The faults that the patches mend (section Status) are still in the frozen RTL and in release 1.2.
 - The top's post-route rounds of the clean run of bde85cb left one TopMetal1 spacing violation, where a rerouted net drops to Metal5 beside the top's VSS strap at x = 2673.6 um, which overlaps u_lane2's right edge by 2.9 um (runs/signoff-7.rst). The run of a47334e did not meet it, since its rounds rerouted other nets. Commit 32edadc makes the rounds count the router's violations and go on to another round; a reroute of that net did not mend it, and the strap's place was not changed. The clean run of 446e630, with those rounds, did not meet the violation either, and its databases are release 1.2's.
-- The top tree's share of the clk_core phase is -16.8 to +12.4 ps at slow and -0.7 to +11.0 ps at fast on the release's top with sign-off's extraction (`make top-clock-phase`), against its 10 ps. The lane pins get -14.6 to -16.1 ps at slow and the top's registers -16.8 to +12.4 ps. Three trees were tried on the way (runs/top-clock-phase.rst): inverter pairs with buf_8 subtrees, kept; a trunk of inverters in place of the buf_16 spine, put back; and a buf_2 trim of the lane feeds, which made the lanes' share worse (-72 ps). The phase at every sink stays above 3.6 ns (3.617 ns at slow).
+- The top tree's share of the clk_core phase is -18.4 to +15.4 ps at slow and -0.4 to +12.2 ps at fast on release 1.4's top with sign-off's extraction (`make top-clock-phase`, 368 and 108 sinks over), against its 10 ps; the lane pins get -11.0 to -12.3 ps at slow. The lane tree's own share is -31.9 to -2.0 ps at slow and -11.7 to -1.4 ps at fast (`make lane-clock-report`), against its 20 ps; release 1.2's lane had -12.5 to +18.6 ps. Three top trees were tried in release 1.2 (runs/top-clock-phase.rst): inverter pairs with buf_8 subtrees, kept; a trunk of inverters in place of the buf_16 spine, put back; and a buf_2 trim of the lane feeds, which made the lanes' share worse (-72 ps). The phase at every sink stays above 3.6 ns, by 4 ps at slow (3.604 ns at a lane register).
 - The lane's workload power went up: 82.66 mW at the typical corner against 81.9 mW in 1.1, because the planned tree draws 18.95 mW against 16.0 mW, while the logic fell. In the full run of runs/signoff-6.rst the downsizing saved 0.54 mW. Smaller trunk cells and fewer delay pairs were not tried.
 - The lane has 20,145 cells at synthesis against the estimate of 18,000, since the LMS step and its multiplier keep the flow's mapping; mapped for area they missed setup at global routing by 0.8 ns.
 - Surviving mutants of both levels' benches on the patched RTL (release 1.4's sources, function groups run on the tree of this change), with the reason for each:
@@ -146,7 +148,7 @@ Open:
   - top, the AXI-ready synchronizer stage without reset: after a core reset the bridge ignores it until ready rises after the 256-cycle clear, and it refills in two cycles.
   - top, `take` inverted in the bridge's core half: held_is_bundle changes on the same clk_axi edge as the request toggle, which takes three clk_core edges to be seen.
   - lane, input_valid stuck at 1: it only adds accumulator writes during the clear, and spectrum 0 reloads every bin before any read.
-  - lane, bit 5 of the forwarded update word of coef_u stuck at 1: not analysed further; the forward acts only where an update write meets port A after an early frame start (`test=resync`), and no case there shows that bit at 0 in a forwarded word that reaches an output.
+  - lane, bit 5 of the forwarded update word of coef_u stuck at 1: a forwarded word forms one bin of one spectrum only, where an update write meets port A after an early frame start (`test=resync`), and bit 5 of the I part weighs 2^-9 of a coefficient with 14 fraction bits, which moves an 8-bit sideband by at most about an eighth of a step, so it changes an output only at a rounding boundary.
   - lane, the read sample's write guard (`read_sampled` also set on writes): it reloads the lane's coef_rdata two cycles after a write, which the bridge does not read, since it keeps its own copy of read data. A bench check on the lane's port caught it, but the sign-off command bars a bench from reaching inside the design.
   - lane, coef_rdata without reset: the interface gives it as not reset, and the bridge samples it only on the edge that loads it.
 
@@ -168,14 +170,16 @@ Open:
 - Release 1.1's top has a diode beside each lane input pin, placed before the lane's abstract carried antenna areas. The flow of 1.2 places diodes only where the antenna repair asks for them.
 - The top's vertical TopMetal1 straps follow a fixed pitch from the die's edge, and the one at x = 2673.6 to 2677.6 um lies 2.9 um over u_lane2's right edge. A rerouted net beside it broke TM1.b in the clean run of bde85cb; the release's databases have no violation there.
 - The routed balance of the lane's clock taps predicts each pair's delay from pairs measured on one routed lane (0.070 to 0.107 ns at slow), and its guard judges setup at slow and hold at both corners from the flow's constraints; the round after it and sign-off judge the result.
-- The post-route rounds' rerouting of violation nets (flow/common/route_drc.tcl, route_until_clean) looks each net up by the name read back from the router's report, which has lost the database's escapes of bus brackets, so a bus-bit net named in a violation is passed over. The base flow is frozen for release 1.3 and keeps it. The ECO's routing looks such names up both ways.
-- The ECO's routing holds every other net as fixed wiring and releases a held signal net only where it crosses a new cell's pins or the router names it in a violation. Its passes end at their iteration limit, so the routing of release 1.3's 698 nets took 32 minutes, and its third pass ended with two violations and no held net left to release. The antenna pass that followed routed the nets around them again and ended with none, and sign-off's routing and DRC checks passed, but the route stage prints the count of its last routing only. An antenna pass puts a diode beside every sink of a net over the ratio, 34 diodes on 11 nets in release 1.3, where fewer might serve, and a later pass clears the nets around every diode placed so far, not only its own new ones.
-- A new cone gate is placed by the registers that it feeds, so a start net that it reads can gain a far load. The ECO's fix stage splits such a net only where sign-off's load limits are broken (one net in release 1.3); the cone copy itself does not bound the length of a start net's new branch.
-- The ECO's cone copy reads the lane outputs coef_rdata and coef_done and the spectral port's in_frame, as the patched synthesis does, so those nets gained loads and antenna diodes.
+- The post-route rounds' rerouting of violation nets (flow/common/route_drc.tcl, route_until_clean) looks each net up by the name read back from the router's report, which has lost the database's escapes of bus brackets, so a bus-bit net named in a violation is passed over. The flow keeps it; release 1.3's ECO routing looked such names up both ways.
+- Release 1.3's ECO, which release 1.4 no longer builds: its routing holds every other net as fixed wiring and releases a held signal net only where it crosses a new cell's pins or the router names it in a violation. Its passes end at their iteration limit, so the routing of release 1.3's 698 nets took 32 minutes, and its third pass ended with two violations and no held net left to release. The antenna pass that followed routed the nets around them again and ended with none, and sign-off's routing and DRC checks passed, but the route stage prints the count of its last routing only. An antenna pass puts a diode beside every sink of a net over the ratio, 34 diodes on 11 nets in release 1.3, where fewer might serve, and a later pass clears the nets around every diode placed so far, not only its own new ones.
+- Release 1.3's ECO: a new cone gate is placed by the registers that it feeds, so a start net that it reads can gain a far load. The ECO's fix stage splits such a net only where sign-off's load limits are broken (one net in release 1.3); the cone copy itself does not bound the length of a start net's new branch.
+- Release 1.3's ECO: its cone copy reads the lane outputs coef_rdata and coef_done and the spectral port's in_frame, as the patched synthesis does, so those nets gained loads and antenna diodes.
 - The top's rounds take the hold endpoints to mend from the checks of the round before, since their own session holds both corners, where the port budgets' reference register differs. An endpoint that first fails in a round's own result waits for the next round.
 
+- A coefficient write that goes in the cycle after it met port A's address, while port A samples that address again, switches port A of that macro off for the cycle, so the bin of that cycle takes the word that the macro still holds from its read the cycle before. That rests on the macro holding its port A output while port A is off, as the kit's model does; the macro's own documentation of it was not read. The kit's model has no collision behaviour, so no simulation shows a fault where port A stays on (the surviving mutant above).
+- The shortest clk_core phase at any sink is 3.604 ns at the slow corner, 4 ps over the limit, at a lane register; release 1.3's was 3.617 ns. The new lane's tree delays its rise more than its fall by up to 31.9 ps (`make lane-clock-report`).
 - The bridge holds every coefficient access around each expected frame start of spectrum 15, also when no update runs, as the interface states, so an access near such a spectrum can answer about 18 cycles later than the update window alone needs.
-- Two of the ECO bench's six cases of an AXI reset against a waiting access (offsets 0 and 1 clk_axi cycles after the handshake) also pass without the mend, since the request has not yet left the bridge's core half when the reset reaches it. The other four fail without it.
+- Two of the patched bench's six cases of an AXI reset against a waiting access (offsets 0 and 1 clk_axi cycles after the handshake) also pass without the mend, since the request has not yet left the bridge's core half when the reset reaches it. The other four fail without it.
 
 ## Use
 

@@ -177,6 +177,7 @@ Open:
 - The top's rounds take the hold endpoints to mend from the checks of the round before, since their own session holds both corners, where the port budgets' reference register differs. An endpoint that first fails in a round's own result waits for the next round.
 
 - A coefficient write that goes in the cycle after it met port A's address, while port A samples that address again, switches port A of that macro off for the cycle, so the bin of that cycle takes the word that the macro still holds from its read the cycle before. That rests on the macro holding its port A output while port A is off, as the kit's model does; the macro's own documentation of it was not read. The kit's model has no collision behaviour, so no simulation shows a fault where port A stays on (the surviving mutant above).
+- The bench's cases of the write under frame starts in consecutive cycles have gaps. In both AXI reset cases (3 clk_axi cycles after the handshake, the only offset tested) the write reached the lane before the reset, so the dropped outcome, which the bench accepts, never occurred. The pair case can't show that any of its six writes met the first frame start of a pair, since the bench doesn't see when a write reaches a lane. The STATUS read among the frame starts passes over the model's frame-conflict check and relies on RUNNING and SPECTRUM staying constant through them.
 - The shortest clk_core phase at any sink is 3.604 ns at the slow corner, 4 ps over the limit, at a lane register; release 1.3's was 3.617 ns. The new lane's tree delays its rise more than its fall by up to 31.9 ps (`make lane-clock-report`).
 - The bridge holds every coefficient access around each expected frame start of spectrum 15, also when no update runs, as the interface states, so an access near such a spectrum can answer about 18 cycles later than the update window alone needs.
 - Two of the patched bench's six cases of an AXI reset against a waiting access (offsets 0 and 1 clk_axi cycles after the handshake) also pass without the mend, since the request has not yet left the bridge's core half when the reset reaches it. The other four fail without it.

@@ -32,6 +32,7 @@ include flow/signoff.mk
 -include flow/handoff.mk
 -include flow/picture.mk
 include checks/layout.mk
+include checks/antenna.mk
 include checks/sim.mk
 include checks/pulse.mk
 include checks/flat.mk

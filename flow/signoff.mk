@@ -3,7 +3,8 @@
 # the release's sources (make eco-sources). The sign-off command runs on both,
 # and the project's own checks follow on the block, the lane's floorplan and
 # supply checks on the placed lane and the top's floorplan check on the top of
-# record. The lane's sign-off runs beside the top's build.
+# record. The lane's sign-off and its strict antenna deck run beside the top's
+# build, and the top's deck beside the project's checks.
 # Every step runs even after a failure, and the target fails if any did, or
 # if a verdict is anything but SIGNOFF PASS.
 # It takes hours, so it runs outside CI, from a fresh checkout.
@@ -39,7 +40,7 @@ signoff-checks:
 	for target in signoff-lane signoff-top; do \
 	    $(MAKE) $$target || { echo "FAILED $$target"; status=1; }; \
 	done; \
-	for target in $(OWN_CHECKS); do \
+	for target in $(OWN_CHECKS) check-antenna-lane check-antenna-top; do \
 	    $(MAKE) $$target $(OWN_CHECK_VARS) || { echo "FAILED $$target"; status=1; }; \
 	done; \
 	exit $$status
@@ -49,10 +50,15 @@ signoff:
 	$(MAKE) lane-eco
 	status=0; \
 	$(MAKE) signoff-lane > build/signoff-lane.make.log 2>&1 & lane=$$!; \
+	$(MAKE) check-antenna-lane > build/check-antenna-lane.log 2>&1 & lane_antenna=$$!; \
 	$(MAKE) signoff-top-build || status=1; \
 	wait $$lane || { echo "FAILED signoff-lane"; status=1; }; \
 	$(MAKE) signoff-top || { echo "FAILED signoff-top"; status=1; }; \
+	$(MAKE) check-antenna-top > build/check-antenna-top.log 2>&1 & top_antenna=$$!; \
 	for target in $(OWN_CHECKS); do \
 	    $(MAKE) $$target $(OWN_CHECK_VARS) || { echo "FAILED $$target"; status=1; }; \
 	done; \
+	wait $$lane_antenna || { echo "FAILED check-antenna-lane"; status=1; }; \
+	wait $$top_antenna || { echo "FAILED check-antenna-top"; status=1; }; \
+	cat build/check-antenna-lane.log build/check-antenna-top.log; \
 	exit $$status

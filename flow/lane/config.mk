@@ -102,6 +102,8 @@ export SETUP_SLACK_MARGIN = 0.15
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Diodes at the SRAMs' inputs and beside the gates that their outputs drive
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/global_route_pre.tcl
 
 # FILL
 # Fill goes in after detailed routing, where decap cells can break spacing to

@@ -107,5 +107,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # (270 hold buffers and a clock 0.9 ns late in the south strip), so timing is
 # repaired after the tree and judged on extraction after detailed routing.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Diodes at the lanes' inputs and beside the gates that their outputs drive
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/check_clock_chain.tcl

@@ -506,7 +506,8 @@ OpenSTA's model writer builds the clock-tree arcs from the network latency alone
 ``make handoff`` therefore sets those arcs from the session's latency report, without derates, and prints each change.
 
 The lane's LEF abstract carries the antenna areas of its pins, ``ANTENNAGATEAREA`` on each input and ``ANTENNADIFFAREA`` on each output, taken from the cells' antenna models in the lane's database, so an antenna check at the chip counts the nets into the lanes.
-The top's own LEF has no antenna areas.
+A check that counts an output's diffusion on every layer takes a lane output's driver as joined on every layer, where only the lane's own route to its pin joins it, so the top puts a diode beside every gate that a lane output drives and in front of every lane input.
+The top's own LEF has no antenna areas, and its ports have no diode of their own: a chip wire into a top input counts against the gates that the input drives inside the top.
 
 
 Layout details
@@ -518,7 +519,7 @@ These facts of the layout can matter to the chip's own checks:
 - clk_core is distributed by trunks of inverter pairs in the lanes and by inverter pairs in the top's balance, with buf_8 cells below the top's taps.
 - Under the top's south taps 0 and 3, four level-1 clock buffers each have a copy on the same input (``clkbuf_1_*_0_clk_core_south_tap*_split1``), so that no clock buffer drives more than eight loads.
 - ``rst_axi_n`` reaches each stage of the AXI reset synchronizer through an sg13g2_dlygate4sd1_1 cell (``hold_list_*``), for removal against clk_scan in shift mode, where its port budget counts from clk_scan's mean arrival and the AXI tree arrives later. Two more such cells sit in front of the bridge's acknowledge synchronizer and one in front of its ready synchronizer. They delay those paths in every mode, and sign-off's recovery, removal and hold checks pass in every mode with them.
-- Antenna diodes sit on the row in front of a macro pin (an SRAM pin in a lane, a lane pin at the top) whose net needed one.
+- Antenna diodes (sg13g2_antennanp) sit on the row in front of every signal input of an SRAM in a lane and of a lane at the top, and beside every gate that an SRAM or a lane output drives, clock and tie nets excepted (specification, section Antennas). The antenna repair adds more where a net needed one.
 - The hand-off views (``make handoff``) come from the lane and the top of record.
 
 
@@ -531,8 +532,7 @@ The chip team inherits the following:
   Every slot runs as a netlist over the whole switch vectors, but never all four at once.
 - The top tree's own share of the clk_core phase is over its budget of 10 ps at some sinks (README, section What is closed and what is open). The phase at every sink stays above 3.6 ns.
 - Surviving mutants that no test at the ports reaches are listed in the README with the reason for each.
-- A stricter reading of the kit's antenna deck marked four gates inside the lane's SRAM macros (two in u_coef_u, two in u_acc2), behind input pins whose nets have no diode joined at Metal1.
-  The kit's own deck and sign-off's antenna check pass them, and no project check covers this now.
+- Sign-off's antenna check does not see metal inside a hardened block, so the project's strict antenna deck stands in for it on the GDS of both levels (specification, section Antennas).
 - Metal density was not checked at either level, and the SRAM macros are black boxes in DRC and LVS.
 - The IR drop was analysed statically with each strap held at the ideal supply.
   The drop along the 3.6 mm TopMetal2 straps fed from their ends, and dynamic drop, were not analysed.

@@ -1073,6 +1073,19 @@ VDD! covers only the 47 um of the macro next to its pins on some bars and VDDARR
 The top adds horizontal TopMetal2 straps over the whole die, joined to the lanes' TopMetal1 straps and to the strips' own grid, and routes its signals up to TopMetal1.
 TopMetal2 lines, straps and rings included, keep 5 um apart where one of them is wider than 5 um and they run side by side for over 50 um (the kit's rule TM2.bR).
 
+Antennas
+--------
+
+The antenna ratio is the metal area joined to a gate, summed up the layers, over the gate's area, and its limit is 200.
+A layer's metal counts until a diode or a driver is joined to the gate on that layer or below.
+OpenROAD's check_antennas does not see the metal inside a hardened block, and it counts a block's output driver on every layer.
+An SRAM input's own wire reaches 82.4 of the 200 (the macro's ANTENNAMAXAREACAR), and a lane output's driver is joined to the top's wire only through the lane's own route to its pin, so the top's wire stays undrained up to the highest layer of that route.
+
+Ahead of global routing, ``flow/common/block_diodes.tcl`` therefore gives each signal input of an SRAM in the lane, and of a lane at the top, an sg13g2_antennanp on the row in front of its pin, and each gate that an SRAM or a lane output drives one beside it.
+Clock nets get none, so that the trees' phase budget carries no extra load, and nets held by a tie cell get none either.
+The antenna repair after global routing and in the post-route rounds adds diodes where check_antennas still finds a net over its ratio.
+The kit's antenna deck, copied at run time so that it counts a diode or a driver only from the layer that joins it, then checks the GDS of both levels (``check-antenna-lane``, ``check-antenna-top``).
+
 The static drop is limited to 3% per rail.
 The drops of the two levels add, so the limit is shared between them as given in section Budgets.
 
@@ -1266,8 +1279,11 @@ Sign-off
 The sign-off command runs at two levels, lane (``sbs_lane``) and top (``sbs_top``), in the modes wide, narrow and shift, at the slow and fast corners with extracted parasitics and 5% OCV.
 It runs the bench on the RTL and on the netlists (from random starts), coverage and mutants, equivalence, the clock-domain crossings, timing, the physical checks, the power grid and IR drop, DRC and LVS.
 The limits are kept in the locked limits files of each level.
+Its antenna check runs check_antennas, which misses the faults of section Antennas, so that item stays open at both levels in signoff/pending, and the strict antenna deck below stands in for it.
 Release 1.4 was signed off by one ``make signoff SIGNOFF_ARGS=--record`` of a fresh clone of commit 13d78b3 (run record Sign-off of release 1.4).
 It gave SIGNOFF PASS for the lane (29 checks) and the top (30), with setup and hold of +0.145 and +0.090 ns in the lane, +0.724 and +0.069 ns in the top and +0.145 and +0.069 ns flat, and every project script below passed.
+Release 1.5 adds the diodes of section Antennas. One ``make signoff SIGNOFF_ARGS=--record`` of a fresh clone of commit 7e79c4d gave SIGNOFF PASS for both levels, with +0.180 and +0.077 ns in the lane, +0.755 and +0.064 ns in the top and +0.180 and +0.065 ns flat, and every project script but one passed (run record Antennas at hardened blocks).
+The clk_core phase reached 3.599 ns at a lane register at the slow corner, 1 ps under the limit, so release 1.5 is not signed off.
 
 Project scripts
 ---------------
@@ -1303,6 +1319,9 @@ Each fails when it cannot run.
    * - TopMetal2 spacing (``check-tm2-spacing``)
      - TopMetal2 lines, straps and rings on the final GDS
      - 5 um where one line is wider than 5 um and they run side by side for over 50 um
+   * - strict antenna deck (``check-antenna-lane``, ``check-antenna-top``)
+     - the kit's antenna deck on the lane's GDS and on the top's with its lanes, with a layer's metal counted until a diode or driver is joined on that layer or below. ``check-antenna-case`` runs it on a bare and a protected gate on a 300 um Metal2 wire (tests/cases/antenna/), in CI
+     - no gate marked
    * - duty distortion (``top-check-duty``)
      - rise and fall delay from each clock port to the clock selection's output at slow and fast
      - 6 ps

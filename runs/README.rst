@@ -588,6 +588,26 @@ Figures at placement use ideal clocks.
      - clean at both levels
      - SIGNOFF PASS lane and top; 107,312 placed cells; skew 0.264 ns; phase 3.604 ns at every sink
      - signoff-10.rst
+   * - release 1.4's lane flow without diodes, from its placed tree through ``lane-finish`` on 4 threads
+     - lane
+     - 6_final of base
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - check_antennas 0 nets; strict deck 12 gates marked behind six SRAM inputs, ratios 200.3 to 241.0
+     - antennas.rst
+   * - clean ``make signoff`` of 7e79c4d, diodes at block edges, release 1.5
+     - both
+     - lane 6_final of rebalance; top 6_final of eco2
+     - lane +0.180, top +0.755 (sign-off); flat +0.180
+     - 0
+     - lane +0.077, top +0.064, flat +0.065
+     - 0
+     - clean at both levels
+     - SIGNOFF PASS lane and top; strict deck clean at both levels; 110,243 placed cells; skew 0.221 ns; phase 3.599 ns at a lane register (missed by 1 ps)
+     - antennas.rst
 
 The own checks were each seen to fail once on a bad input:
 
@@ -604,6 +624,7 @@ The own checks were each seen to fail once on a bad input:
 - ``checks/tm2_spacing.py``: a copy of the top's GDS with a 10 x 100 um TopMetal2 rectangle 3 um from a strap (one violation; a 40 um control run not counted), the lane's GDS given as the top (no TopMetal2) and a missing file.
 - ``checks/outline.py``: a top with lane 3 moved 19.76 um east (a 50 um channel), a lane with a sixth SRAM placed (57.8% utilization), the lane database given as the top (no lane instance) and a missing database.
 - ``checks/antenna_markers.py`` with the strict deck (removed later, since it judged the same nets as the sign-off command's antenna and DRC checks): the routed top before the lane pin diodes, 340 markers (84 places counted once for each of Metal4 to TopMetal2, and 4 on Metal3), at gates behind the lanes' north inputs.
+- ``checks/antenna_strict.py`` with the strict deck (``make check-antenna-lane`` and ``check-antenna-case``): the case's bare gate on a 300 um Metal2 wire, marked at 382.1 on Metal2 (the case passes only if that gate alone is marked, and fails when told to expect the protected gate), and the lane of release 1.4's flow without diodes, 12 gates marked (antennas.rst).
 - ``flow/check_floorplan.py`` (lane, release 1.2): a copy of the placed lane with u_coef_l turned R90 (3 failures: orientation, pin edge facing east, cells inside the keep-out).
 - ``flow/check_supply.py`` (``make lane-check-supply``), on copies of the placed lane written by tests/cases/break_supply.py: the via on one VSS! bar of u_coef_u removed, which check_power_grid passed and the bar count failed (39 of 40 bars), and the VSS TopMetal1 strap over u_coef_u removed with its vias (PSM-0039 on u_coef_u/u_macro/VSS!, 0 of 40 bars). A copy with VSS made a signal net (no ground net, 3 failures), a truncated database and a missing one failed too.
 - ``checks/flat_timing.py`` phase at every clk_core sink: the databases of release 1.1, 3.519 ns at u_lane3/u_acc0/u_macro/A_CLK at the slow corner and 3.580 ns at the fast one.

@@ -9,11 +9,15 @@ Four identical hardened lanes (`sbs_lane`, five two-port SRAMs each) sit in a ro
 
 ## Status
 
-Release 1.4, with one update multiplier a lane, is the **signed-off release**.
-One `make signoff SIGNOFF_ARGS=--record` of a fresh clone of commit 13d78b3, with build/ an empty folder, gave SIGNOFF PASS for the lane (29 checks) and the top (30), and every project check of `make signoff` passed (run record Sign-off of release 1.4).
-After it, `signoff run --release` passed on the lane (30 checks) and the top (31), `make handoff` wrote and checked the 33 hand-off views, and `make picture` drew the layout above. CI (`.ci/run` with an empty HOME) passed on a fresh clone of the same commit in 9 minutes.
+Release 1.5 is release 1.4 with antenna diodes at the edges of the hardened blocks, and it is **not signed off**: one project check misses its limit by 1 ps.
+One `make signoff SIGNOFF_ARGS=--record` of a fresh clone of commit 7e79c4d, with build/ an empty folder, gave SIGNOFF PASS for the lane (29 checks) and the top (30), and the strict antenna deck marked no gate in the GDS of either level.
+The clk_core phase check (`make check-clock-skew`) found 3.599 ns at one lane register at the slow corner, under its 3.6 ns, and that miss stands in `signoff/pending` (run record Antennas at hardened blocks).
+Sign-off's own antenna check can't see the faults across block edges, so that item stays open at both levels in `signoff/pending`, with the strict deck standing in.
 
-Its RTL is release 1.2's frozen RTL (rtl/) with the patches of eco/, which add the Walsh state swap (CONTROL bit 1, WALSH_SWAP) and five mends:
+Release 1.4 stays the **signed-off release**: one `make signoff SIGNOFF_ARGS=--record` of a fresh clone of commit 13d78b3 gave SIGNOFF PASS at both levels and every project check of that time passed (run record Sign-off of release 1.4).
+Its GDS has no diode at most SRAM and lane pins, and the strict deck, which was not among those checks, marks gates there (section Known weaknesses).
+
+The RTL of releases 1.4 and 1.5 is release 1.2's frozen RTL (rtl/) with the patches of eco/, which add the Walsh state swap (CONTROL bit 1, WALSH_SWAP) and five mends:
 
 - the Walsh states are held from the frame start, so a spectrometer that drives them only with the frame start is demodulated correctly;
 - a coefficient access that waits for the update window waits in the bridge, where an AXI reset drops it, and no longer holds the reset bundle back;
@@ -21,19 +25,19 @@ Its RTL is release 1.2's frozen RTL (rtl/) with the patches of eco/, which add t
 - an access taken during a core reset while the AXI side waits out its absorb window answers SLVERR;
 - a coefficient write that meets a port A read of its address goes one cycle later even if port A reads that address again, as under frame starts in consecutive cycles, so a write never waits in a lane (eco/rtl_lane.patch).
 
-Its bench is tb/ with eco/tb.patch and eco/tb_ports.patch. `make eco-sources` applies every patch to copies in build/eco, and the lane and the top are both built from those copies by their own flows.
+Their bench is tb/ with eco/tb.patch and eco/tb_ports.patch. `make eco-sources` applies every patch to copies in build/eco, and the lane and the top are both built from those copies by their own flows.
 Release 1.2's RTL and bench stay as frozen in rtl/ and tb/, and the faults above are still in release 1.2.
 
 Release 1.3 (102aeab) put the swap and the first four mends into release 1.2's routed top as a functional ECO.
 Every check of `make signoff` passed on it, but in steps in one build folder across commits ca7f582 to 78d54de (runs/signoff-9.rst), not in one run, so it is not called signed off.
 Its ECO scripts (flow/top/eco_swap*.tcl, signoff/top_swap.toml) stay in the tree outside the build and CI, and they run, with their make targets, at commit 4681c0f.
 
-Releases 1.1 (b97ff9a) and 1.2 (a47334e) stay buildable from their own commits (runs/signoff-5.rst, runs/signoff-8.rst), and release 1.3's ECO from commit 4681c0f.
+Releases 1.1 (b97ff9a), 1.2 (a47334e) and 1.4 (13d78b3) stay buildable from their own commits (runs/signoff-5.rst, runs/signoff-8.rst, runs/signoff-10.rst), and release 1.3's ECO from commit 4681c0f.
 
 ## Targets and measured results
 
-The first table is release 1.4's.
-Unless a row says otherwise, its figures come from the run of section Status: the sign-off runs of the lane and the top, and the project checks on the block (run record Sign-off of release 1.4).
+The first table is release 1.5's.
+Unless a row says otherwise, its figures come from the clean `make signoff` of commit 7e79c4d in section Status: the sign-off runs of the lane and the top, and the project checks on the block (run record Antennas at hardened blocks).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -41,23 +45,24 @@ Unless a row says otherwise, its figures come from the run of section Status: th
 | spectral latency | 9 cycles, fixed | 9 in every run | every bench run compares spec_out 9 cycles after spec_in |
 | bench, coverage, mutants | all runs pass, 90% of lines and branches, mutants 85% and 70% | pass: top 99.4% of lines, 99.1% of branches, mutants 28/30 and 17/20; lane 100%, 100%, 26/30 and 20/20 | sign-off of each level |
 | update multipliers | 1 or 2 accepted, 2 planned | 1 (`UPDATE_MULTIPLIERS`), the sidebands stepped on alternate updates | specification, section Size |
-| cells of the block | about 82,000 placed (four lanes of 18,000 and a top of 10,000) | 107,312 placed (four lanes of 25,669 and a top of 4,636) | sign-off of each level |
-| lane cells (locked 36,000) | 18,000 planned | 20,113 at synthesis, 25,669 placed | lane sign-off |
+| cells of the block | about 82,000 placed (four lanes of 18,000 and a top of 10,000) | 110,243 placed (four lanes of 26,216 and a top of 5,379, with 545 and 653 diodes at block edges) | sign-off of each level |
+| lane cells (locked 36,000) | 18,000 planned | 20,113 at synthesis, 26,216 placed | lane sign-off |
 | SRAMs | 20 two-port 256x32, five a lane | 20 RM_IHPSG13_2P_256x32_c2_bm_bist | lane sign-off (macros) |
-| lane utilization | 52% | 51.68% routed | `make check-outline`, lane sign-off |
+| lane utilization | 52% | 51.83% routed | `make check-outline`, lane sign-off |
 | lane outline, die | lane from the first synthesis, die about 1.6:1 | lane 858.72 x 1,961.82 um, die 3,605.28 x 2,249.10 um (1.60:1) | sign-off goals, `make check-outline` |
 | top channels | at most 40 um | 30.24 um | `make check-outline` |
-| lane setup and hold, all modes, slow and fast | at least +0.05 ns | setup +0.145 ns (wide, slow), hold +0.090 ns (fast) | lane sign-off |
-| top setup and hold, all modes, slow and fast | at least +0.05 ns | setup +0.724 ns (wide, slow, `spec_in_data[106]` into its port register), hold +0.069 ns (fast) | top sign-off |
-| flat setup and hold across the hierarchy | at least +0.05 ns | setup +0.145 ns (wide, slow, a lane path), hold +0.069 ns (shift, fast), every mode | `make check-flat-timing` |
-| clk_core insertion delay | at most 5.1 ns | 3.536 ns (wide), 3.572 ns (narrow), slow | `make check-clock-skew` |
-| clk_core skew across lanes and port registers | at most 0.6 ns | 0.264 ns slow, 0.191 ns fast, both modes | `make check-clock-skew` |
-| shortest clk_core phase at every sink, top and lanes | at least 3.6 ns | 3.604 ns slow, 3.623 ns fast, wide mode (4.967 and 4.986 ns narrow) | `make check-clock-skew` |
-| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | 3.634 ns low and 3.637 ns high at slow, 3.636 ns at fast, 17,212 words bit-exact in each of the eight simulations, each lane slot as the routed netlist with SDF in one of four simulations a corner | `make check-pulse` |
-| clock-selection duty distortion | at most 6 ps | +0.6 to +1.8 ps for clk_wide and clk_narrow at slow and fast | `make top-check-duty` |
-| static IR drop | 2% in a lane, 1% in the top | lane 0.164% (VSS) and 0.083% (VDD), top 0.064% and 0.058% | sign-off of each level |
-| power, workload in wide mode, typical corner | no limit | 343.81 mW, the four lanes' 82.81 mW each included (1.3: 343.32 mW) | top sign-off |
-| DRC, LVS, antenna, routing | clean | clean at both levels | sign-off of each level |
+| lane setup and hold, all modes, slow and fast | at least +0.05 ns | setup +0.180 ns (wide, slow), hold +0.077 ns (fast) | lane sign-off |
+| top setup and hold, all modes, slow and fast | at least +0.05 ns | setup +0.755 ns (wide, slow), hold +0.064 ns (shift, fast) | top sign-off |
+| flat setup and hold across the hierarchy | at least +0.05 ns | setup +0.180 ns (wide, slow), hold +0.065 ns (shift, fast), every mode | `make check-flat-timing` |
+| clk_core insertion delay | at most 5.1 ns | 3.547 ns (wide), 3.571 ns (narrow), slow | `make check-clock-skew` |
+| clk_core skew across lanes and port registers | at most 0.6 ns | 0.221 ns slow, 0.177 ns fast, both modes | `make check-clock-skew` |
+| shortest clk_core phase at every sink, top and lanes | at least 3.6 ns | **missed: 3.599 ns slow** at u_lane2/u_coefficient_port/access_data[29], 3.624 ns fast, wide mode (4.964 and 4.987 ns narrow) | `make check-clock-skew` |
+| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | 3.633 ns low and 3.639 ns high at slow, 3.636 ns at fast, 17,212 words bit-exact in each of the eight simulations, each lane slot as the routed netlist with SDF in one of four simulations a corner | `make check-pulse` |
+| clock-selection duty distortion | at most 6 ps | +1.5 to +2.6 ps for clk_wide and clk_narrow at slow and fast | `make top-check-duty` |
+| static IR drop | 2% in a lane, 1% in the top | lane 0.163%, top 0.068%, the worse rail of each | sign-off of each level |
+| power, workload in wide mode, typical corner | no limit | 344.06 mW, the four lanes' 82.86 mW each included (1.4: 343.81 mW) | top sign-off |
+| DRC, LVS, antenna, routing | clean | clean at both levels (its antenna check sees no metal inside a block, section Status) | sign-off of each level |
+| antenna, strict deck | no gate marked | none on the lane's GDS or the top's (release 1.4: 2 nets in the lane, 26 in the top) | `make check-antenna-lane check-antenna-top` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, run over 50 um | no violation | `make check-tm2-spacing` |
 | scan | ten chains, flushed | all ten flush (1,046 and 1,045 flops in each lane's chains, 781 and 128 in the top's) | `make check-scan-flush` |
 | four-state reset | no control output unknown after reset | pass on the patched RTL and on the routed netlists, wide and narrow | `make check-reset-x` |
@@ -98,12 +103,14 @@ The second table gives release 1.2 against the targets of its plan, from the cle
 | 1.2 | a47334e | 1 | 107,523 | 858.72 x 1,961.82 um, 3,605.28 x 2,249.10 um | +0.150 and +0.487, +0.090 and +0.069 ns | 0.278 ns | 3.617 ns at every sink | 343.24 mW |
 | 1.3 | 102aeab | 1 | 107,701 | as 1.2 | +0.150 and +0.174, +0.090 and +0.065 ns | 0.284 ns | 3.617 ns at every sink | 343.32 mW |
 | 1.4 | 13d78b3 | 1 | 107,312 | as 1.2 | +0.145 and +0.724, +0.090 and +0.069 ns | 0.264 ns | 3.604 ns at every sink | 343.81 mW |
+| 1.5, not signed off | 7e79c4d | 1 | 110,243 | as 1.2 | +0.180 and +0.755, +0.077 and +0.064 ns | 0.221 ns | 3.599 ns at a lane register (missed) | 344.06 mW |
 
 Release 1.2 is the pair of databases that the clean `make signoff` of commit a47334e built: the lane after the balance of its clock taps on the routed lane (the variant rebalance) and the top's second post-route round.
 Release 1.1 is the pair that the clean `make signoff` of commit b97ff9a built: the lane's first post-route round and the top's second.
 Release 1.0 is the pair that the clean `make signoff` of commit ef152d3 built, with two update multipliers (runs/signoff-4.rst).
 Release 1.3 is release 1.2's lane with the ECO top that `make top-swap` makes on release 1.2's top, the swap and the port mends (runs/signoff-9.rst), whose checks passed in steps across commits and not in one run.
 Release 1.4 is the pair that the clean `make signoff SIGNOFF_ARGS=--record` of commit 13d78b3 built from the patched sources: the lane's variant rebalance and the top's second post-route round (run record Sign-off of release 1.4).
+Release 1.5 is the pair that the clean `make signoff SIGNOFF_ARGS=--record` of commit 7e79c4d built, release 1.4's flow with diodes at the block edges: the lane's variant rebalance and the top's second post-route round (run record Antennas at hardened blocks).
 Release 1.0 is rebuilt by `make signoff` from a clean checkout of ef152d3, and releases 1.1, 1.2 and 1.4 from ones of b97ff9a, a47334e and 13d78b3 with `SIGNOFF_ARGS=--record`, since runs/signoff.csv at each of those commits still holds the figures of the release before.
 
 ## What is closed and what is open
@@ -131,10 +138,13 @@ Closed:
 - The lane's supply check in CI (`make lane-check-supply`): check_power_grid on every supply net of the placed lane, and a via on every SRAM supply bar, which check_power_grid alone does not see. Both floorplan checks run in `make signoff`, the top's on the top of record, and the top's check follows the hold repair's delay cells, without which it failed on every top after the clock tree.
 - The release 1.3 ECO flow (`make top-swap` at commit 4681c0f), with the base frozen: the cone copy from the patched synthesis with reuse of proven-equal start nets and a proof of the edited netlist, start cells locked and dont_touch, new flops on clock, reset and scan enable leaves with a free load and stitched into their chains, placement clear of clock wiring, routing of the changed nets with every other net held, and a fix stage on the routed ECO top that splits a start net left over its driver's load limit (runs/release-1.3-eco.rst, runs/signoff-9.rst).
 - Release 1.3, in the steps of section Status and not in one run: SIGNOFF PASS for the lane, the base top and the ECO top with every project check passing, `--release` passing on the lane and the ECO top, the hand-off views from the ECO top and the layout picture (runs/signoff-9.rst). The ECO's fix stage split the one start net that its routing left over its driver's load limit.
+- Antenna diodes at the edges of the hardened blocks, ahead of global routing (flow/common/block_diodes.tcl): in front of every signal input of an SRAM in the lane and of a lane at the top, and beside every gate that an SRAM or a lane output drives. The strict antenna deck (`make check-antenna-lane check-antenna-top`) runs in `make signoff` and marks no gate on either level's GDS of release 1.5, and its test case runs in CI (run record Antennas at hardened blocks).
 - Release 1.4: the lane's write mend (eco/rtl_lane.patch) with its bench cases, both levels built by their own flows from the patched sources, and one `make signoff SIGNOFF_ARGS=--record` of a fresh clone of commit 13d78b3 with SIGNOFF PASS at both levels and every project check passing, `--release` passing at both levels, the hand-off views and the layout picture (run record Sign-off of release 1.4).
 
 Open:
 
+- Release 1.5 misses the clk_core phase at every sink by 1 ps: 3.599 ns at u_lane2/u_coefficient_port/access_data[29] in wide mode at the slow corner (`make check-clock-skew`, row `clock_phase` of signoff/pending). The lanes' trees delay the rise up to 36.9 ps more than the fall in the block (release 1.4: 32.8 ps). The diodes changed the lane's routing and with it the delay pairs that its routed balance chose, and the cause was not traced further. No fix has been tried: a scripted ECO that trims the rise-to-fall difference of the lane feeds in the top's tree, or a lane tree rebuilt for matched rise and fall, is the next work. Release 1.4 stays the signed-off release until then.
+- Sign-off's antenna check runs check_antennas, which sees no metal inside a hardened block and counts a lane output's driver on every layer, so it can't judge the nets across block edges. Rows `lane:antenna` and `top:antenna` of signoff/pending keep that item open with reasons starting 'tool:', and the strict deck stands in.
 - Release 1.3 passed every check of `make signoff` only in steps across commits (section Status), so it is not signed off; release 1.4 replaces it.
 - The top's TopMetal1 straps stand at a fixed pitch from the die edge, and one lies 2.9 um over u_lane2's edge. The base of release 1.3 is frozen, so the strap was not moved.
 - The faults that the patches mend (section Status) are still in the frozen RTL and in release 1.2.
@@ -154,9 +164,7 @@ Open:
 
 ## Known weaknesses
 
-- A stricter reading of the kit's antenna deck, which counts a diode only where it is joined at the layer being etched, marked 18 places at four gates inside the lane's SRAM macros (two in u_coef_u, two in u_acc2) on the top of commit b8a134c (runs/signoff-2.rst).
-  Those gates sit behind SRAM input pins whose nets have no diode joined at Metal1, so their charge during the etch of Metal2 and Metal3 is not drained until a higher metal joins the driver.
-  The kit's own deck and the sign-off command's antenna check pass them, the stricter deck was not run on release 1.1, and no project check covers this concern now.
+- Releases before 1.5 have no diode at most SRAM and lane pins, and the strict antenna deck marks gates across those edges that sign-off's antenna check passes. On the top of commit b8a134c it marked four gates inside the lane's SRAMs (runs/signoff-2.rst). On the GDS of a clean build of commit 1e86abd (release 1.4) it marked two SRAM address nets of the lane, at ratios of 226 and 222 against 200, and 26 nets of the top, the worst of them lane outputs (coef_rdata) into the bridge at up to 1,118 on Metal4. Releases 1.1 to 1.3 were not run through it.
 - Verilator resets an asynchronously reset flop only at a clock edge, so the bench judges the outputs during the first reset only after the clocks start.
 - OpenSTA's `write_timing_model` builds the clock-tree arcs from the network latency alone and leaves out a block's internal clock latency (`MakeTimingModel::makeClkTreePaths`), so on the top the late insertion would end at the lane pins at every corner.
   The hand-off and the top flow set those arcs from the session's latency report, without derates, and print each change.
@@ -167,7 +175,6 @@ Open:
   The 3.6 ns limit is judged at the clock selection's output there, as release 1.1's specification defined it, and the flops' and SRAMs' minimum pulse widths (about 0.2 and 0.4 ns) are far below.
   Release 1.2's flow judges the phase at every sink and builds both trees for matched rise and fall.
 - The pulse check simulates one lane slot as the routed netlist in each of its four simulations a corner, and the other three as the lane's RTL, to fit the check into a working day; a simulation of all four netlists at once ran the fast corner in about four and a quarter hours on the databases of commit b8a134c with no phase under the limit and every word bit-exact, but gave no verdict, since its slow corner was stopped at tick 16,000 of 17,324.
-- Release 1.1's top has a diode beside each lane input pin, placed before the lane's abstract carried antenna areas. The flow of 1.2 places diodes only where the antenna repair asks for them.
 - The top's vertical TopMetal1 straps follow a fixed pitch from the die's edge, and the one at x = 2673.6 to 2677.6 um lies 2.9 um over u_lane2's right edge. A rerouted net beside it broke TM1.b in the clean run of bde85cb; the release's databases have no violation there.
 - The routed balance of the lane's clock taps predicts each pair's delay from pairs measured on one routed lane (0.070 to 0.107 ns at slow), and its guard judges setup at slow and hold at both corners from the flow's constraints; the round after it and sign-off judge the result.
 - The post-route rounds' rerouting of violation nets (flow/common/route_drc.tcl, route_until_clean) looks each net up by the name read back from the router's report, which has lost the database's escapes of bus brackets, so a bus-bit net named in a violation is passed over. The flow keeps it; release 1.3's ECO routing looked such names up both ways.
@@ -178,7 +185,7 @@ Open:
 
 - A coefficient write that goes in the cycle after it met port A's address, while port A samples that address again, switches port A of that macro off for the cycle, so the bin of that cycle takes the word that the macro still holds from its read the cycle before. That rests on the macro holding its port A output while port A is off, as the kit's model does; the macro's own documentation of it was not read. The kit's model has no collision behaviour, so no simulation shows a fault where port A stays on (the surviving mutant above).
 - The bench's cases of the write under frame starts in consecutive cycles have gaps. In both AXI reset cases (3 clk_axi cycles after the handshake, the only offset tested) the write reached the lane before the reset, so the dropped outcome, which the bench accepts, never occurred. The pair case can't show that any of its six writes met the first frame start of a pair, since the bench doesn't see when a write reaches a lane. The STATUS read among the frame starts passes over the model's frame-conflict check and relies on RUNNING and SPECTRUM staying constant through them.
-- The shortest clk_core phase at any sink is 3.604 ns at the slow corner, 4 ps over the limit, at a lane register; release 1.3's was 3.617 ns. The new lane's tree delays its rise more than its fall by up to 31.9 ps (`make lane-clock-report`).
+- The shortest clk_core phase at any sink was 3.604 ns at the slow corner in release 1.4, 4 ps over the limit, at a lane register, and is 3.599 ns in release 1.5 (section What is closed and what is open); release 1.3's was 3.617 ns. Release 1.4's lane tree delays its rise more than its fall by up to 31.9 ps (`make lane-clock-report`).
 - The bridge holds every coefficient access around each expected frame start of spectrum 15, also when no update runs, as the interface states, so an access near such a spectrum can answer about 18 cycles later than the update window alone needs.
 - Two of the patched bench's six cases of an AXI reset against a waiting access (offsets 0 and 1 clk_axi cycles after the handshake) also pass without the mend, since the request has not yet left the bridge's core half when the reset reaches it. The other four fail without it.
 
@@ -188,7 +195,7 @@ Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, called by `.ci/run`: sign-off function groups at both levels on the patched RTL and bench, the lane flow through placement, early constraint checks at both levels, and the lane's floorplan and supply checks |
+| `make ci` | the test command, called by `.ci/run`: sign-off function groups at both levels on the patched RTL and bench, the lane flow through placement, early constraint checks at both levels, the lane's floorplan and supply checks, and the strict antenna deck's test case |
 | `make bench` | lock, design and bench at both levels |
 | `make vectors` | regenerates tests/cases/ from the model |
 | `make vectors-swap` | regenerates the vectors of the patched bench (tests/cases/*/swap/, one set a run) from the model with the swap and the cases of the mends |
@@ -206,6 +213,8 @@ Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD
 | `make check-pulse` | the clk_core pulse check, a netlist switch simulation of the routed top with SDF at slow and fast, four simulations a corner side by side, each with one lane slot as the routed lane netlist with SDF |
 | `make check-scan-flush`, `check-reset-x` | the scan flush through all ten chains and the four-state reset simulation |
 | `make check-tm2-spacing`, `check-outline` | TopMetal2 spacing, lane utilization and top channels |
+| `make check-antenna-lane`, `check-antenna-top` | the strict antenna deck on the lane's GDS and on the top's, a copy of the kit's deck made at run time that counts a diode or driver only from the layer that joins it (half an hour or more each) |
+| `make check-antenna-case` | the strict deck on its test case, a bare and a protected gate on a long Metal2 wire, which must mark the bare gate alone |
 | `make top-check-clock`, `top-check-duty` | clk_core insertion and skew on the top with lane views, and the clock-selection duty distortion (6 ps) |
 | `make top-clock-phase` | the top tree's share of the clk_core phase at every top register and lane pin, at slow and fast with sign-off's extraction, against its 10 ps |
 | `make lane-check-floorplan`, `top-check-floorplan` | the floorplan and scan target checks, on the placed lane and the placed top (`TOP_FLOORPLAN_ODB=...` names a final top) |

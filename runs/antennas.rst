@@ -94,7 +94,8 @@ Every other project check passed but the phase at every sink, which missed by 1 
 
 The diodes sit on no clock net, but they changed the lane's routing, and with it the delay pairs that the routed balance of its taps chose.
 The lane's tree now delays the rise up to 36.9 ps more than the fall in the block, against 32.8 ps in release 1.4, where the same check passed by 4 ps.
-The cause was not traced further in this run, and no fix was tried.
+On the lane of record alone, after the run, ``make lane-clock-report`` read the fall later than the rise by -41.1 to -6.7 ps at slow and -12.7 to -1.1 ps at fast (release 1.4: -31.9 to -2.0 ps at slow), with the arrivals spread over 0.1076 ns at slow, so the lane's own tree takes more than its 20 ps share of the phase budget.
+The cause was not traced further, and no fix was tried.
 The pulse check at the probe passed (3.633 ns low and 3.639 ns high at slow, 3.636 ns at fast, every word bit-exact), since it measures ahead of the trees.
 The miss stands in signoff/pending as ``clock_phase``, so release 1.5 is not signed off.
 ``signoff run --release`` and ``make handoff`` were not run on it, and ``make picture`` drew runs/top_layout.png from it.

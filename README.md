@@ -143,7 +143,7 @@ Closed:
 
 Open:
 
-- Release 1.5 misses the clk_core phase at every sink by 1 ps: 3.599 ns at u_lane2/u_coefficient_port/access_data[29] in wide mode at the slow corner (`make check-clock-skew`, row `clock_phase` of signoff/pending). The lanes' trees delay the rise up to 36.9 ps more than the fall in the block (release 1.4: 32.8 ps). The diodes changed the lane's routing and with it the delay pairs that its routed balance chose, and the cause was not traced further. No fix has been tried: a scripted ECO that trims the rise-to-fall difference of the lane feeds in the top's tree, or a lane tree rebuilt for matched rise and fall, is the next work. Release 1.4 stays the signed-off release until then.
+- Release 1.5 misses the clk_core phase at every sink by 1 ps: 3.599 ns at u_lane2/u_coefficient_port/access_data[29] in wide mode at the slow corner (`make check-clock-skew`, row `clock_phase` of signoff/pending). The lanes' trees delay the rise up to 36.9 ps more than the fall in the block (release 1.4: 32.8 ps), and -41.1 to -6.7 ps on the lane alone (`make lane-clock-report`, release 1.4: -31.9 to -2.0 ps). The diodes changed the lane's routing and with it the delay pairs that its routed balance chose, and the cause was not traced further. No fix has been tried: a scripted ECO that trims the rise-to-fall difference of the lane feeds in the top's tree, or a lane tree rebuilt for matched rise and fall, is the next work. Release 1.4 stays the signed-off release until then.
 - Sign-off's antenna check runs check_antennas, which sees no metal inside a hardened block and counts a lane output's driver on every layer, so it can't judge the nets across block edges. Rows `lane:antenna` and `top:antenna` of signoff/pending keep that item open with reasons starting 'tool:', and the strict deck stands in.
 - Release 1.3 passed every check of `make signoff` only in steps across commits (section Status), so it is not signed off; release 1.4 replaces it.
 - The top's TopMetal1 straps stand at a fixed pitch from the die edge, and one lies 2.9 um over u_lane2's edge. The base of release 1.3 is frozen, so the strap was not moved.

@@ -99,7 +99,7 @@ The cause was not traced further, and no fix was tried.
 The pulse check at the probe passed (3.633 ns low and 3.639 ns high at slow, 3.636 ns at fast, every word bit-exact), since it measures ahead of the trees.
 The miss stands in signoff/pending as ``clock_phase``, so release 1.5 is not signed off.
 ``signoff run --release`` and ``make handoff`` were not run on it, and ``make picture`` drew runs/top_layout.png from it.
-CI (``.ci/run`` with an empty HOME) was run on a fresh clone of the landing commit (table of runs).
+CI (``.ci/run`` with an empty HOME) passed on a fresh clone of commit 1527dcc in 9 minutes, the strict deck's test case among its checks.
 
 Before and after
 ----------------

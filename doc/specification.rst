@@ -1054,11 +1054,14 @@ It is a balanced binary tree, so every tap is reached through the same number of
 Branches that detour round the SRAMs reach their taps late, so pairs of identical sg13g2_inv_2 are put in front of the early taps until every tap lies within one pair of the latest.
 That balance is judged on the placement's wire estimate, and routing moves the taps apart again, so once the routed lane meets its margins the pairs are moved once more on its extraction.
 Each tap then gains or loses whole pairs so that the middle of its registers' arrivals comes near one target, which keeps the lane's mean arrival within 20 ps, and a move that would take a path under the tap below 0.10 ns of setup or 0.05 ns of hold is held back.
+The same stage reads the lane tree's share of the clk_core phase at every sink: the fall's arrival behind the rise's beyond half a period, less the same at the clock pin's loads.
+The trunk's inverters do not see matched loads once routed, and its branches take 13 to 33 ps of the high phase depending on their wires, so a tap whose worst sink loses more than 15 ps gets one or two duty pairs, pairs nearest it turned into an sg13g2_inv_1 followed by an sg13g2_inv_4.
+The small first stage rises slower than it falls into the large second one, which lengthens the high phase behind it by 14 to 25 ps at slow and about 6 ps at fast a pair, and the tap keeps at least as many pairs as it has duty pairs.
 
 A clk_wide phase lasts 3.636 ns at the port and must last at least 3.6 ns at every clk_core sink, top and lanes, at the slow and fast corners.
 The 36 ps between them are shared out as 6 ps from the clock ports to the probe at the clock selection's output, 10 ps for the top's tree to a lane clock pin or a top register, and 20 ps for the lane's tree.
 Buffers spend this budget: at the slow corner a buf_16 or buf_8 delays a fall 4 to 8 ps more than a rise at the tree's light loads, and a buf_2 about 5 ps, while a buf_4 delays the rise 22 to 50 ps more.
-Identical inverters in pairs at matched loads delay both edges alike, so the trunks and the delay elements are inverter pairs, and the subtrees below the top's taps use buf_8.
+Identical inverters in pairs at matched loads delay both edges alike, so the trunks and the delay elements are inverter pairs, the lane's duty pairs take back what its routed trunk loses, and the subtrees below the top's taps use buf_8.
 
 
 Power

@@ -78,6 +78,42 @@ foreach inst [$block getInsts] {
   if {[regexp {(^|/)clock_tap_[0-9]+$} [$inst getName]]} { lappend taps [$inst getName] }
 }
 
+# PHASE AT THE SINKS
+# The lane's tree may take 20 ps of a clk_core phase between its clock pin
+# and any sink (Specification, Clock distribution). The share at a sink is
+# its fall arrival behind its rise beyond half a period, less the same at
+# the clock pin's loads, where the port's driving cell puts its own. Routing
+# decides much of it: long trunk branches lose up to 20 ps more than short
+# ones. Pairs of identical inverters keep it, so a tap whose sinks need more
+# gets duty pairs: the pair's first inverter is an sg13g2_inv_1 and its
+# second an sg13g2_inv_4. The small first stage rises slower than it falls
+# into the large second one, which lengthens the high phase behind it.
+# On the routed lane of release 1.5 with sign-off's extraction (run record
+# Lane clock phase), the pair nearest a tap, converted, gained 17 to 25 ps at
+# slow and 6 to 8 at fast for -3 to +32 ps more delay at slow and +2 to +11
+# at fast, and a second pair 14 to 15 and 5 ps more for +35 to +41 and +12
+# to +15 ps. A tap gets as many duty pairs as bring its worst sink within
+# duty_share at duty_gain a pair, which keeps 5 ps of the 20 for the routes
+# of the changed cells.
+set half_period [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+set duty_share 0.015
+set duty_gain 0.014
+set most_duty 2
+set duty_slow {0.025 -0.005 0.045}
+set duty_fast {0.010 0.000 0.016}
+
+proc phase_loss {pin} {
+  expr {[get_property $pin arrival_max_fall] - [get_property $pin arrival_max_rise] - $::half_period}
+}
+set pin_loss 1e9
+set pin_net [[[ord::get_db_block] findBTerm clk_core] getNet]
+foreach pin [get_pins -of_objects [get_nets [$pin_net getName]] -filter "direction == input"] {
+  set pin_loss [expr {min($pin_loss, [phase_loss $pin])}]
+}
+if {$pin_loss == 1e9} {
+  error "clock rebalance: no load on the clk_core port"
+}
+
 # Each tap's pairs, with the slow and fast delay that each one adds at the
 # tap, and the earliest and latest arrival at its sinks
 set pairs [dict create]
@@ -85,6 +121,8 @@ set sinks [dict create]
 set sink_tap [dict create]
 set sink_slow [dict create]
 set sink_fast [dict create]
+set sink_share [dict create]
+set duty [dict create]
 foreach tap $taps {
   set chain [delay_chain $tap]
   set steps {}
@@ -96,6 +134,14 @@ foreach tap $taps {
     set below $above
   }
   dict set pairs $tap $steps
+  if {[llength $chain] % 2} {
+    error "clock rebalance: $tap has an odd chain of [llength $chain] delay inverters"
+  }
+  foreach inverter $chain {
+    if {[[$inverter getMaster] getName] ne "sg13g2_inv_2"} {
+      error "clock rebalance: [$inverter getName] in front of $tap is no sg13g2_inv_2 of an identical pair"
+    }
+  }
 
   set pins [tap_sinks $tap]
   dict set sinks $tap $pins
@@ -107,9 +153,18 @@ foreach tap $taps {
     lappend fast_times [expr {[get_property $pin arrival_min_rise] * $fast_scale}]
   }
   dict set sink_slow $tap [list [tcl::mathfunc::min {*}$slow_times] [tcl::mathfunc::max {*}$slow_times]]
+  set share [expr {[tcl::mathfunc::min {*}[lmap pin $pins {phase_loss $pin}]] - $pin_loss}]
+  dict set sink_share $tap $share
+  dict set duty $tap [expr {$share >= -$duty_share ? 0 :
+    min($most_duty, int(ceil((-$duty_share - $share) / $duty_gain - 1e-9)))}]
   dict set sink_fast $tap [list [tcl::mathfunc::min {*}$fast_times] [tcl::mathfunc::max {*}$fast_times]]
 }
 set sink_count [dict size $sink_tap]
+set duty_taps [dict filter $duty value {[1-9]*}]
+set least_share [tcl::mathfunc::min {*}[dict values $sink_share]]
+puts [format "clock rebalance: lane tree's phase share %.4f to %.4f ns at slow beyond the clock pin's %.4f ns, %d taps under -%.3f ns get %d duty pairs" \
+  $least_share [tcl::mathfunc::max {*}[dict values $sink_share]] $pin_loss [dict size $duty_taps] $duty_share \
+  [::tcl::mathop::+ 0 {*}[dict values $duty_taps]]]
 
 # PAIR DELAYS
 # A new pair adds what routed pairs added at their taps on the lane of the
@@ -126,8 +181,18 @@ set most_removed 2
 set removal_tolerance 0.15
 set removal_offset 0.005
 
-# {slow fast slow_low slow_high fast_low fast_high} for a tap moved by count pairs
+# {slow fast slow_low slow_high fast_low fast_high} for a tap moved by count
+# pairs, with its duty pairs
 proc shift_range {tap count} {
+  set k [dict get $::duty $tap]
+  lassign $::duty_slow slow slow_low slow_high
+  lassign $::duty_fast fast fast_low fast_high
+  set duty_range [list [expr {$k * $slow}] [expr {$k * $fast}] [expr {$k * $slow_low}] [expr {$k * $slow_high}] \
+    [expr {$k * $fast_low}] [expr {$k * $fast_high}]]
+  lmap pair [pair_range $tap $count] extra $duty_range {expr {$pair + $extra}}
+}
+
+proc pair_range {tap count} {
   global pairs pair_slow pair_fast added_slow added_fast removal_tolerance removal_offset
   if {$count == 0} { return {0 0 0 0 0 0} }
   if {$count > 0} {
@@ -241,20 +306,22 @@ proc mean_shift {plan} {
 
 # PLAN
 # Every tap moves by whole pairs toward one target for the middle of its
-# sinks at slow, at most two pairs in or out. Taps that break a margin are
-# held back a pair at a time. Of the targets that keep the mean within
-# 0.02 ns and the slow sink spread within 10 ps of the least, the one with
-# the most setup slack predicted, and then the fewest changes, is taken.
+# sinks at slow, at most two pairs in or out, and keeps at least as many
+# pairs as it has duty pairs. Taps that break a margin are held back a pair
+# at a time. Of the targets that keep the mean within 0.02 ns and the slow
+# sink spread within 10 ps of the least, the one with the most setup slack
+# predicted, and then the fewest changes, is taken.
 proc plan_for {target} {
-  global taps pairs sink_slow most_added most_removed
+  global taps pairs sink_slow most_added most_removed floors
   set plan [dict create]
   foreach tap $taps {
     lassign [dict get $sink_slow $tap] earliest latest
     set middle [expr {($earliest + $latest) / 2}]
     set removable [expr {min($most_removed, [llength [dict get $pairs $tap]])}]
-    set best_count 0
-    set best_error [expr {abs($target - $middle)}]
-    for {set count -$removable} {$count <= $most_added} {incr count} {
+    set floor [dict get $floors $tap]
+    set best_count [expr {max(0, $floor)}]
+    set best_error [expr {abs($target - $middle - [lindex [shift_range $tap $best_count] 0])}]
+    for {set count $floor} {$count <= max($most_added, $floor)} {incr count} {
       set error [expr {abs($target - $middle - [lindex [shift_range $tap $count] 0])}]
       if {$error < $best_error - 1e-6} {
         set best_count $count
@@ -270,7 +337,9 @@ proc plan_for {target} {
     if {![llength $culprits]} break
     set movable {}
     foreach tap $culprits {
-      if {[dict exists $plan $tap] && [lindex [dict get $plan $tap] 0] != 0} { lappend movable $tap }
+      if {![dict exists $plan $tap]} continue
+      set count [lindex [dict get $plan $tap] 0]
+      if {$count < 0 || ($count > 0 && $count > [dict get $floors $tap])} { lappend movable $tap }
     }
     if {![llength $movable]} { return {} }
     foreach tap $movable {
@@ -291,6 +360,13 @@ proc predicted_spread {plan sink_times column} {
     lappend latest [expr {$high + [lindex $shift $column]}]
   }
   expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$earliest]}
+}
+
+# A tap keeps at least as many pairs as it has duty pairs.
+set floors [dict create]
+foreach tap $taps {
+  set removable [expr {min($most_removed, [llength [dict get $pairs $tap]])}]
+  dict set floors $tap [expr {max(-$removable, [dict get $duty $tap] - [llength [dict get $pairs $tap]])}]
 }
 
 set middles {}
@@ -333,9 +409,9 @@ puts [format "clock rebalance: target %.4f ns, sink spread %.4f to %.4f ns slow 
 puts [format "clock rebalance: mean arrival %+.4f ns slow, %+.4f ns fast, worst setup %.4f and hold %.4f ns predicted" \
   $mean_slow $mean_fast $worst_setup $worst_hold]
 dict for {tap shift} $best_plan {
-  if {[lindex $shift 0] != 0} {
-    puts [format "clock rebalance: %s sinks %.4f to %.4f ns, %+d pairs, %+.4f ns slow, %+.4f ns fast" \
-      $tap {*}[dict get $sink_slow $tap] {*}[lrange $shift 0 2]]
+  if {[lindex $shift 0] != 0 || [dict get $duty $tap]} {
+    puts [format "clock rebalance: %s sinks %.4f to %.4f ns, phase share %.4f ns, %+d pairs, %d duty pairs, %+.4f ns slow, %+.4f ns fast" \
+      $tap {*}[dict get $sink_slow $tap] [dict get $sink_share $tap] [lindex $shift 0] [dict get $duty $tap] {*}[lrange $shift 1 2]]
   }
 }
 if {[info exists ::env(REBALANCE_PLAN_ONLY)] && $::env(REBALANCE_PLAN_ONLY)} exit
@@ -422,9 +498,38 @@ dict for {tap shift} $best_plan {
 }
 puts "clock rebalance: [expr {$balance_index - $first_index}] delay inverters added, $removed taken out"
 
+# DUTY PAIRS
+# The pairs nearest a tap become duty pairs, new ones first. Counted from
+# the tap, the odd inverters of its chain take the clock as it comes from
+# the pin, so they are the pairs' first stages.
+set duty_first [[ord::get_db] findMaster sg13g2_inv_1]
+set duty_second [[ord::get_db] findMaster sg13g2_inv_4]
+set swapped [dict create]
+set duty_count 0
+dict for {tap k} $duty {
+  if {!$k} continue
+  set chain [delay_chain $tap]
+  if {[llength $chain] < 2 * $k || [llength $chain] % 2} {
+    error "clock rebalance: $tap has [llength $chain] delay inverters for $k duty pairs"
+  }
+  for {set pair 0} {$pair < $k} {incr pair} {
+    set second [lindex $chain [expr {2 * $pair}]]
+    set first [lindex $chain [expr {2 * $pair + 1}]]
+    $first swapMaster $duty_first
+    $second swapMaster $duty_second
+    dict set swapped [$first getName] 1
+    dict set swapped [$second getName] 1
+    incr duty_count
+  }
+}
+puts "clock rebalance: $duty_count duty pairs at [dict size $duty_taps] taps"
+
 # LEGALIZATION
+# Duty pairs changed their width, so they are legalized with the new cells.
 foreach inst [$block getInsts] {
-  if {[dict exists $original [$inst getName]]} { $inst setPlacementStatus LOCKED }
+  if {[dict exists $original [$inst getName]] && ![dict exists $swapped [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -446,9 +551,11 @@ foreach inst [$block getInsts] {
   }
   incr touched_cells
   set before [expr {[dict exists $original $name] ? [lindex [dict get $original $name] 3] : {}}]
+  set resized [expr {[dict exists $original $name] && [lindex [dict get $original $name] 0] ne [[$inst getMaster] getName]}]
   foreach iterm [$inst getITerms] old_name $before {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getName] eq $old_name} continue
+    if {$net eq "NULL" || [$net isSpecial] || ([$net getName] eq $old_name && !$resized && \
+          [$inst getLocation] eq [lindex [dict get $original $name] 1])} continue
     dict set touched [$net getName] $net
   }
 }

@@ -2,7 +2,9 @@ TOP_ECO_SOURCE ?= $(CURDIR)/build/top/results/ihp-sg13g2/sbs_top/base
 TOP_ECO_WORK ?= $(CURDIR)/build/top_eco
 TOP_ECO_VARIANTS = $(TOP_ECO_WORK)/results/ihp-sg13g2/sbs_top
 TOP_ECO_CORES ?= 4
-TOP_ECO_ROUNDS ?= 3
+# A hold endpoint that one mode alone times can wait a round for that mode
+# after the round of the mode that binds, so a fourth round is allowed.
+TOP_ECO_ROUNDS ?= 4
 TOP_ECO_SETUP_MARGIN ?= 0.05
 # The round's hold check equals sign-off's, and the block keeps 0.05 ns of hold
 # at sign-off at each level.

@@ -128,7 +128,8 @@ repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) + 0.02}] -setup_
 # register and the same endpoint can read as met. Each listed endpoint gets
 # sg13g2_dlygate4sd1_1 cells in front of it, beside it, until its hold slack
 # here has risen by what the checks missed plus 0.02 ns, six at most. An
-# endpoint with less than 1 ns of setup slack is left to the next round.
+# endpoint with less than 1 ns of setup slack, or whose hold this mode does
+# not time, is left to the next round.
 proc mend_hold_list {list_file} {
   set worst {}
   set file [open $list_file]
@@ -151,7 +152,15 @@ proc mend_hold_list {list_file} {
       puts "hold list: $name left, setup slack $setup ns"
       continue
     }
+    # A mode can leave an endpoint's hold untimed (the removal at
+    # rst_axi_n's synchronizer is timed in shift mode alone), and then
+    # nothing here can measure a delay cell, so the endpoint is left to a
+    # round in a mode that times it.
     set start [get_property $pin slack_min]
+    if {$start > 1e30} {
+      puts "hold list: $name left, hold not timed in mode $::env(ECO_MODE)"
+      continue
+    }
     set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
     set location [list [expr {[lindex $location 0] / double($micron)}] [expr {[lindex $location 1] / double($micron)}]]
     set cells 0

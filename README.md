@@ -204,7 +204,7 @@ Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD
 | `make lane-eco` | the lane flow, the downsizing stage (`make lane-downsize`, the variant down) and the post-route rounds, each extracting the routed lane as sign-off does; the first result with 0.05 ns of setup and hold and no electrical, antenna or router violation gets its clock taps balanced again (`make lane-rebalance`, the variant rebalance), and the rounds stop at the next such result (at most five), which build/lane/.../record links to |
 | `make lane-clock-report` | the lane tree's spread of clock arrivals and fall-minus-rise at every sink, on the lane of record with sign-off's extraction, at slow and fast |
 | `make top-lane-views`, `top-place`, `top-finish` | the lane's timing views, one corner a session, and the top flow |
-| `make top-eco` | the clock balance, hold, slew and load rounds on the routed top, each repairing in one mode and the hold endpoints that the last checks listed, and checking every mode at both corners in sessions of their own (at most three); a round that leaves a router violation is not taken; the result is linked as build/top_eco/.../record |
+| `make top-eco` | the clock balance, hold, slew and load rounds on the routed top, each repairing in one mode and the hold endpoints that the last checks listed, and checking every mode at both corners in sessions of their own (at most four; a hold endpoint that only another mode times waits for a round in that mode); a round that leaves a router violation is not taken; the result is linked as build/top_eco/.../record |
 | `make eco-sources` | the patched copies of the RTL and bench in build/eco, which both levels build from |
 | `make signoff` | rebuilds the lane and the top from the patched copies to GDS with their rounds, runs the sign-off command on the lane (beside the top's build) and the top, and the project checks on the block, and fails unless all pass (hours, so outside CI); `SIGNOFF_ARGS=--record` records the figures |
 | `make handoff` | the hand-off views of the lane and the top into build/handoff/ from the databases of record: GDS (the top with its lanes merged), LEF, Liberty at slow, typical and fast for wide and narrow, netlists with and without supply pins, SPEF at each corner, the SDC of each mode, the spectral pin table and a manifest; it fails on any view missing or incomplete |

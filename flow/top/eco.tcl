@@ -119,6 +119,13 @@ foreach inst $step_registers {
 source $::env(COMMON_FLOW_DIR)/eco_electrical.tcl
 mend_electrical
 
+# Paths under the setup margin and 0.02 ns more in this round's mode are
+# repaired by sizing and buffering before hold is, since the top flow's own
+# repair judges its estimate, not this extraction (one run's top met the
+# flow's checks and left a path from u_walsh_sequencer to u_bridge_core at
+# +0.006 ns here, through gates at 1.2 and 1.9 ns of slew).
+repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + 0.02}]
+
 repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) + 0.02}] -setup_margin 0.0
 
 # HOLD ENDPOINTS OF THE LAST CHECKS

@@ -119,7 +119,7 @@ Every path between clk_axi and clk_core is a crossing of the bridge, bounded by 
 In narrow mode clk_axi is asynchronous to clk_core.
 
 The 3.6 ns limit on each clk_core phase is judged at every clk_core sink of the block, top and lanes, against the 3.636 ns half period of clk_wide at our pin.
-The shortest phase at any sink is 3.604 ns at the slow corner and 3.623 ns at the fast one (``make check-clock-skew``), so the chip may shorten either phase of clk_wide at our pin by at most 4 ps.
+The shortest phase at any sink is 3.613 ns at the slow corner and 3.624 ns at the fast one in release 1.6 (``make check-clock-skew``), so the chip may shorten either phase of clk_wide at our pin by at most 13 ps.
 The pulse check drives clk_wide at exactly 50% duty and finds the shortest phase at the probe point 3.634 ns at the slow corner and 3.636 ns at the fast one, with every lane as its routed netlist in one of four simulations a corner (``make check-pulse``).
 Our timing carries 3% of each period as setup uncertainty and 50 ps as hold uncertainty, and jitter beyond that is not covered.
 
@@ -136,42 +136,42 @@ clk_core as built
      - limit
      - run
    * - insertion delay, slow corner
-     - 3.536 ns
-     - 3.572 ns
+     - 3.644 ns
+     - 3.663 ns
      - 5.1 ns
      - ``make check-clock-skew``
    * - insertion delay, fast corner
-     - 1.700 ns
-     - 1.711 ns
+     - 1.748 ns
+     - 1.754 ns
      - 5.1 ns
      - the same
    * - skew over the lanes and the spectral port registers, slow
-     - 0.264 ns
-     - 0.264 ns
+     - 0.250 ns
+     - 0.250 ns
      - 0.6 ns
      - the same
    * - the same, fast
-     - 0.191 ns
-     - 0.191 ns
+     - 0.169 ns
+     - 0.169 ns
      - 0.6 ns
      - the same
    * - shortest clk_core phase at any sink, slow
-     - 3.604 ns
-     - 4.967 ns
+     - 3.613 ns
+     - 4.978 ns
      - 3.6 ns
      - the same
    * - the same, fast
-     - 3.623 ns
-     - 4.986 ns
+     - 3.624 ns
+     - 4.987 ns
      - 3.6 ns
      - the same
    * - duty distortion from the port to the probe, slow and fast
-     - +0.6 and +1.7 ps
-     - +0.9 and +1.8 ps
+     - +1.2 and +1.7 ps
+     - +3.1 and +2.4 ps
      - 6 ps
      - ``make top-check-duty``
 
-Insertion is the latest arrival at any register or SRAM clock pin, from our clock pin.
+Insertion is the latest arrival at any register or SRAM clock pin, from our clock pin. The figures are release 1.6's (run record Lane clock phase).
 
 Switching clk_sel
 -----------------

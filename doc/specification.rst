@@ -1055,8 +1055,8 @@ Branches that detour round the SRAMs reach their taps late, so pairs of identica
 That balance is judged on the placement's wire estimate, and routing moves the taps apart again, so once the routed lane meets its margins the pairs are moved once more on its extraction.
 Each tap then gains or loses whole pairs so that the middle of its registers' arrivals comes near one target, which keeps the lane's mean arrival within 20 ps, and a move that would take a path under the tap below 0.10 ns of setup or 0.05 ns of hold is held back.
 The same stage reads the lane tree's share of the clk_core phase at every sink: the fall's arrival behind the rise's beyond half a period, less the same at the clock pin's loads.
-The trunk's inverters do not see matched loads once routed, and its branches take 13 to 33 ps of the high phase depending on their wires, so a tap whose worst sink loses more than 15 ps gets one or two duty pairs, pairs nearest it turned into an sg13g2_inv_1 followed by an sg13g2_inv_4.
-The small first stage rises slower than it falls into the large second one, which lengthens the high phase behind it by 14 to 25 ps at slow and about 6 ps at fast a pair, and the tap keeps at least as many pairs as it has duty pairs.
+The trunk's inverters do not see matched loads once routed, and its branches took 12 to 33 ps of the high phase on release 1.5's lane depending on their wires, so a tap whose worst sink loses more than 15 ps gets one or two duty pairs, pairs nearest it turned into an sg13g2_inv_1 followed by an sg13g2_inv_4.
+The small first stage rises slower than it falls into the large second one, which lengthens the high phase behind it by 14 to 25 ps at slow and 5 to 8 ps at fast a pair, and the tap keeps at least as many pairs as it has duty pairs.
 
 A clk_wide phase lasts 3.636 ns at the port and must last at least 3.6 ns at every clk_core sink, top and lanes, at the slow and fast corners.
 The 36 ps between them are shared out as 6 ps from the clock ports to the probe at the clock selection's output, 10 ps for the top's tree to a lane clock pin or a top register, and 20 ps for the lane's tree.
@@ -1287,6 +1287,8 @@ Release 1.4 was signed off by one ``make signoff SIGNOFF_ARGS=--record`` of a fr
 It gave SIGNOFF PASS for the lane (29 checks) and the top (30), with setup and hold of +0.145 and +0.090 ns in the lane, +0.724 and +0.069 ns in the top and +0.145 and +0.069 ns flat, and every project script below passed.
 Release 1.5 adds the diodes of section Antennas. One ``make signoff SIGNOFF_ARGS=--record`` of a fresh clone of commit 7e79c4d gave SIGNOFF PASS for both levels, with +0.180 and +0.077 ns in the lane, +0.755 and +0.064 ns in the top and +0.180 and +0.065 ns flat, and every project script but one passed (run record Antennas at hardened blocks).
 The clk_core phase reached 3.599 ns at a lane register at the slow corner, 1 ps under the limit, so release 1.5 is not signed off.
+Release 1.6 adds the duty pairs of section Clock distribution and setup repair in the top's post-route rounds. ``make signoff SIGNOFF_ARGS=--record`` of a fresh clone of commit 1b8220f built the lane and gave SIGNOFF PASS for it (29 checks), with +0.154 and +0.079 ns; it stopped in the top's post-route rounds, and with the mends of commit e564496 the top's rounds and the remaining steps ran on in the same build: SIGNOFF PASS for the top (30 checks), with +0.777 and +0.067 ns, +0.154 and +0.067 ns flat, and the shortest clk_core phase 3.613 ns at slow (run record Lane clock phase).
+Since its checks passed in steps and not in one run, release 1.6 is not called signed off.
 
 Project scripts
 ---------------

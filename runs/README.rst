@@ -608,6 +608,46 @@ Figures at placement use ideal clocks.
      - clean at both levels
      - SIGNOFF PASS lane and top; strict deck clean at both levels; 110,243 placed cells; skew 0.221 ns; phase 3.599 ns at a lane register (missed by 1 ps)
      - antennas.rst
+   * - duty pairs in the lane's routed balance, on a copy of the build of 7e79c4d from its variant eco2, 8 threads
+     - lane
+     - 6_final of rebalance, judged by round 3
+     - +0.154 (round's extraction)
+     - 0
+     - +0.079
+     - 0
+     - router 0
+     - 10 duty pairs at 10 taps; fall after rise -27.6 to -4.9 ps at slow (7e79c4d: -41.1 to -6.7)
+     - lane-clock-phase.rst
+   * - clean ``make signoff`` of 1b8220f, duty pairs, release 1.6
+     - both
+     - lane 6_final of rebalance; top stopped in its second round (Tcl domain error in eco.tcl)
+     - lane +0.154 (sign-off)
+     - 0
+     - lane +0.079
+     - 0
+     - clean in the lane
+     - SIGNOFF PASS lane; strict deck clean on the lane; the top's rounds failed
+     - lane-clock-phase.rst
+   * - ``make top-eco`` at 7649690 in the same build
+     - top
+     - two rounds in wide mode, stopped by hand
+     - +0.005 and +0.006 on the round's checks
+     - not read
+     - +0.042 (shift, fast)
+     - 0
+     - router 0
+     - one setup path under the margin that the rounds did not repair
+     - lane-clock-phase.rst
+   * - ``make top-eco`` and the rest of ``make signoff`` at e564496 in the same build, release 1.6
+     - both
+     - top 6_final of eco3
+     - top +0.777 (sign-off); flat +0.154
+     - 0
+     - top +0.067, flat +0.067
+     - 0
+     - clean at both levels
+     - SIGNOFF PASS lane and top; strict deck clean at both levels; 110,062 placed cells; skew 0.250 ns; phase 3.613 ns at slow
+     - lane-clock-phase.rst
 
 The own checks were each seen to fail once on a bad input:
 

@@ -120,7 +120,7 @@ In narrow mode clk_axi is asynchronous to clk_core.
 
 The 3.6 ns limit on each clk_core phase is judged at every clk_core sink of the block, top and lanes, against the 3.636 ns half period of clk_wide at our pin.
 The shortest phase at any sink is 3.613 ns at the slow corner and 3.624 ns at the fast one in release 1.6 (``make check-clock-skew``), so the chip may shorten either phase of clk_wide at our pin by at most 13 ps.
-The pulse check drives clk_wide at exactly 50% duty and finds the shortest phase at the probe point 3.634 ns at the slow corner and 3.636 ns at the fast one, with every lane as its routed netlist in one of four simulations a corner (``make check-pulse``).
+The pulse check drives clk_wide at exactly 50% duty and finds the shortest phase at the probe point 3.635 ns at the slow corner and 3.636 ns at the fast one in release 1.6, with every lane as its routed netlist in one of four simulations a corner (``make check-pulse``).
 Our timing carries 3% of each period as setup uncertainty and 50 ps as hold uncertainty, and jitter beyond that is not covered.
 
 clk_core as built

@@ -132,7 +132,15 @@ The remaining steps of ``make signoff`` then ran at e564496 in the same build, i
     lane-check-floorplan, lane-check-supply, top-check-floorplan            PASS
     check-antenna-lane, check-antenna-top   0 gates over a metal ratio, PASS
 
-``make check-pulse`` was still running when this record was written, so its result on release 1.6 is not given here.
+``make check-pulse`` passed after the others, in all eight simulations:
+
+.. code-block:: text
+
+    probe, slow:  minimum high 3.637 ns, low 3.635 ns;  fast: 3.636 ns
+    lane reference register, its lane as the routed netlist, slow: high 3.605, 3.607, 3.601, 3.600 ns (u_lane0 to u_lane3)
+    words checked: 5,812 wide, 6,510 narrow, 4,890 wide, 0 bad, in each simulation
+
+The simulated high phase at u_lane3's reference register is 3.600 ns at slow, against the 3.6 ns limit with nothing to spare, where STA's shortest phase at any sink is 3.613 ns; the gap between the two was not traced.
 
 Against release 1.5, the block's shortest phase went from 3.599 to 3.613 ns and the lanes' trees in the block from -36.9 to -23.5 ps at worst.
 Since these checks passed in steps in one build folder, across the commits 1b8220f and e564496, and not in one ``make signoff``, release 1.6 is not called signed off; the commits between them change only flow/top/eco.tcl and flow/top_eco.mk, which the lane's build does not read.

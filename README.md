@@ -10,7 +10,7 @@ Four identical hardened lanes (`sbs_lane`, five two-port SRAMs each) sit in a ro
 ## Status
 
 Release 1.6 is release 1.5 with duty pairs in the routed balance of the lane's clock taps, which keep the lane tree's share of the clk_core phase within its budget, and with setup repair in the top's post-route rounds.
-Every check that has finished passed on its layout: SIGNOFF PASS for the lane (29 checks) and the top (30), the shortest clk_core phase 3.613 ns at slow against 3.6 ns (`make check-clock-skew`), the strict antenna deck clean on both GDS, and every other project check but the pulse check, which was still running when this was written (run record Lane clock phase).
+Every check passed on its layout: SIGNOFF PASS for the lane (29 checks) and the top (30), the shortest clk_core phase 3.613 ns at slow against 3.6 ns (`make check-clock-skew`), the strict antenna deck clean on both GDS, and every other project check (run record Lane clock phase).
 It is **not signed off**, since those checks passed in steps in one build folder and not in one run: `make signoff SIGNOFF_ARGS=--record` of a fresh clone of commit 1b8220f, with build/ an empty folder, built the lane and passed its sign-off, then stopped in the top's post-route rounds at a fault of those rounds; with the mends of commits 7649690 and e564496, which change only flow/top/eco.tcl and flow/top_eco.mk, `make top-eco` and the remaining steps of `make signoff` ran on in the same build.
 One `make signoff` of a clean checkout of one commit is the next work.
 Sign-off's own antenna check can't see the faults across block edges, so that item stays open at both levels in `signoff/pending`, with the strict deck standing in.
@@ -60,7 +60,7 @@ Unless a row says otherwise, its figures come from the run of section Status, in
 | clk_core skew across lanes and port registers | at most 0.6 ns | 0.250 ns slow, 0.169 ns fast, both modes | `make check-clock-skew` |
 | shortest clk_core phase at every sink, top and lanes | at least 3.6 ns | 3.613 ns slow at a u_lane2 register, 3.624 ns fast at a top register, wide mode (4.978 and 4.987 ns narrow); the lanes' trees in the block -23.5 to -0.7 ps of fall after rise at slow | `make check-clock-skew` |
 | lane tree's share of the phase | 20 ps | fall after rise -27.6 to -4.9 ps at slow and -10.1 to +1.3 ps at fast at the lane's sinks, beside -13.5 ps at the clock pin's loads from the port's driving cell, so a share of at most 14.1 ps | `make lane-clock-report` |
-| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | not yet judged on release 1.6: the check was still running when this was written (release 1.5: 3.633 ns low and 3.639 ns high at slow, 3.636 ns at fast, 17,212 words bit-exact in each of the eight simulations) | `make check-pulse` |
+| clk_core pulse width in the netlist switch | at least 3.6 ns high and low | at the probe 3.635 ns low and 3.637 ns high at slow, 3.636 ns at fast; at the lane's reference register, with that lane as the routed netlist, high phases of 3.600 to 3.607 ns at slow; 17,212 words bit-exact in each of the eight simulations | `make check-pulse` |
 | clock-selection duty distortion | at most 6 ps | +1.2 to +3.1 ps for clk_wide and clk_narrow at slow and fast | `make top-check-duty` |
 | static IR drop | 2% in a lane, 1% in the top | lane 0.163%, top 0.062%, the worse rail of each | sign-off of each level |
 | power, workload in wide mode, typical corner | no limit | 343.99 mW, the four lanes' 82.84 mW each included (1.5: 344.06 mW) | top sign-off |
@@ -191,7 +191,7 @@ Open:
 
 - A coefficient write that goes in the cycle after it met port A's address, while port A samples that address again, switches port A of that macro off for the cycle, so the bin of that cycle takes the word that the macro still holds from its read the cycle before. That rests on the macro holding its port A output while port A is off, as the kit's model does; the macro's own documentation of it was not read. The kit's model has no collision behaviour, so no simulation shows a fault where port A stays on (the surviving mutant above).
 - The bench's cases of the write under frame starts in consecutive cycles have gaps. In both AXI reset cases (3 clk_axi cycles after the handshake, the only offset tested) the write reached the lane before the reset, so the dropped outcome, which the bench accepts, never occurred. The pair case can't show that any of its six writes met the first frame start of a pair, since the bench doesn't see when a write reaches a lane. The STATUS read among the frame starts passes over the model's frame-conflict check and relies on RUNNING and SPECTRUM staying constant through them.
-- The shortest clk_core phase at any sink is 3.613 ns at the slow corner in release 1.6, 13 ps over the limit, at a lane register; the top's tree and the probe take the rest of the 36 ps.
+- The shortest clk_core phase at any sink is 3.613 ns at the slow corner in release 1.6, 13 ps over the limit, at a lane register; the top's tree and the probe take the rest of the 36 ps. The pulse check's simulation, with u_lane3 as the routed netlist, gives a high phase of 3.600 ns at that lane's reference register at slow, with nothing to spare; the 13 ps between it and STA were not traced.
 - The bridge holds every coefficient access around each expected frame start of spectrum 15, also when no update runs, as the interface states, so an access near such a spectrum can answer about 18 cycles later than the update window alone needs.
 - Two of the patched bench's six cases of an AXI reset against a waiting access (offsets 0 and 1 clk_axi cycles after the handshake) also pass without the mend, since the request has not yet left the bridge's core half when the reset reaches it. The other four fail without it.
 
